@@ -1,0 +1,50 @@
+# clk and reg_clk from the tester
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Scan enable is held high, which also opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports load_ready]
+
+# every port at the tester's budget
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# register port and its chain on reg_clk
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n}]
+lappend register_inputs [get_ports "scan_in\[34\]"]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+lappend register_outputs [get_ports "scan_out\[34\]"]
+set_input_delay {*}$register_port -max 2000 $register_inputs
+set_input_delay {*}$register_port -min 0 $register_inputs
+set_output_delay {*}$register_port -max 2000 $register_outputs
+set_output_delay {*}$register_port -min 0 $register_outputs
+
+# everything else on clk
+set core_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {$port ni $register_inputs} { lappend core_inputs $port }
+}
+set core_outputs {}
+foreach port [all_outputs] {
+    if {$port ni $register_outputs} { lappend core_outputs $port }
+}
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
