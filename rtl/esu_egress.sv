@@ -23,6 +23,7 @@ module esu_egress (
   for (genvar s = 0; s < 16; s++) begin : g_entry
     logic [3:0]   lane_select;
     logic [143:0] entry_in;
+    logic [143:0] entry_stored;
     logic         entry_clk;
 
     always_comb begin
@@ -43,7 +44,9 @@ module esu_egress (
     );
 
     always_ff @(posedge entry_clk)
-      entry_data[s] <= entry_in;
+      entry_stored <= entry_in;
+
+    assign entry_data[s] = entry_stored;
   end
 
   // head of the buffer, or a result arriving for it in this cycle
@@ -53,6 +56,7 @@ module esu_egress (
   logic         candidate_valid;
   logic [143:0] candidate_data;
   logic         load;
+  logic [3:0]   head_following;
 
   always_comb begin
     bypass_data = '0;
@@ -66,6 +70,7 @@ module esu_egress (
   assign candidate_valid = stored_valid | (|bypass_select);
   assign candidate_data = stored_valid ? entry_data[head] : bypass_data;
   assign load = candidate_valid & (~result_valid | result_ready);
+  assign head_following = head + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +81,8 @@ module esu_egress (
     end else begin
       for (int s = 0; s < 16; s++)
         entry_valid[s] <= (entry_valid[s] | entry_write[s]) & ~(load & (head == 4'(s)));
-      head <= head + 4'(load);
+      if (load)
+        head <= head_following;
       result_valid <= load | (result_valid & ~result_ready);
       // the destination count sees a transfer one cycle late, which only delays acceptance
       result_taken <= result_valid & result_ready;

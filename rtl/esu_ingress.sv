@@ -131,7 +131,12 @@ module esu_ingress (
   logic [5:0]  beat_index_next;
   logic        lane_open_next;
   logic [7:0]  credit_next;
+  logic [4:0]  outstanding_kept;
+  logic [4:0]  outstanding_added;
   logic [4:0]  outstanding_next;
+
+  assign outstanding_kept = outstanding - 5'(result_taken);
+  assign outstanding_added = outstanding_kept + 5'd1;
 
   always_comb begin
     if (send_header)
@@ -162,51 +167,72 @@ module esu_ingress (
     for (int k = 0; k < 4; k++)
       credit_next[2*k +: 2] = credit[2*k +: 2] - 2'(send_header & (chosen_lane == 2'(k))) + 2'(dsp_credit[k]);
 
-    outstanding_next = outstanding + 5'(accept_header) - 5'(result_taken);
+    outstanding_next = accept_header ? outstanding_added : outstanding_kept;
   end
 
   // ready for the following edge
-  logic       next_beat_valid;
-  logic       next_beat_header;
-  logic       next_degree_zero;
-  logic       next_stream_open;
-  logic       next_more_beats;
-  logic       next_any_free;
-  logic       next_two_free;
-  logic       next_header_wait;
-  logic       next_hold;
-  logic       next_expect_source;
-  logic       next_header_room;
-  logic [3:0] next_credit_total;
+  typedef struct packed {
+    logic lane_open;
+    logic stream_open;
+    logic more_beats;
+    logic any_free;
+    logic two_free;
+  } settled_t;
+
+  settled_t   settled;
+  logic [3:0] credit_total_next;
+  logic       ready_none;
+  logic       ready_source;
+  logic       ready_header;
+  logic       ready_empty_header;
   logic       edge_ready_next;
 
-  always_comb begin
-    next_beat_valid = accept | hold;
-    next_beat_header = accept ? edge_data[95] : beat_header;
-    next_degree_zero = accept ? (edge_data[94:86] == 9'd0) : (beat_degree == 9'd0);
-    next_stream_open = sources_left_next != 9'd0;
-    next_more_beats = sources_left_next > 9'd4;
+  assign credit_total_next = 4'(credit_next[1:0]) + 4'(credit_next[3:2]) + 4'(credit_next[5:4]) + 4'(credit_next[7:6]);
 
-    next_credit_total = 4'(credit_next[1:0]) + 4'(credit_next[3:2]) + 4'(credit_next[5:4]) + 4'(credit_next[7:6]);
-    next_any_free = next_credit_total != 4'd0;
-    next_two_free = next_credit_total >= 4'd2;
-    next_header_wait = ~next_any_free | (outstanding_next > 5'd16);
+  assign settled.lane_open = lane_open_next;
+  assign settled.stream_open = sources_left_next != 9'd0;
+  assign settled.more_beats = sources_left_next > 9'd4;
+  assign settled.any_free = credit_total_next != 4'd0;
+  assign settled.two_free = credit_total_next >= 4'd2;
 
-    next_hold = next_beat_valid & ((lane_open_next & ~next_stream_open)
-                                   | (next_beat_header & next_stream_open & lane_open_next)
-                                   | (next_beat_header & next_header_wait));
+  // whether the register may take a beat at the next edge, given what it holds after this one
+  function automatic logic ready_after(input settled_t state, input logic valid, input logic header, input logic degree_zero, input logic [4:0] count);
+    logic next_hold;
+    logic expect_source;
+    logic header_room;
 
-    if (!next_beat_valid)
-      next_expect_source = next_stream_open;
-    else if (next_beat_header)
-      next_expect_source = ~next_degree_zero;
+    next_hold = valid & ((state.lane_open & ~state.stream_open)
+                         | (header & state.stream_open & state.lane_open)
+                         | (header & (~state.any_free | (count > 5'd16))));
+
+    if (!valid)
+      expect_source = state.stream_open;
+    else if (header)
+      expect_source = ~degree_zero;
     else
-      next_expect_source = next_stream_open & next_more_beats;
+      expect_source = state.stream_open & state.more_beats;
 
-    next_header_room = (next_beat_valid & next_beat_header) ? next_two_free : next_any_free;
+    header_room = (valid & header) ? state.two_free : state.any_free;
 
     // sources never wait on the destination count, because the open destination is the youngest and the older ones drain
-    edge_ready_next = ~next_hold & (next_expect_source | (next_header_room & (outstanding_next < 5'd16)));
+    return ~next_hold & (expect_source | (header_room & (count < 5'd16)));
+  endfunction
+
+  // every case is formed from registers, so the port only picks one
+  assign ready_none = ready_after(settled, hold, beat_header, beat_degree == 9'd0, outstanding_kept);
+  assign ready_source = ready_after(settled, 1'b1, 1'b0, 1'b0, outstanding_kept);
+  assign ready_header = ready_after(settled, 1'b1, 1'b1, 1'b0, outstanding_added);
+  assign ready_empty_header = ready_after(settled, 1'b1, 1'b1, 1'b1, outstanding_added);
+
+  always_comb begin
+    if (!accept)
+      edge_ready_next = ready_none;
+    else if (!edge_data[95])
+      edge_ready_next = ready_source;
+    else if (edge_data[94:86] == 9'd0)
+      edge_ready_next = ready_empty_header;
+    else
+      edge_ready_next = ready_header;
   end
 
   // ingress register clock
@@ -261,7 +287,7 @@ module esu_ingress (
       error_frame <= 1'b0;
     end else begin
       edge_ready <= edge_ready_next;
-      beat_valid <= next_beat_valid;
+      beat_valid <= accept | hold;
       lane_open <= lane_open_next;
       if (send_header)
         open_lane <= chosen_lane;
