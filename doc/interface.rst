@@ -210,8 +210,9 @@ Results
 
 A result carries the destination id in result_data[143:128] and 16 signed
 INT8 outputs in [127:0], laid out like the features. Results leave in the
-order in which their headers were accepted. The unit holds at most 16
-destinations between header acceptance and result transfer.
+order in which their headers were accepted. At most 16 destinations are
+held between dispatch to a lane and result transfer. A further header can
+wait in the ingress, so the unit can hold 17 destinations for a short time.
 
 Registers
 ---------
@@ -350,9 +351,10 @@ Errors
    * - source beat where a header is due
      - the beat is dropped and FRAME is set
    * - header where a source beat is due
-     - the open destination ends with the sources it has, FRAME is set, and
-       the header is accepted one cycle later than it would otherwise be
-       (edge_ready is low for one cycle)
+     - the header is accepted. The open destination ends with the sources
+       it has, FRAME is set, and edge_ready is low in the next cycle while
+       the open destination is closed. The new destination's latency counts
+       one cycle more
 
 Ordering where requests meet
 ----------------------------
