@@ -1,0 +1,201 @@
+Cambrai-ESU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in
+writing it and who worked from the requirements and the plan alone. They
+worked concrete cases through it, recomputed its budgets and reported only
+faults that they could show with a failing case. Findings R1 to R9 come from
+that review. Findings S1 to S4 were found in a second reading of the plan
+after the first fixes.
+
+The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
+by section. None of the tests and runs below has been run yet. Each is
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 27 20 4
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - A destination of degree 1 reaches the lane input register in cycle 2
+       and its only source beat in cycle 3. The replay SRAM writes the word
+       at the end of cycle 3 and can return it only at the end of cycle 4,
+       so the first gather issues in cycle 6 instead of 4. Every later step
+       moves by two cycles and the result leaves at 2d + 46, over the bound
+       of 2d + 44.
+     - high
+     - The first source transfer of a destination goes from the lane input
+       register straight to the issue stage (specification, Lane).
+     - Top bench, latency run at degrees 0, 1, 4, 5, 255 and 256, with the
+       first issue cycle checked.
+     - planned
+   * - R2
+     - With one 8:1 select per lane placed under that lane, the SRAM column
+       in the middle of the memory partition carries all eight 192-bit bank
+       words (1,536 wires), the load write (204) and the requests (56). Only
+       M6 runs east-west over an SRAM column, which gives about 1,970
+       tracks, or about 1,480 after the global router's derating. Global
+       routing overflows.
+     - high
+     - A 4:1 select for each half of the partition and a 2:1 select under
+       each lane. No column then carries more than 1,028 wires
+       (specification, Floorplan).
+     - Global-route congestion run of the memory partition, with no overflow
+       and the congestion map kept. The memory bench checks that every bank
+       still answers in six cycles.
+     - planned
+   * - R3
+     - The load pointer and OUTPUT_SCALE are clock-gated on their write
+       enables. No write happens during rst_n, so their gates stay closed
+       and the synchronous reset is never clocked in. After the reset the
+       first load goes to whatever node the pointer held, and OUTPUT_SCALE
+       keeps its old value. A scanned-in state survives a reset the same
+       way.
+     - high
+     - The clock gate of a register group with a reset value opens while its
+       level's reset is asserted (specification, Test).
+     - Top bench, resets run (rst_n in mid-load after an OUTPUT_SCALE write,
+       then a load and a destination checked against the reset values), and
+       the four-state reset simulation.
+     - planned
+   * - R4
+     - A header of degree 8 is followed by one source beat and then by the
+       next header. The beat went to the lane without the last flag and
+       nothing could close the destination. The lane waited for good, its
+       reorder entry never filled and the unit stopped after 16 headers.
+     - high
+     - An end-only dispatch transfer closes the open destination, with
+       edge_ready low for the cycle in which it is sent (specification,
+       Dispatch bus, and interface, Errors).
+     - Top bench, errors run: a short destination followed at once by a
+       header, with the short result and FRAME checked.
+     - planned
+   * - R5
+     - The core performs a WINDOW_BASE write and acknowledges it, reg_ack
+       rises, and rst_n then clears the registers. The front end still held
+       its request level, and after the reset the core saw a request without
+       an acknowledge and wrote again, which moved the load pointer back to
+       0 under new loads. After reg_rst_n alone, a reg_req that was still
+       high was taken as a new request and performed twice.
+     - high
+     - The front end drops its request level when it sees the acknowledge.
+       rst_n lasts at least 32 clk cycles. A reg_req already high when
+       reg_rst_n ends is acknowledged without an access (interface, Register
+       port handshake and Resets).
+     - Top bench, resets run: each reset alone at its minimum length in each
+       cycle of a register transfer, with the register value and the load
+       position checked.
+     - planned
+   * - R6
+     - A slot held until its result leaves the lane is busy for about 89
+       cycles at degree 16. Eight slots then give about 1.44 edges per cycle
+       at that degree, against about 1.53 when the slot is freed as soon as
+       its last pass-two response is in.
+     - medium
+     - The lane normalizer holds the sums, and the slot is freed when its
+       sums move into the normalizer (specification, Lane, as amended by
+       S1).
+     - Top bench, low_degree run (degrees 8 to 32), reported beside the rate
+       run.
+     - planned
+   * - R7
+     - Sources A and B with a destination term of 0 score -0.2 and 0 in pass
+       one, so the maximum is 0. A is reloaded with a term of 1.0 before
+       pass two. Its score is then 1.0 above the maximum and its weight
+       would be 693, which UQ0.8 cannot hold. The result matches neither the
+       old nor the new window.
+     - medium
+     - A score above the maximum takes the weight 255. A destination whose
+       node is reloaded between its passes has unspecified outputs, while
+       its id, order and framing hold (specification, Weight, and interface,
+       Ordering where requests meet).
+     - Top bench, load ordering run: a node reloaded between the passes,
+       with only id, order and framing checked.
+     - planned
+   * - R8
+     - With WINDOW_BASE at 0xFC00 and a source id of 0x0010, a 16-bit
+       subtraction gives local index 1,040 and a 32-bit one puts the source
+       out of the window. A model and an RTL written from the plan disagree.
+     - medium
+     - WINDOW_BASE has 16 bits (bits 31:16 read 0) and the subtraction wraps
+       modulo 2^16 (interface, Registers).
+     - Top bench, regs run: a window that wraps past id 0xFFFF.
+     - planned
+   * - R9
+     - Every SRAM input needs 50 ps of hold. With the SRAM clock pins
+       balanced to the bank request registers, each of the 1,696 SRAM inputs
+       needs two or three hold buffers. That is 3,400 to 5,100 cells, up to
+       27% of the memory partition's estimate, and LANE_MACS would be set on
+       a cell count 3 to 5% low.
+     - medium
+     - The SRAM clock pins take the clock about 40 ps ahead of the bank
+       request registers, and the remaining hold buffers are counted before
+       LANE_MACS is fixed (specification, Clocks and modes).
+     - Hold at FF after the clock tree of the memory partition, with the
+       hold-buffer count recorded.
+     - planned
+   * - S1
+     - Two degree-1 destinations reach one lane while its normalizer is busy
+       with an earlier destination. The sums of the first are final and wait
+       for the normalizer, but its slot was freed at its last pass-two
+       response. The next destination takes the slot and overwrites the
+       waiting sums.
+     - high
+     - The slot is freed, and its credit sent, only when its sums move into
+       the normalizer (specification, Lane).
+     - Top bench, low_degree run with a burst of low-degree destinations to
+       one lane while the other lanes hold long destinations.
+     - planned
+   * - S2
+     - reg_rst_n ends and a write is requested in the first reg_clk cycle
+       after it. The front end's test for a request left over from before
+       the reset looked at reg_req when the front end left reset, two flops
+       after the pin rose, so it took the new write for a stale request and
+       acknowledged it without performing it.
+     - high
+     - The stale test uses reg_req delayed through as many flops as the
+       reset synchronizer has. Only a request already high at the last
+       reg_clk edge before the pin rose is skipped (interface, Resets, and
+       specification, Clocks and modes).
+     - Top bench, resets run: a write in the first reg_clk cycle after
+       reg_rst_n ends.
+     - planned
+   * - S3
+     - rst_n falls while the acknowledge of a write crosses back to the
+       front end. The core has performed the write and the reset wipes it,
+       yet reg_ack rises and the requester takes the new value as written.
+     - medium
+     - An access whose acknowledge reached the front end before the front
+       end saw the core reset counts as performed before the reset. It is
+       wiped and not repeated. A request not yet acknowledged stays high
+       through the reset and is performed once after it (interface, Resets).
+     - Top bench, resets run: rst_n asserted in each reg_clk cycle of a
+       register transfer.
+     - planned
+   * - S4
+     - After scan shift only rst_n is applied. The register front end keeps
+       the state that shift left in it, which can hold a request level with
+       random address and data, and the core performs that random write
+       after the reset.
+     - medium
+     - Both resets are required after scan, overlapping, each for at least
+       its minimum length with both clocks running (interface, Resets, and
+       specification, Test).
+     - Top bench, resets run from a random start state followed by both
+       resets, and the four-state reset simulation.
+     - planned
+
+The review also recomputed the following and found them sound: the 96, 192
+and 144-bit formats end to end, the mapping of nodes to banks, the
+accumulator widths, the six-cycle gather pipeline and the visibility of a
+load to the first gather of an edge. Its estimates of the sustained rate and
+of the slack on the farthest bank-to-response path and the request broadcast
+agree with the figures in the specification (Rate and latency budgets,
+Floorplan). They are estimates until the benches and the placed memory
+partition measure them.
