@@ -1,6 +1,5 @@
 # clk
-set period 937.5
-create_clock -name clk -period $period [get_ports clk]
+create_clock -name clk -period 937.5 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -22,29 +21,29 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets against the mean register clock arrival
+# Every port gives 590 ps of the 907.5 ps left after uncertainty to the other level and the route, and
+# keeps 317.5 ps inside the lane.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget [expr {0.60 * $period}]
-set output_budget [expr {0.55 * $period}]
 
 # gather port, south
-set_input_delay {*}$outside -max $input_budget [get_ports gather_rsp_*]
+set_input_delay {*}$outside -max 590 [get_ports gather_rsp_*]
 set_input_delay {*}$outside -min 0 [get_ports gather_rsp_*]
-set_output_delay {*}$outside -max $output_budget [get_ports gather_req_*]
+set_output_delay {*}$outside -max 590 [get_ports gather_req_*]
 set_output_delay {*}$outside -min 0 [get_ports gather_req_*]
 
 # dispatch bus and reset pipeline, north
-set_input_delay {*}$outside -max $input_budget [get_ports {dsp_valid dsp_header dsp_last dsp_seq* dsp_data* rst_n}]
+set_input_delay {*}$outside -max 590 [get_ports {dsp_valid dsp_header dsp_last dsp_seq* dsp_data* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {dsp_valid dsp_header dsp_last dsp_seq* dsp_data* rst_n}]
-set_output_delay {*}$outside -max $output_budget [get_ports dsp_credit]
+set_output_delay {*}$outside -max 590 [get_ports dsp_credit]
 set_output_delay {*}$outside -min 0 [get_ports dsp_credit]
 
 # result port, north
-set_output_delay {*}$outside -max $output_budget [get_ports out_*]
+set_output_delay {*}$outside -max 590 [get_ports out_*]
 set_output_delay {*}$outside -min 0 [get_ports out_*]
 
-# scan ports
-set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+# scan chains
+set_input_delay {*}$outside -max 590 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 590 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
