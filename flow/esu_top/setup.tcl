@@ -1,0 +1,16 @@
+set top esu_top
+set top_layer M7
+
+# floorplan
+set aspect_ratio 1.5
+set column_width 12.0
+set channel_width 12.0
+set north_channel 5.4
+set core_margin 1.08
+set macro_halo 1.08
+
+# scan, chains by clock, bits of scan_in and scan_out
+set scan_chains {clk {29 30 31 32 33} reg_clk {34}}
+
+# placement
+set place_density 0.5
