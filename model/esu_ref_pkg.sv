@@ -97,8 +97,8 @@ package esu_ref_pkg;
     return word[128 + 16 * head +: 16];
   endfunction
 
-  // sources holds the first received ids; slots past the degree, past 256
-  // or out of the window take no part
+  // sources holds the ids received so far, and slots past the degree, past
+  // 256 or out of the window take no part
   function automatic result_t destination(const ref node_word_t memory [WINDOW_NODES],
                                           input logic [15:0] window_base,
                                           input logic [15:0] scale,
