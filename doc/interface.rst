@@ -295,9 +295,11 @@ Both clocks must run during a reset.
      - 4 reg_clk cycles
      - the synchronizer and the front end's state
 
-No port accepts a transfer while the logic behind it is in reset. edge_ready
-and load_ready are low and result_valid is low while the core is in reset,
-and reg_ack is low while either domain is in reset.
+No port accepts a transfer while the logic behind it is in reset. edge_ready,
+load_ready and result_valid are low from the fifth clk edge after rst_n falls
+until the core has left reset, and reg_ack is low from the fourth reg_clk
+edge after either reset falls until that domain has left reset. After rst_n
+rises, edge_ready and load_ready rise within eight clk cycles.
 
 .. list-table::
    :header-rows: 1

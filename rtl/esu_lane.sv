@@ -417,10 +417,10 @@ module esu_lane (
   end
 
   // the ingress sends a header only against a credit
-  header_has_slot: assert property (@(posedge clk) disable iff (!reset_n) header_now |-> (idle != 2'b00));
+  header_has_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) header_now |-> (idle != 2'b00));
 
   // a replay read is never sampled with a write to its word
-  replay_read_after_write: assert property (@(posedge clk) disable iff (!reset_n)
+  replay_read_after_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(write_now && (|read_grant) && ({open_slot, word_count[open_slot][5:0]} == {read_slot, read_beat[read_slot]})));
 
 endmodule
