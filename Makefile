@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+LEVELS_ALL := esu_lane esu_mem esu_top
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include scripts/checks.mk
+
+help:
+	@echo "make ci          checks run on every landing"
+	@echo "make function    lock, design and bench at every level"
+	@echo "make early       constraints of every level before routing"
+	@echo "make signoff     every level from RTL to GDS, then sign-off"
+	@echo "make model       protocol models"
+
+# function checks
+SIGNOFF_FUNCTION := lock,design,bench
+signoff_out = build/signoff/$(1)-$(2)
+
+function: $(addprefix function-,$(LEVELS_ALL))
+function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(call signoff_out,$*,function)
+
+# constraints before routing, on each level's placed database or netlist
+EARLY_esu_mem := build/esu_mem/place.def
+EARLY_esu_lane := build/esu_lane/synth.v
+EARLY_esu_top := build/esu_top/synth.v
+early: $(addprefix early-,$(LEVELS_ALL))
+.SECONDEXPANSION:
+early-%: $$(EARLY_$$*)
+	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(call signoff_out,$*,early)
+
+ci: function esu_mem-place esu_mem-eqcheck early
+
+.PHONY: help function early ci

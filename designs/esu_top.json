@@ -1,0 +1,78 @@
+{
+  "top": "esu_top",
+  "files": [
+    "rtl/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "esu_top_tb",
+    "files": [
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeregfile_128x64.v",
+      "model/esu_ref_pkg.sv",
+      "tb/esu_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=low_degree",
+      "+test=latency",
+      "+test=errors",
+      "+test=regs",
+      "+test=resets",
+      "+test=reset_transfer",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=mixed"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/esu_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/esu_top/setup.tcl",
+    "sdc": [
+      "constraints/esu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
