@@ -1,0 +1,21 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+PNR_RUN := $(PNR) -no_init -exit
+
+# synthesis
+build/%/synth.v: tools/synth.tcl
+	@mkdir -p $(@D)/logs
+	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=constraints/$*.func.sdc \
+	    $(SYNTH) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/logs/synth.log
+
+# equivalence of the placed netlist with the RTL
+build/%/eqcheck.pass: build/%/place.v tools/eqcheck.sh
+	tools/eqcheck.sh $($*_TOP) build/$* "$($*_RTL)" build/$*/place.v "$($*_CLOCKS)"
+	@touch $@
+
+# simulation of a bench from a file list
+SIM_FLAGS := sim --threads 4
