@@ -1,0 +1,50 @@
+# clk
+set period 937.5
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable is held low in functional mode, so the flops' scan inputs are not timed here.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their arcs get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets against the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_budget [expr {0.60 * $period}]
+set output_budget [expr {0.55 * $period}]
+
+# gather requests from the lane issue registers, north
+set_input_delay {*}$outside -max $input_budget [get_ports gather_req_*]
+set_input_delay {*}$outside -min 0 [get_ports gather_req_*]
+
+# gather responses to the lane response registers, north
+set_output_delay {*}$outside -max $output_budget [get_ports gather_rsp_*]
+set_output_delay {*}$outside -min 0 [get_ports gather_rsp_*]
+
+# load writes from the load stage, north
+set_input_delay {*}$outside -max $input_budget [get_ports wr_*]
+set_input_delay {*}$outside -min 0 [get_ports wr_*]
+
+# reset pipeline from the top
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan ports
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

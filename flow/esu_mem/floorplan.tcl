@@ -1,0 +1,136 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline from utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
+set column_height [expr {84.0 + 2.16 + 42.0 + 2 * $macro_halo}]
+set core_height [expr {ceil(max($core_height, $column_height) / 2.16) * 2.16}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# banks in pairs, pair k under lane k
+# Each bank is a column of its feature SRAM with the term SRAM above it. Bank 2k is mirrored, so that
+# the two columns of a pair face their pins into the channel between them.
+set pair_width [expr {$core_width / 4}]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match fakeram_* $master]} continue
+    regexp {(\d+)} [$inst getName] -> bank
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set pair_x [expr {$core_margin + $bank / 2 * $pair_width}]
+    if {$bank % 2 == 0} {
+        set x [expr {$pair_x + $column_inset}]
+        set orient MY
+    } else {
+        set x [expr {$pair_x + $pair_width - $column_inset - $width}]
+        set orient R0
+    }
+    set x [expr {round($x / 0.432) * 0.432}]
+    if {$master eq "fakeram_256x128"} {
+        set y [expr {$core_margin + $macro_halo}]
+    } else {
+        set y [expr {$core_margin + $macro_halo + 84.0 + 2.16}]
+    }
+    set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# pin channel regions
+# Each pair's channel takes the registers of its two banks and its lane's port. The west 4:1 selects
+# of all lanes join pair 1 and the east ones pair 2. Left alone, the placer gathers the selects in the
+# middle, and cells outside a region are kept out of it, so every group that belongs in a channel is
+# named here.
+set pair_regions {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set region [odb::dbRegion_create $block channel_$pair]
+    set left [expr {$core_margin + $pair * $pair_width + $column_inset + 16.72 + $macro_halo}]
+    set right [expr {$core_margin + ($pair + 1) * $pair_width - $column_inset - 16.72 - $macro_halo}]
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($core_margin * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round(($die_height - $core_margin) * $dbu)}]
+    lappend pair_regions $region
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^bank\\\[(\d+)\\\]\.} $name -> bank]} {
+        set pair [expr {$bank / 2}]
+    } elseif {[regexp {^lane\\\[(\d+)\\\]\.u_port[./]} $name -> lane]} {
+        set pair $lane
+    } elseif {[regexp {\.u_west_select[./]} $name]} {
+        set pair 1
+    } elseif {[regexp {\.u_east_select[./]} $name]} {
+        set pair 2
+    } else {
+        continue
+    }
+    [lindex $pair_regions $pair] addInst $inst
+}
+foreach region $pair_regions {
+    puts "region [$region getName]: [llength [$region getRegionInsts]] cells"
+}
+
+# rows and taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# power grid
+# M1 and M2 rails join the M7 straps by via stacks, so that M3 to M6 stay free for the crossbar.
+# Over the SRAMs, M5 stripes pick up the M4 supply pins and a few M6 stripes carry them to the straps.
+# Via stacks from every M4 pin to M7 would block a tenth of the M6 tracks that the bank data crosses on.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 1.2
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# pins
+# Each lane's gather ports lie in a 24 um group under that lane's gather pins, in bit order, so that
+# the top's gather routes are straight. Clock, reset and scan are under the channel between lanes 1
+# and 2, and the write port faces the load stage on the west edge.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set names {}
+    foreach port {gather_req_valid gather_req_retry gather_req_pass2 gather_rsp_grant} {
+        lappend names "$port\[$lane\]"
+    }
+    for {set bit 0} {$bit < 11} {incr bit} { lappend names "gather_req_node\[[expr {11 * $lane + $bit}]\]" }
+    for {set bit 0} {$bit < 192} {incr bit} { lappend names "gather_rsp_data\[[expr {192 * $lane + $bit}]\]" }
+    set center [expr {$lane_pitch * $lane + $lane_width / 2}]
+    set_io_pin_constraint -pin_names $names -region top:[expr {$center - 12}]-[expr {$center + 12}]
+    set_io_pin_constraint -pin_names $names -group -order
+}
+set middle [expr {2 * $lane_pitch - ($lane_pitch - $lane_width) / 2}]
+set_io_pin_constraint -pin_names {clk rst_n scan_en scan_in* scan_out*} -region top:[expr {$middle - 6}]-[expr {$middle + 6}]
+set_io_pin_constraint -pin_names [lmap port [get_ports wr_*] {get_name $port}] -region left:*
+place_pins -hor_layers M4 -ver_layers M5

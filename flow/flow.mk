@@ -1,0 +1,66 @@
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+VT_TAGS := R L
+cell_libs = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group)))
+MACROS := fakeram_256x128 fakeram_256x64
+export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
+export SLOW_LIB_FILES := $(call cell_libs,SS)
+export FAST_LIB_FILES := $(call cell_libs,FF)
+export LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(KIT_LEF)/$(macro).lef)
+
+# Flops without a scan twin (DFFHQx4, negative-edge, set and reset, latches) stay out, and so do the scan
+# flops until the swap after the floorplan. The smallest cells crowd the pins of ASAP7's rows.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# levels
+LEVELS := esu_mem
+esu_mem_TOP := esu_mem
+esu_mem_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_sram_feature.sv rtl/esu_sram_term.sv $(sort $(wildcard rtl/esu_mem*.sv))
+esu_mem_CLOCKS := clk
+esu_mem_KEEP := esu_mem_select esu_mem_bank esu_mem_port
+
+build/esu_mem/synth.v: $(esu_mem_RTL) constraints/esu_mem.func.sdc flow/flow.mk
+
+# layout stages, each from the database of the one before
+FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
+stage = @mkdir -p build/$(1)/logs; \
+    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc \
+    $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+
+build/%/floorplan.odb: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB)
+	$(call stage,$*,floorplan)
+build/%/scan.odb: build/%/floorplan.odb flow/lib/scan.tcl
+	$(call stage,$*,scan)
+build/%/gplace.odb: build/%/scan.odb flow/lib/gplace.tcl
+	$(call stage,$*,gplace)
+build/%/stitch.odb: build/%/gplace.odb flow/lib/stitch.tcl
+	$(call stage,$*,stitch)
+build/%/place.odb: build/%/stitch.odb flow/lib/place.tcl
+	$(call stage,$*,place)
+build/%/place.v: build/%/place.odb ;
+build/%/groute.odb: build/%/place.odb flow/lib/groute.tcl
+	$(call stage,$*,groute)
+.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb
+
+# pictures
+image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_FILE=$(2) openroad -no_init -exit flow/lib/image.tcl > /dev/null 2>&1
+doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	$(call image,build/$*/place.def,$@)
+doc/images/%_congestion.png: build/%/place.odb flow/lib/congestion_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ \
+	    openroad -no_init -exit flow/lib/congestion_image.tcl > build/$*/logs/congestion_image.log 2>&1
+
+# targets
+$(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-groute: build/$(level)/groute.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eqcheck: build/$(level)/eqcheck.pass))
+$(foreach level,$(LEVELS),$(eval $(level)-images: doc/images/$(level)_place.png doc/images/$(level)_congestion.png))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place groute eqcheck images))

@@ -1,0 +1,30 @@
+source flow/lib/setup.tcl
+
+load_stage stitch
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# placed timing, setup at the slow corner and hold at the fast one
+estimate_parasitics -placement
+check_timing_setup
+set reports $build/reports
+file mkdir $reports
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+report_cell_usage
+
+check_macros
+check_supplies
+save_stage place
+write_verilog $build/place.v

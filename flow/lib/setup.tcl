@@ -1,0 +1,38 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+set_thread_count 4
+
+# corners
+# The SRAMs have one view, which serves both corners.
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty -corner slow $lib }
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty -corner fast $lib }
+
+source flow/$level/setup.tcl
+source flow/lib/checks.tcl
+
+proc read_physical {} {
+    foreach lef $::env(LEF_FILES) { read_lef $lef }
+}
+
+proc read_constraints {} {
+    global platform top_layer
+    check_sdc_names $::env(SDC_FILE)
+    source $platform/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
+proc load_stage {stage} {
+    global build
+    read_db $build/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
