@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+
+def macro_sizes(lef_files):
+    sizes = {}
+    blocks = set()
+    for path in lef_files:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and words[:2] == ["CLASS", "BLOCK"]:
+                blocks.add(name)
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return {name: sizes[name] for name in blocks}
+
+
+def section(text, name):
+    start = text.index(f"\n{name} ") + 1
+    end = text.index(f"\nEND {name}", start)
+    return start, end
+
+
+def replace_once(text, old, new, what):
+    if text.count(old) < 1:
+        sys.exit(f"no {what} to change")
+    return text.replace(old, new, 1)
+
+
+# a pin on the north edge moves to the south edge
+def move_pin(text, die):
+    start, end = section(text, "PINS")
+    pins = text[start:end]
+    pattern = re.compile(r"(    - (\S+) \+ NET [^;]*?\+ LAYER \S+ \( -?\d+ (-?\d+) \) \( -?\d+ (-?\d+) \)\s+\+ PLACED \( (-?\d+) )(-?\d+)( \) \S+ ;)")
+    for match in pattern.finditer(pins):
+        name, low, high, y = match.group(2), int(match.group(3)), int(match.group(4)), int(match.group(6))
+        if name.startswith(("VDD", "VSS")) or y + high < die[3]:
+            continue
+        moved = match.group(1) + str(-low) + match.group(7)
+        return text[:start] + pins[:match.start()] + moved + pins[match.end():] + text[end:], f"pin {name} moved to the south edge"
+    sys.exit("no pin on the north edge")
+
+
+def components(text):
+    start, end = section(text, "COMPONENTS")
+    pattern = re.compile(r"^    - (\S+) (\S+) (.*?)\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$", re.M)
+    return start, end, list(pattern.finditer(text, start, end))
+
+
+# the first macro is mirrored about the vertical axis, or back
+def flip_macro(text, sizes):
+    start, end, found = components(text)
+    for match in found:
+        if match.group(2) in sizes:
+            orient = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}[match.group(7)]
+            line = match.group(0)
+            flipped = line[: match.start(7) - match.start()] + orient + " ;"
+            return text[: match.start()] + flipped + text[match.end():], f"macro {match.group(1)} turned to {orient}"
+    sys.exit("no macro")
+
+
+# a standard cell is placed 1 um east of the first macro, inside its halo
+def cell_into_halo(text, sizes, dbu):
+    start, end, found = components(text)
+    macro = next(match for match in found if match.group(2) in sizes)
+    width, height = sizes[macro.group(2)]
+    x = int(macro.group(5)) + round((width + 1.0) * dbu)
+    y = int(macro.group(6)) + round(height * dbu / 2 / 270) * 270
+    for match in found:
+        if match.group(2) in sizes or match.group(2).startswith("TAPCELL") or match.group(4) != "PLACED":
+            continue
+        line = match.group(0)
+        moved = line[: match.start(5) - match.start()] + f"{x} {y} ) {match.group(7)} ;"
+        return text[: match.start()] + moved + text[match.end():], f"cell {match.group(1)} placed beside {macro.group(1)}"
+    sys.exit("no placed standard cell")
+
+
+# the scan input of a flop in the middle of a chain is disconnected
+def break_chain(text):
+    start, end = section(text, "NETS")
+    match = re.compile(r" \( (\S+) QN \)(.*?) \( (\S+) SI \)", re.S).search(text, start, end)
+    if not match:
+        sys.exit("no scan link between two flops")
+    link = match.group(0)
+    broken = link[: match.start(3) - match.start() - 3]
+    return text[: match.start()] + broken + text[match.end():], f"scan input of {match.group(3)} disconnected"
+
+
+# every cell and macro of the floorplan gets a twin, which overfills the core
+def double_instances(text):
+    start, end = section(text, "COMPONENTS")
+    twins = []
+    for match in re.compile(r"^    - (\S+) (\S+)[ ;].*$", re.M).finditer(text, start, end):
+        if not match.group(2).startswith("TAPCELL"):
+            twins.append(match.group(0).replace(f"- {match.group(1)} ", f"- {match.group(1)}_twin ", 1))
+    header = re.compile(r"COMPONENTS (\d+) ;").match(text, start)
+    count = int(header.group(1)) + len(twins)
+    body = text[header.end():end]
+    return text[:start] + f"COMPONENTS {count} ;" + body + "\n" + "\n".join(twins) + text[end:], f"{len(twins)} instances doubled"
+
+
+def write_case(root, name, item, note, files):
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    for file_name, content in files.items():
+        path = folder / file_name
+        if path.is_symlink() or path.exists():
+            path.unlink()
+        if isinstance(content, Path):
+            path.symlink_to(content.resolve())
+        else:
+            path.write_text(content)
+    (folder / "item").write_text(f"{item}\n")
+    print(f"{name}: {note}, {item} must fail")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--setup", required=True, type=Path)
+    parser.add_argument("--out", required=True, type=Path)
+    arguments = parser.parse_args()
+
+    place = arguments.build / "place.def"
+    floorplan = arguments.build / "floorplan.def"
+    unstitched = arguments.build / "scan.def"
+    for path in (place, floorplan, unstitched, arguments.setup):
+        if not path.is_file():
+            sys.exit(f"cannot read {path}")
+    lef_files = os.environ.get("LEF_FILES", "").split()
+    if not lef_files:
+        sys.exit("LEF_FILES is not set")
+    sizes = macro_sizes(lef_files)
+
+    text = place.read_text()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text).groups()]
+    setup = arguments.setup.read_text()
+    root = arguments.out
+
+    moved, note = move_pin(text, die)
+    write_case(root, "pin_side", "pins", note, {"place.def": moved, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
+
+    flipped, note = flip_macro(text, sizes)
+    write_case(root, "macro_orientation", "macros", note, {"place.def": flipped, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
+
+    crowded, note = cell_into_halo(text, sizes, dbu)
+    write_case(root, "cell_in_halo", "halo", note, {"place.def": crowded, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
+
+    broken, note = break_chain(text)
+    write_case(root, "broken_chain", "chains", note, {"place.def": broken, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
+
+    write_case(root, "unstitched", "chains", "chains not stitched yet", {"place.def": unstitched, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
+
+    layer = re.search(r"^set top_layer M(\d+)$", setup, re.M)
+    if not layer:
+        sys.exit(f"{arguments.setup} sets no top_layer")
+    higher = f"set top_layer M{int(layer.group(1)) + 1}"
+    write_case(root, "setup_top_layer", "layers", f"setup with {higher}",
+               {"place.def": place, "floorplan.def": floorplan, "setup.tcl": setup.replace(layer.group(0), higher)})
+
+    guide = arguments.build / "groute.guide"
+    if guide.is_file():
+        guides = guide.read_text()
+        first = re.search(r"^(-?\d+ -?\d+ -?\d+ -?\d+) M\d+$", guides, re.M)
+        raised = guides[: first.start()] + f"{first.group(1)} M{int(layer.group(1)) + 1}" + guides[first.end():]
+        write_case(root, "guide_layer", "layers", f"one guide on M{int(layer.group(1)) + 1}",
+                   {"place.def": place, "floorplan.def": floorplan, "setup.tcl": arguments.setup, "groute.guide": raised})
+
+    crowded, note = double_instances(floorplan.read_text())
+    write_case(root, "utilization", "utilization", note, {"place.def": place, "floorplan.def": crowded, "setup.tcl": arguments.setup})
+
+
+if __name__ == "__main__":
+    main()
