@@ -544,8 +544,10 @@ if {[dict exists $target synchronizers]} {
             }
         }
         set figure "$first_stages first stages on the chains, target $wanted"
-        if {$first_stages != $wanted || [llength $wrong]} {
+        if {[llength $wrong]} {
             report FAIL synchronizers "$figure: [first $wrong]"
+        } elseif {$first_stages != $wanted} {
+            report FAIL synchronizers $figure
         } else {
             report PASS synchronizers "$figure, each followed by its second stage"
         }

@@ -108,6 +108,47 @@ def double_instances(text):
     return text[:start] + f"COMPONENTS {count} ;" + body + "\n" + "\n".join(twins) + text[end:], f"{len(twins)} instances doubled"
 
 
+# the die grows east by a tenth
+def widen_die(text):
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
+    x0, y0, x1, y1 = (int(value) for value in match.groups())
+    wider = f"DIEAREA ( {x0} {y0} ) ( {x1 + (x1 - x0) // 10} {y1} ) ;"
+    return text[: match.start()] + wider + text[match.end():], f"die widened to {(x1 - x0) * 1.1 / 1000:.1f} um"
+
+
+# the last lane moves 6 um east, which widens the channel beside it
+def move_lane(text):
+    start, end, found = components(text)
+    lanes = [match for match in found if match.group(2) == "esu_lane"]
+    if not lanes:
+        sys.exit("no lane")
+    lane = max(lanes, key=lambda match: int(match.group(5)))
+    line = lane.group(0)
+    moved = line[: lane.start(5) - lane.start()] + f"{int(lane.group(5)) + 6000} {lane.group(6)} ) {lane.group(7)} ;"
+    return text[: lane.start()] + moved + text[lane.end():], f"{lane.group(1)} moved 6 um east"
+
+
+# the first partition scan input loses its top port
+def cut_partition_chain(text):
+    start, end = section(text, "NETS")
+    match = re.compile(r"^    - scan_in\[\d+\] \( PIN scan_in\[\d+\] \)([^;]*?)( \( (\S+) scan_in\[\d+\] \))", re.M).search(text, start, end)
+    if not match:
+        sys.exit("no partition scan input")
+    return text[: match.start(2)] + text[match.end(2):], f"scan input of {match.group(3)} cut from its port"
+
+
+# the second stage of a synchronizer trades names with the flop after it in its chain
+def reorder_synchronizer(text):
+    start, end = section(text, "NETS")
+    first = re.compile(r"\( (\S*stage2\S*) QN \)[^;]*?\( (\S+) SI \)").search(text, start, end)
+    if not first:
+        sys.exit("no synchronizer second stage followed by a flop")
+    second_stage, following = first.group(1), first.group(2)
+    swapped = re.sub(rf"(?<=[ (]){re.escape(second_stage)}(?=[ )])|(?<=[ (]){re.escape(following)}(?=[ )])",
+                     lambda match: following if match.group(0) == second_stage else second_stage, text)
+    return swapped, f"{second_stage} and {following} trade places"
+
+
 def write_case(root, name, item, note, files):
     folder = root / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -177,8 +218,16 @@ def main():
         write_case(root, "guide_layer", "layers", f"one guide on M{int(layer.group(1)) + 1}",
                    {"place.def": place, "floorplan.def": floorplan, "setup.tcl": arguments.setup, "groute.guide": raised})
 
-    crowded, note = double_instances(floorplan.read_text())
-    write_case(root, "utilization", "utilization", note, {"place.def": place, "floorplan.def": crowded, "setup.tcl": arguments.setup})
+    if arguments.level != "esu_top":
+        crowded, note = double_instances(floorplan.read_text())
+        write_case(root, "utilization", "utilization", note, {"place.def": place, "floorplan.def": crowded, "setup.tcl": arguments.setup})
+        return
+
+    for name, item, change in (("outline", "outline", widen_die), ("channel", "channels", move_lane),
+                               ("partition_chain", "partitions", cut_partition_chain),
+                               ("synchronizer_order", "synchronizers", reorder_synchronizer)):
+        changed, note = change(text)
+        write_case(root, name, item, note, {"place.def": changed, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
 
 
 if __name__ == "__main__":
