@@ -17,6 +17,14 @@ floorplan-selftest: $(addprefix floorplan-selftest-,$(CHECK_LEVELS))
 $(addprefix floorplan-selftest-,$(CHECK_LEVELS)): floorplan-selftest-%:
 	LEF_FILES="$(call floorplan_lefs,$*)" scripts/floorplan_selftest $* $(CHECKS_DIR)/floorplan/$*
 
+# The top's own items are also tried on a layout generated to the specification's die table, which
+# holds until the top itself is placed.
+TOP_FIXTURE := $(CHECKS_DIR)/floorplan/top_fixture
+floorplan-selftest-fixture:
+	python3 scripts/make_top_fixture.py --out $(TOP_FIXTURE)/layout
+	LEF_FILES="$(LEF_FILES) $(TOP_FIXTURE)/layout/esu_lane.lef $(TOP_FIXTURE)/layout/esu_mem.lef" \
+	    scripts/floorplan_selftest esu_top $(TOP_FIXTURE) $(TOP_FIXTURE)/layout
+
 # four-state reset simulation
 reset-sim:
 	SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/reset_sim $(CHECKS_DIR)/reset_sim/rtl
@@ -36,7 +44,7 @@ reset-sim-selftest:
 	done
 
 checks: floorplan-check reset-sim
-checks-selftest: floorplan-selftest reset-sim-selftest
+checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest
 
-.PHONY: floorplan-check floorplan-selftest reset-sim reset-sim-selftest checks checks-selftest \
+.PHONY: floorplan-check floorplan-selftest floorplan-selftest-fixture reset-sim reset-sim-selftest checks checks-selftest \
     $(addprefix floorplan-check-,$(CHECK_LEVELS)) $(addprefix floorplan-selftest-,$(CHECK_LEVELS))
