@@ -349,7 +349,7 @@ module esu_mem_tb;
     end
   end
 
-  // run helpers
+  // stimulus tasks
 
   task automatic tick();
     @(negedge clk);
