@@ -152,7 +152,7 @@ module esu_reset_tb;
     if (value !== level) begin
       errors++;
       if (errors <= 20)
-        $display("ERROR %0t clk edge %0d: %s is %b, expected %b", $realtime, clk_edges, name, value, level);
+        $display("ERROR %0.3f ns, clk edge %0d: %s is %b, expected %b", $realtime, clk_edges, name, value, level);
     end
   endfunction
 
