@@ -25,6 +25,7 @@ module esu_top_tb;
   localparam int ADDRESS_SCALE = 1;
   localparam int ADDRESS_BASE = 2;
   localparam int ADDRESS_STATUS = 3;
+  localparam int RACE_OFFSETS = 24;
 
   // clocks and resets
   real period_ns = 0.9375;
@@ -84,7 +85,7 @@ module esu_top_tb;
 
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9375;
-    period_units = longint'(period_ns * 10000.0 + 0.5);
+    period_units = longint'(period_ns * 10000.0);
     high_units = period_units / 2;
     forever begin
       #(real'(high_units) * 0.0001) clk = 1'b1;
@@ -117,6 +118,8 @@ module esu_top_tb;
   int reg_core_low_edges = 0;
   int reg_core_high_edges = 0;
   int reg_low_edges = 0;
+  realtime clk_rise_time = 0.0;
+  realtime sweep_phase = -1.0;
   bit reg_checks_on = 1'b0;
 
   // random numbers, the same in every simulator
@@ -167,6 +170,7 @@ module esu_top_tb;
   int record_beats_left [RING];
   bit record_closed [RING];
   result_t record_expected [RING][2];
+  logic [15:0] record_scale_taken [RING];
   longint record_accept_cycle [RING];
   longint record_result_cycle [RING];
   int header_count = 0;
@@ -189,6 +193,7 @@ module esu_top_tb;
 
   request_t edge_requests [$];
   int load_requests [$];
+  node_word_t word_requests [$];
   edge_beat_t edge_queue [$];
   node_word_t load_queue [$];
   int edge_gap_percent = 0;
@@ -325,7 +330,11 @@ module esu_top_tb;
       fail($sformatf("result id %h, expected %h (order or id)", data[143:128], record_header[r][79:64]));
     else if (reloaded(r))
       unchecked_count++;
-    else if (data !== record_expected[r][0] && (record_scales[r] == 1 || data !== record_expected[r][1]))
+    else if (data === record_expected[r][0])
+      record_scale_taken[r] = record_scale[r][0];
+    else if (record_scales[r] == 2 && data === record_expected[r][1])
+      record_scale_taken[r] = record_scale[r][1];
+    else
       fail($sformatf("destination %h: result %h, expected %h (scale %h)",
                      data[143:128], data[127:0], record_expected[r][0][127:0], record_scale[r][0]));
   endfunction
@@ -345,6 +354,7 @@ module esu_top_tb;
     load_queue.delete();
     edge_requests.delete();
     load_requests.delete();
+    word_requests.delete();
   endfunction
 
   // clk domain monitor and drivers
@@ -354,6 +364,7 @@ module esu_top_tb;
 
   always @(posedge clk) begin
     cycle++;
+    clk_rise_time = $realtime;
     if (cycle > watchdog_cycles)
       begin
         fail("watchdog expired");
@@ -425,7 +436,7 @@ module esu_top_tb;
         while (edge_queue.size() < 4 && edge_requests.size() > 0)
           expand_request(edge_requests.pop_front());
         while (load_queue.size() < 4 && load_requests.size() > 0)
-          load_queue.push_back(random_node(load_requests.pop_front()));
+          load_queue.push_back(next_load(load_requests.pop_front()));
 
         if (edge_valid && edge_ready === 1'b1 && edge_queue.size() > 0)
           void'(edge_queue.pop_front());
@@ -547,11 +558,22 @@ module esu_top_tb;
     return word;
   endfunction
 
+  function automatic node_word_t next_load(int special_percent);
+    if (special_percent < 0)
+      return word_requests.pop_front();
+    return random_node(special_percent);
+  endfunction
+
   // tests queue requests, and the driver expands them a few beats ahead,
   // because the simulator compiles every call of a generator separately
   task automatic push_loads(int count, int special_percent);
     repeat (count)
       load_requests.push_back(special_percent);
+  endtask
+
+  task automatic push_word(node_word_t word);
+    word_requests.push_back(word);
+    load_requests.push_back(-1);
   endtask
 
   task automatic push_beat(edge_beat_t beat);
@@ -631,6 +653,22 @@ module esu_top_tb;
     return beat;
   endfunction
 
+  // three reg_clk periods span sixteen clk periods exactly, so a sweep that starts
+  // every step at this phase meets the same clock crossing each time. at another
+  // clk period the phase drifts and the sweep cannot be trusted
+  task automatic align_clocks();
+    realtime phase;
+
+    @(posedge reg_clk);
+    while (longint'(($realtime - REG_PHASE_NS) / REG_PERIOD_NS) % 3 != 0)
+      @(posedge reg_clk);
+    phase = $realtime - clk_rise_time;
+    if (sweep_phase < 0.0)
+      sweep_phase = phase;
+    else if (phase - sweep_phase > 0.001 || sweep_phase - phase > 0.001)
+      fail($sformatf("clk phase at reg_clk moved by %0.4f ns, so the sweep has no fixed crossing", phase - sweep_phase));
+  endtask
+
   // waits
   task automatic wait_clk(int count);
     repeat (count) @(posedge clk);
@@ -679,6 +717,8 @@ module esu_top_tb;
   int access_address = 0;
   logic [31:0] access_data = '0;
   logic [31:0] access_result = '0;
+  bit raise_at_once = 1'b0;
+  int ack_hold_edges = 0;
 
   task automatic reg_access(input bit write, input int address, input logic [31:0] data,
                             output logic [31:0] read_data);
@@ -694,8 +734,13 @@ module esu_top_tb;
     int edges;
 
     wait (access_pending);
-    @(posedge reg_clk);
-    #(DRIVE_SKEW_NS);
+
+    // with raise_at_once the next request rises where reg_ack was seen low
+    if (!raise_at_once)
+      begin
+        @(posedge reg_clk);
+        #(DRIVE_SKEW_NS);
+      end
     if (access_write && access_address == ADDRESS_SCALE)
       begin
         scale_next = access_data[15:0];
@@ -715,6 +760,11 @@ module esu_top_tb;
     last_ack_edges = edges;
     if (edges >= 400)
       fail($sformatf("no reg_ack for access to 0x%0h", access_address));
+    repeat (ack_hold_edges)
+      begin
+        @(posedge reg_clk);
+        #(DRIVE_SKEW_NS);
+      end
     reg_req = 1'b0;
     reg_write = 1'b0;
     edges = 0;
@@ -840,18 +890,21 @@ module esu_top_tb;
   endtask
 
   // ids are global, reused from the start when the list runs out
-  task automatic push_listed(int degree, logic [15:0] id, int ids [$]);
+  task automatic push_sources(edge_beat_t header, int ids [$]);
     edge_beat_t beat;
 
-    beat = header_beat(degree, id);
-    push_beat(beat);
-    for (int b = 0; b < (degree + 3) / 4; b++)
+    push_beat(header);
+    for (int b = 0; b < (int'(header[94:86]) + 3) / 4; b++)
       begin
         beat = '0;
         for (int j = 0; j < 4; j++)
           beat[16 * j +: 16] = 16'(ids[(4 * b + j) % ids.size()]);
         push_beat(beat);
       end
+  endtask
+
+  task automatic push_listed(int degree, logic [15:0] id, int ids [$]);
+    push_sources(header_beat(degree, id), ids);
   endtask
 
   function automatic void window_ids(ref int ids [$], input int first, input int count);
@@ -929,6 +982,7 @@ module esu_top_tb;
   endtask
 
   task automatic test_errors();
+    int boundary_degrees [8] = '{256, 257, 258, 259, 260, 256, 260, 257};
     int nodes [$];
     int a;
     int b;
@@ -947,6 +1001,22 @@ module esu_top_tb;
     push_destination(257, 0, 512, 0, 0);
     push_destination(300, 0, 512, 0, 0);
     push_destination(511, 0, 512, 0, 0);
+    wait_drain(5000);
+    check_status(1);
+    clear_status();
+
+    // 64-beat boundary in both slots of each lane
+    foreach (boundary_degrees[i])
+      push_destination(boundary_degrees[i], 0, 512, 0, 0);
+    wait_drain(8000);
+    check_status(1);
+    clear_status();
+
+    // degree 300 cut short after exactly 64 and 65 beats
+    push_truncated(300, 64, 512);
+    push_destination(5, 0, 512, 0, 0);
+    push_truncated(300, 65, 512);
+    push_destination(3, 0, 512, 0, 0);
     wait_drain(5000);
     check_status(1);
     clear_status();
@@ -1016,6 +1086,149 @@ module esu_top_tb;
     check_status(1);
     reg_write_register(ADDRESS_STATUS, 32'h5);
     expect_register(ADDRESS_STATUS, 32'h10);
+
+    status_race();
+    check_status(1);
+  endtask
+
+  // a stray beat sets FRAME in each cycle around a STATUS read and then around a
+  // clear of FRAME. an error that the read misses in some cycle must survive the
+  // clear in that cycle, which is the case of an error and a clear in one cycle
+  task automatic status_race();
+    bit seen [RACE_OFFSETS];
+    bit kept [RACE_OFFSETS];
+    logic [31:0] data;
+    string seen_text;
+    string kept_text;
+
+    sweep_phase = -1.0;
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < RACE_OFFSETS; offset++)
+        begin
+          align_clocks();
+          fork
+            reg_access(1'(write), ADDRESS_STATUS, 32'h4, data);
+            begin
+              wait_clk(offset);
+              #(period_ns * 0.25);
+              push_beat(source_beat(16'd5, 16'd6, 16'd7, 16'd8));
+              while (pending_beats() > 0 || edge_valid)
+                @(posedge clk);
+            end
+          join
+          if (write == 0)
+            seen[offset] = data[FRAME_FLAG];
+          else
+            begin
+              reg_read(ADDRESS_STATUS, data);
+              kept[offset] = data[FRAME_FLAG];
+            end
+          reg_write_register(ADDRESS_STATUS, 32'h7);
+        end
+
+    seen_text = "";
+    kept_text = "";
+    for (int offset = 0; offset < RACE_OFFSETS; offset++)
+      begin
+        seen_text = {seen_text, seen[offset] ? "1" : "0"};
+        kept_text = {kept_text, kept[offset] ? "1" : "0"};
+        if (!seen[offset] && !kept[offset])
+          fail($sformatf("FRAME error %0d cycles into a STATUS access was neither read nor kept", offset));
+        if (offset > 0 && (seen[offset] && !seen[offset - 1] || kept[offset - 1] && !kept[offset]))
+          fail($sformatf("FRAME error %0d cycles into a STATUS access: outcome out of order", offset));
+      end
+    $display("FRAME error against a STATUS access, by cycle: read sees %s, clear keeps %s", seen_text, kept_text);
+    if (!seen[0] || seen[RACE_OFFSETS - 1] || kept[0] || !kept[RACE_OFFSETS - 1])
+      fail("the STATUS sweep does not cross the access");
+  endtask
+
+  // reads and writes alternating with no idle cycle between them. every access
+  // after the first is raised where reg_ack was seen low, and some keep reg_req
+  // high for a few cycles after reg_ack
+  task automatic register_sequence();
+    logic [31:0] value;
+    logic [15:0] scale;
+    logic [15:0] base;
+
+    reg_read(ADDRESS_SCALE, value);
+    scale = value[15:0];
+    base = model_base;
+    raise_at_once = 1'b1;
+    for (int i = 0; i < 36; i++)
+      begin
+        ack_hold_edges = random_range(0, 2);
+        value = random32();
+        case (i % 6)
+          0: begin
+               reg_write_register(ADDRESS_SCALE, value);
+               scale = value[15:0];
+             end
+          1: expect_register(ADDRESS_SCALE, {16'h0, scale});
+          2: begin
+               reg_write_register(ADDRESS_BASE, value);
+               base = value[15:0];
+             end
+          3: begin
+               reg_write_register(ADDRESS_SCALE, value);
+               scale = value[15:0];
+             end
+          4: expect_register(ADDRESS_BASE, {16'h0, base});
+          default: check_status(1);
+        endcase
+      end
+    expect_register(ADDRESS_SCALE, {16'h0, scale});
+    raise_at_once = 1'b0;
+    ack_hold_edges = 0;
+  endtask
+
+  // degree-1 headers every other cycle across an OUTPUT_SCALE write, in two
+  // sweeps one cycle apart. the scale taken must change once from old to new
+  task automatic scale_boundary();
+    node_word_t word;
+    int ids [$];
+    int first;
+    int old_count;
+    int new_count;
+    logic [15:0] new_scale;
+
+    word = random_node(0);
+    for (int b = 0; b < 16; b++)
+      word[8 * b +: 8] = (b % 3 == 0) ? 8'hb0 : 8'd100;
+    push_word(word);
+    wait_loads();
+    ids.push_back(int'(16'((load_pointer + WINDOW_NODES - 1) % WINDOW_NODES) + model_base));
+    sweep_phase = -1.0;
+    for (int shift = 0; shift < 2; shift++)
+      begin
+        new_scale = (model_scale == 16'h00c0) ? 16'h0100 : 16'h00c0;
+        first = header_count;
+        align_clocks();
+        fork
+          reg_write_register(ADDRESS_SCALE, {16'h0, new_scale});
+          begin
+            wait_clk(shift);
+            #(period_ns * 0.25);
+            for (int i = 0; i < 24; i++)
+              push_listed(1, 16'(16'h5200 + 24 * shift + i), ids);
+          end
+        join
+        wait_drain(3000);
+        old_count = 0;
+        new_count = 0;
+        for (int r = first; r < header_count; r++)
+          if (record_scale_taken[r % RING] == new_scale)
+            new_count++;
+          else
+            begin
+              old_count++;
+              if (new_count > 0)
+                fail($sformatf("header %0d of the scale sweep took the old scale after a header that took %h",
+                               r - first, new_scale));
+            end
+        $display("scale sweep %0d: %0d headers took the old value, %0d the new", shift, old_count, new_count);
+        if (old_count == 0 || new_count == 0)
+          fail("the scale sweep does not cross the write");
+      end
   endtask
 
   task automatic test_registers();
@@ -1046,6 +1259,8 @@ module esu_top_tb;
     expect_register(ADDRESS_STATUS, 32'h10);
     for (int address = 4; address < 16; address++)
       expect_register(address, 32'h0);
+
+    register_sequence();
 
     // a base write returns the load pointer to 0
     push_loads(100, 0);
@@ -1078,6 +1293,8 @@ module esu_top_tb;
     wait_drain(5000);
     result_ready_percent = 100;
     expect_register(ADDRESS_SCALE, 32'h300);
+
+    scale_boundary();
 
     // base write in mid-traffic, with only headers of degree 0 in its window
     for (int i = 0; i < 30; i++)
@@ -1369,7 +1586,9 @@ module esu_top_tb;
     int aligned;
     int first;
     int r;
+    int unchecked;
     edge_beat_t beat;
+    node_word_t word;
 
     watchdog_cycles = 40000;
     push_loads(WINDOW_NODES, 0);
@@ -1418,6 +1637,26 @@ module esu_top_tb;
     wait_drain(5000);
     if (unchecked_count == 0)
       fail("the reloaded destination was not recognized");
+
+    // the first source is reloaded between its two gathers with terms far above
+    // every score of pass one, so its pass-two weight is clamped to 255
+    first = load_pointer;
+    nodes.delete();
+    nodes.push_back(int'(16'(first) + model_base));
+    for (int n = 1; n < 128; n++)
+      nodes.push_back(int'(16'((first + random_range(1, WINDOW_NODES - 1)) % WINDOW_NODES) + model_base));
+    push_listed(128, 16'h4002, nodes);
+    wait_headers(header_count + 1, 200);
+    wait_clk(40);
+    word = random_node(0);
+    for (int h = 0; h < HEADS; h++)
+      word[128 + 16 * h +: 16] = 16'h44ff;
+    push_word(word);
+    unchecked = unchecked_count;
+    wait_loads();
+    wait_drain(3000);
+    if (unchecked_count != unchecked + 1)
+      fail("the destination whose score was lifted was not recognized as reloaded");
   endtask
 
   task automatic test_backpressure();
