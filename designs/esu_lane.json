@@ -54,7 +54,8 @@
       "+test=reset_transfer",
       "+test=ordering",
       "+test=backpressure",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/plan.rst",

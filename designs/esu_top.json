@@ -50,7 +50,8 @@
       "+test=reset_transfer",
       "+test=ordering",
       "+test=backpressure",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/plan.rst",

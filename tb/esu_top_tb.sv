@@ -26,6 +26,8 @@ module esu_top_tb;
   localparam int ADDRESS_BASE = 2;
   localparam int ADDRESS_STATUS = 3;
   localparam int RACE_OFFSETS = 24;
+  // lane 0 is idle again this long after the first result of the burst set-up
+  localparam int BURST_DELAY = 200;
 
   // clocks and resets
   real period_ns = 0.9375;
@@ -558,6 +560,33 @@ module esu_top_tb;
     return word;
   endfunction
 
+  // exponents 129 to 139 span the saturation of the conversion at 138. nodes of one
+  // group share each head's exponent and lie within eight mantissa steps
+  function automatic node_word_t group_node(int group);
+    node_word_t word;
+    logic [31:0] bits;
+
+    for (int i = 0; i < 4; i++)
+      word[32 * i +: 32] = random32();
+    for (int h = 0; h < HEADS; h++)
+      begin
+        bits = random32();
+        word[128 + 16 * h +: 16] = {bits[15], 8'(129 + (group + 3 * h) % 11), 7'(37 * group + 11 * h) ^ {4'd0, bits[2:0]}};
+      end
+    return word;
+  endfunction
+
+  // features that land on the rounding and saturation boundaries for the listed scales
+  function automatic node_word_t boundary_node();
+    logic [7:0] values [12] = '{8'h80, 8'h81, 8'h88, 8'hc0, 8'hfe, 8'hff, 8'h01, 8'h02, 8'h40, 8'h78, 8'h7e, 8'h7f};
+    node_word_t word;
+
+    word = random_node(0);
+    for (int b = 0; b < 16; b++)
+      word[8 * b +: 8] = values[random_range(0, 11)];
+    return word;
+  endfunction
+
   function automatic node_word_t next_load(int special_percent);
     if (special_percent < 0)
       return word_requests.pop_front();
@@ -697,6 +726,16 @@ module esu_top_tb;
       fail($sformatf("timeout with %0d beats queued and %0d destinations outstanding",
                      pending_beats(), header_count - result_count));
     wait_clk(2);
+  endtask
+
+  task automatic wait_results(int count, int limit);
+    while (result_count < count && limit > 0)
+      begin
+        @(posedge clk);
+        limit--;
+      end
+    if (limit == 0)
+      fail("result not returned");
   endtask
 
   task automatic wait_headers(int count, int limit);
@@ -953,6 +992,100 @@ module esu_top_tb;
              real'(edges) / real'(header_cycle[end_index] - header_cycle[begin_index]));
     if (figure == "edges_per_cycle")
       $display("FIGURE cycles %0d", cycle - first_cycle);
+  endtask
+
+  // lane 0 takes the first and the fifth destination, so lanes 1 to 3 end up with
+  // two long ones each. those draw every source from bank 0 and outlast lane 0 by
+  // far, and the degree-1 burst then goes to lane 0 alone
+  task automatic test_burst();
+    int degrees [8] = '{128, 256, 256, 256, 32, 256, 256, 256};
+    int ids [$];
+    int first;
+
+    first = header_count;
+    foreach (degrees[i])
+      begin
+        ids.delete();
+        for (int n = 0; n < degrees[i]; n++)
+          if (i == 4)
+            ids.push_back(int'(16'(8 * random_range(0, 255) + random_range(1, 7)) + model_base));
+          else
+            ids.push_back(int'(16'(8 * random_range(0, 255)) + model_base));
+        push_listed(degrees[i], 16'(16'h7000 + i), ids);
+      end
+    wait_results(first + 1, 20000);
+    wait_clk(BURST_DELAY);
+    for (int i = 0; i < 8; i++)
+      begin
+        ids.delete();
+        ids.push_back(int'(16'(8 * random_range(0, 255) + random_range(1, 7)) + model_base));
+        push_listed(1, 16'(16'h7100 + i), ids);
+      end
+    wait_drain(20000);
+  endtask
+
+  // destination terms mirror one of their sources with the sign turned, so that
+  // scores fall on both sides of zero. with one source, or one twice, each
+  // output of the boundary part is the feature times S / 256
+  task automatic test_arithmetic();
+    logic [15:0] scales [15] = '{16'h0100, 16'h0000, 16'h0080, 16'h00fe, 16'h00ff, 16'h0101, 16'h010f, 16'h0110,
+                                 16'h01fa, 16'h01fe, 16'h01ff, 16'h0202, 16'h03fe, 16'h8000, 16'hffff};
+    int first;
+    int group;
+    int degree;
+    int ids [$];
+    edge_beat_t header;
+    logic [15:0] term;
+
+    watchdog_cycles = 40000;
+
+    // terms around the saturation of the conversion
+    first = load_pointer;
+    for (int n = 0; n < 128; n++)
+      push_word(group_node(n / 8));
+    wait_loads();
+    for (int i = 0; i < 128; i++)
+      begin
+        group = random_range(0, 15);
+        degree = random_range(2, 8);
+        ids.delete();
+        for (int j = 0; j < degree; j++)
+          ids.push_back(int'(16'(first + 8 * group + random_range(0, 7)) + model_base));
+        header = header_beat(degree, 16'(16'h6000 + i));
+        for (int h = 0; h < HEADS; h++)
+          begin
+            term = source_term(memory[11'(16'(ids[random_range(0, degree - 1)]) - model_base)], h);
+            term[15] = ~term[15];
+            term[2:0] = 3'(random32());
+            if (chance(25))
+              term[14:7] = 8'(random_range(130, 138));
+            header[16 * h +: 16] = term;
+          end
+        push_sources(header, ids);
+      end
+    wait_drain(8000);
+
+    // outputs at the rounding and saturation boundaries
+    first = load_pointer;
+    for (int n = 0; n < 16; n++)
+      push_word(boundary_node());
+    wait_loads();
+    foreach (scales[s])
+      begin
+        reg_write_register(ADDRESS_SCALE, {16'h0, scales[s]});
+        for (int i = 0; i < 16; i++)
+          begin
+            ids.delete();
+            ids.push_back(int'(16'(first + random_range(0, 15)) + model_base));
+            if (chance(20))
+              ids.push_back(ids[0]);
+            else if (chance(20))
+              ids.push_back(int'(16'(first + random_range(0, 15)) + model_base));
+            push_listed(ids.size(), 16'(16'h6100 + 16 * s + i), ids);
+          end
+        wait_drain(3000);
+      end
+    check_status(1);
   endtask
 
   task automatic test_latency();
@@ -1749,7 +1882,11 @@ module esu_top_tb;
 
     case (test_name)
       "workload": test_rate(520, 1, 256, "edges_per_cycle");
-      "low_degree": test_rate(900, 8, 32, "edges_per_cycle_low_degree");
+      "low_degree":
+        begin
+          test_rate(900, 8, 32, "edges_per_cycle_low_degree");
+          test_burst();
+        end
       "latency": test_latency();
       "errors": test_errors();
       "regs": test_registers();
@@ -1758,6 +1895,7 @@ module esu_top_tb;
       "ordering": test_ordering();
       "backpressure": test_backpressure();
       "mixed": test_mixed();
+      "arithmetic": test_arithmetic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
