@@ -24,8 +24,11 @@ set_load 5 [all_outputs]
 # port budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget [expr {0.60 * $period}]
-set output_budget [expr {0.55 * $period}]
+
+# Each boundary path keeps 317.5 ps inside this level, and the launching level and the route take the
+# other 590 ps of the period less uncertainty.
+set input_budget 590
+set output_budget 590
 
 # gather requests from the lane issue registers, north
 set_input_delay {*}$outside -max $input_budget [get_ports gather_req_*]
