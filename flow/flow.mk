@@ -46,15 +46,17 @@ build/%/groute.odb: build/%/place.odb flow/lib/groute.tcl
 	$(call stage,$*,groute)
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb
 
-# pictures
-image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_FILE=$(2) openroad -no_init -exit flow/lib/image.tcl > /dev/null 2>&1
+# pictures, cut to 32 colours to keep them small
 doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
 	@mkdir -p $(@D)
-	$(call image,build/$*/place.def,$@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ \
+	    openroad -no_init -exit flow/lib/image.tcl > build/$*/logs/place_image.log 2>&1
+	convert $@ -colors 32 PNG8:$@
 doc/images/%_congestion.png: build/%/place.odb flow/lib/congestion_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ \
 	    openroad -no_init -exit flow/lib/congestion_image.tcl > build/$*/logs/congestion_image.log 2>&1
+	convert $@ -colors 32 PNG8:$@
 
 # targets
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))

@@ -8,14 +8,14 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -allow_congestion -congestion_iterations 1
 
 # the heat map fills only at the first drawing, so it is drawn twice
-save_image -width 1400 \
+save_image -width 700 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {{Heat Maps/Routing Congestion} true} \
     $::env(IMAGE_FILE)
-save_image -width 1400 \
+save_image -width 700 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
