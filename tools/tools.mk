@@ -8,7 +8,7 @@ PNR_RUN := $(PNR) -no_init -exit
 # synthesis
 build/%/synth.v: tools/synth.tcl
 	@mkdir -p $(@D)/logs
-	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=constraints/$*.func.sdc \
+	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=constraints/$*.func.sdc $($*_SYNTH_ENV) \
 	    $(SYNTH) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/logs/synth.log
 
