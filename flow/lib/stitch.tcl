@@ -43,14 +43,20 @@ proc walk_order {flops width} {
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# A synchronizer's first stage may go anywhere in a chain but last, where it would drive scan_out.
-set first_stage {*.stage1*}
+# A synchronizer's second stage follows its first in the chain, so that the first stage drives that one
+# flop only and no chain ends on it.
+proc second_stage {block inst} {
+    if {![string match {*.stage1*} [$inst getName]]} { return NULL }
+    $block findInst [string map {.stage1 .stage2} [$inst getName]]
+}
 
 dict for {clock bits} $scan_chains {
     if {![dict exists $domains $clock]} { fail "no scan flops on clock $clock" }
     set flops [lmap item [lsort -integer -index 0 [lmap inst [dict get $domains $clock] {
         list [lindex [$inst getLocation] 0] $inst
     }]] { lindex $item 1 }]
+    set seconds [lmap inst $flops { set second [second_stage $block $inst]; if {$second eq "NULL"} continue; set second }]
+    set flops [lmap inst $flops { if {$inst in $seconds} continue; set inst }]
     set count [llength $bits]
     set total [llength $flops]
     for {set chain 0} {$chain < $count} {incr chain} {
@@ -58,9 +64,10 @@ dict for {clock bits} $scan_chains {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
         set order [walk_order [lrange $flops $first $last] $walk_width]
-        if {[string match $first_stage [[lindex $order end] getName]]} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-        }
+        set order [concat {*}[lmap inst $order {
+            set second [second_stage $block $inst]
+            expr {$second eq "NULL" ? [list $inst] : [list $inst $second]}
+        }]]
 
         set scan_in [$block findBTerm "scan_in\[$bit\]"]
         set scan_out [$block findBTerm "scan_out\[$bit\]"]
