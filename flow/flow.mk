@@ -5,10 +5,11 @@ KIT_LEF := $(PLATFORM_DIR)/lef
 VT_TAGS := R L
 cell_libs = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
     OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group)))
-MACROS := fakeram_256x128 fakeram_256x64
+MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
 export SLOW_LIB_FILES := $(call cell_libs,SS)
 export FAST_LIB_FILES := $(call cell_libs,FF)
+export TYPICAL_LIB_FILES := $(call cell_libs,TT)
 export LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(KIT_LEF)/$(macro).lef)
 
@@ -17,7 +18,7 @@ export LEF_FILES := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # levels
-LEVELS := esu_mem
+LEVELS := esu_mem esu_lane esu_top
 esu_mem_TOP := esu_mem
 esu_mem_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_sram_feature.sv rtl/esu_sram_term.sv $(sort $(wildcard rtl/esu_mem*.sv))
 esu_mem_CLOCKS := clk
@@ -25,11 +26,36 @@ esu_mem_KEEP := esu_mem_select esu_mem_bank esu_mem_port
 
 build/esu_mem/synth.v: $(esu_mem_RTL) constraints/esu_mem.func.sdc flow/flow.mk
 
+esu_lane_TOP := esu_lane
+esu_lane_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_sram_replay.sv rtl/esu_weight_table.sv rtl/esu_bf16_to_fixed.sv \
+    $(sort $(wildcard rtl/esu_lane*.sv))
+esu_lane_CLOCKS := clk
+
+build/esu_lane/synth.v: $(esu_lane_RTL) constraints/esu_lane.func.sdc flow/flow.mk
+
+# The top reads the partitions as macros, by their abstracts and a timing view for each corner, which
+# the stages get in their environment.
+PARTITIONS := esu_lane esu_mem
+esu_top_TOP := esu_top
+esu_top_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_reset.sv rtl/esu_reg_front.sv rtl/esu_regs.sv \
+    rtl/esu_ingress.sv rtl/esu_load_stage.sv rtl/esu_egress.sv rtl/esu_top.sv
+esu_top_CLOCKS := clk reg_clk
+partition_views = $(foreach level,$(PARTITIONS),build/$(level)/$(level)$(1))
+
+build/esu_top/synth.v: $(esu_top_RTL) constraints/esu_top.func.sdc flow/flow.mk $(call partition_views,.lef) \
+    $(call partition_views,_slow.lib)
+
+esu_top_SYNTH_ENV = MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(call partition_views,_slow.lib)" \
+    LEF_FILES="$(LEF_FILES) $(call partition_views,.lef)"
+esu_top_ENV = LEF_FILES="$(LEF_FILES) $(call partition_views,.lef)" \
+    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call partition_views,_slow.lib)" \
+    FAST_LIB_FILES="$(FAST_LIB_FILES) $(call partition_views,_fast.lib)"
+
 # layout stages, each from the database of the one before
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
 stage = @mkdir -p build/$(1)/logs; \
-    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc \
-    $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) $($(1)_ENV) \
+    $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(2)$(if $(3),_$(3)).log 2>&1 || { tail -30 build/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
 
 build/%/floorplan.odb: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB)
 	$(call stage,$*,floorplan)
@@ -44,17 +70,30 @@ build/%/place.odb: build/%/stitch.odb flow/lib/place.tcl
 build/%/place.v: build/%/place.odb ;
 build/%/groute.odb: build/%/place.odb flow/lib/groute.tcl
 	$(call stage,$*,groute)
+
+# partition abstracts, one session a corner
+define abstract_rules
+build/$(1)/$(1).lef: build/$(1)/place.odb flow/lib/abstract.tcl
+	$$(call stage,$(1),abstract,slow)
+	$$(call stage,$(1),abstract,fast)
+	$$(call stage,$(1),abstract,typical)
+build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typical.lib: build/$(1)/$(1).lef ;
+$(1)-abstract: build/$(1)/$(1).lef
+.PHONY: $(1)-abstract
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb
 
 # pictures, cut to 32 colours to keep them small
 doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ $($*_ENV) \
 	    openroad -no_init -exit flow/lib/image.tcl > build/$*/logs/place_image.log 2>&1
 	convert $@ -colors 32 PNG8:$@
 doc/images/%_congestion.png: build/%/place.odb flow/lib/congestion_image.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ $($*_ENV) \
 	    openroad -no_init -exit flow/lib/congestion_image.tcl > build/$*/logs/congestion_image.log 2>&1
 	convert $@ -colors 32 PNG8:$@
 

@@ -1,0 +1,46 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+source flow/$level/setup.tcl
+source flow/lib/checks.tcl
+
+# A session holds one corner, or the fast view takes the slow corner's clock to output.
+foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty $lib }
+read_db $build/place.odb
+
+# The view is timed without driving cells, which it would count into every arc, the clock's too.
+set file [open $::env(SDC_FILE)]
+set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell}]
+close $file
+set file [open $build/abstract.sdc w]
+puts $file [join $lines \n]
+close $file
+check_sdc_names $build/abstract.sdc
+source $platform/setRC.tcl
+
+# timing view
+estimate_parasitics -placement
+write_timing_model -library_name ${top}_$corner $build/${top}_$corner.lib
+
+# abstract
+# Layers up to the top signal layer are blocked whole, so that the level above never routes into the
+# partition. Above it only the supply straps remain, as pins, and the tracks between them stay free.
+write_abstract_lef -bloat_occupied_layers $build/abstract_blocked.lef
+set top_index [string range $top_layer 1 end]
+set file [open $build/abstract_blocked.lef]
+set kept {}
+set obstruction 0
+set skip 0
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
+    if {$obstruction && [regexp {^\s*END\s*$} $line]} { set obstruction 0; set skip 0 }
+    if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set skip [expr {[regexp {^M(\d+)$} $layer -> index] && $index > $top_index}]
+    }
+    if {!$skip} { lappend kept $line }
+}
+close $file
+set file [open $build/$top.lef w]
+puts -nonewline $file [join $kept \n]
+close $file
