@@ -127,6 +127,12 @@ Tried and not kept, each against the final floorplan or the one before it:
    * - M6 reduction of 15% in place of 25%
      - +72.0
      - 406
+   * - response registers moved after global placement to a height by bit, over the whole core
+     - -150.4
+     - 1,546
+   * - the same over the upper 60% of the core
+     - -68.2
+     - 1,905
 
 The last row is not a fix. It only shows that the detailed router would have
 the tracks, as GRT-9010 also says.
@@ -134,11 +140,14 @@ the tracks, as GRT-9010 also says.
 Next
 ----
 
-The crossing wires have to spread over the column height. The bank data
-registers, the selects and the response registers of a bit would need to
-stand at the height of that bit's SRAM pins, with only the response output
-running north inside the lane's channel, which the 590 ps output budget
-allows.
+The crossing wires have to spread over the column height. Spreading the
+response registers by bit over the core height halves the overflow, but the
+placed crossbar paths then miss by up to 150 ps, because repair leaves weak
+repeaters on the 250 um east-west runs (a BUFx2 at 220 ps of slew on the
+worst one). The next try is that spread with the selects placed by bit as
+well and stronger repeaters on the crossing words, with only the response
+outputs running north inside the lane's channel, which the 590 ps output
+budget allows.
 
 Not checked
 -----------
