@@ -106,8 +106,9 @@ pdngen
 
 # pins
 # Edge stream and results level with the lane row, the load port level with the memory partition. On the
-# north edge the register port and the resets take the west third, beside the register front end, the
-# scan ports the east third, and clk stands over the channel between lanes 1 and 2.
+# north edge the register port and the resets take the west third, beside the register front end, and
+# clk stands over the channel between lanes 1 and 2. The scan ports are left free, so that each stands
+# over the partition whose chain it carries, because in func their paths have only 375 ps.
 set edge_stream [lmap port [get_ports edge_*] { get_name $port }]
 set load_port [lmap port [get_ports load_*] { get_name $port }]
 set results [lmap port [get_ports result_*] { get_name $port }]
@@ -120,5 +121,5 @@ set_io_pin_constraint -pin_names $load_port -region left:$core_margin-$memory_to
 set_io_pin_constraint -pin_names $results -region right:$lane_y-$lane_top
 set_io_pin_constraint -pin_names $register_port -region top:$core_margin-$third
 set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
-set_io_pin_constraint -pin_names $scan -region top:[expr {2 * $third}]-[expr {$die_width - $core_margin}]
+set_io_pin_constraint -pin_names $scan -region top:*
 place_pins -hor_layers M4 -ver_layers M5
