@@ -14,7 +14,7 @@ build/%/synth.v: tools/synth.tcl
 
 # equivalence of the placed netlist with the RTL
 build/%/eqcheck.pass: build/%/place.v tools/eqcheck.sh
-	tools/eqcheck.sh $($*_TOP) build/$* "$($*_RTL)" build/$*/place.v "$($*_CLOCKS)"
+	$($*_ENV) tools/eqcheck.sh $($*_TOP) build/$* "$($*_RTL)" build/$*/place.v "$($*_CLOCKS)"
 	@touch $@
 
 # simulation of a bench from a file list
