@@ -41,15 +41,17 @@ esu_top_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_reset.sv rtl/esu_re
     rtl/esu_ingress.sv rtl/esu_load_stage.sv rtl/esu_egress.sv rtl/esu_top.sv
 esu_top_CLOCKS := clk reg_clk
 partition_views = $(foreach level,$(PARTITIONS),build/$(level)/$(level)$(1))
+# Tools that run in a folder of their own, and the equivalence checker that refuses links, get real paths.
+partition_files = $(foreach level,$(PARTITIONS),$(realpath build)/$(level)/$(level)$(1))
 
 build/esu_top/synth.v: $(esu_top_RTL) constraints/esu_top.func.sdc flow/flow.mk $(call partition_views,.lef) \
     $(call partition_views,_slow.lib)
 
-esu_top_SYNTH_ENV = MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(call partition_views,_slow.lib)" \
-    LEF_FILES="$(LEF_FILES) $(call partition_views,.lef)"
-esu_top_ENV = LEF_FILES="$(LEF_FILES) $(call partition_views,.lef)" \
-    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call partition_views,_slow.lib)" \
-    FAST_LIB_FILES="$(FAST_LIB_FILES) $(call partition_views,_fast.lib)"
+esu_top_SYNTH_ENV = MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(call partition_files,_slow.lib)" \
+    LEF_FILES="$(LEF_FILES) $(call partition_files,.lef)"
+esu_top_ENV = LEF_FILES="$(LEF_FILES) $(call partition_files,.lef)" \
+    SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call partition_files,_slow.lib)" \
+    FAST_LIB_FILES="$(FAST_LIB_FILES) $(call partition_files,_fast.lib)"
 
 # layout stages, each from the database of the one before
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
