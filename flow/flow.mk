@@ -40,6 +40,7 @@ esu_top_TOP := esu_top
 esu_top_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_reset.sv rtl/esu_reg_front.sv rtl/esu_regs.sv \
     rtl/esu_ingress.sv rtl/esu_load_stage.sv rtl/esu_egress.sv rtl/esu_top.sv
 esu_top_CLOCKS := clk reg_clk
+esu_top_IMAGE_WIDTH := 2400
 partition_views = $(foreach level,$(PARTITIONS),build/$(level)/$(level)$(1))
 # Tools that run in a folder of their own, and the equivalence checker that refuses links, get real paths.
 partition_files = $(foreach level,$(PARTITIONS),$(realpath build)/$(level)/$(level)$(1))
@@ -90,7 +91,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # pictures, cut to 32 colours to keep them small
 doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ $($*_ENV) \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ IMAGE_WIDTH=$($*_IMAGE_WIDTH) $($*_ENV) \
 	    openroad -no_init -exit flow/lib/image.tcl > build/$*/logs/place_image.log 2>&1
 	convert $@ -colors 32 PNG8:$@
 doc/images/%_congestion.png: build/%/place.odb flow/lib/congestion_image.tcl
