@@ -15,7 +15,7 @@ help:
 	@echo "make model       protocol models"
 
 # function checks
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants
 signoff_out = build/signoff/$(1)-$(2)
 
 function: $(addprefix function-,$(LEVELS_ALL))
@@ -31,6 +31,19 @@ early: $(addprefix early-,$(LEVELS_ALL))
 early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(call signoff_out,$*,early)
 
-ci: function esu_mem-place esu_mem-eqcheck early
+# generated weight table matches its generator
+weight-table-check:
+	python3 model/weight_table.py --check
 
-.PHONY: help function early ci
+# every landing: function checks at each level, the memory partition through
+# placement with its equivalence proof, constraints before routing, and the
+# floorplan and scan targets
+ci:
+	$(MAKE) function
+	$(MAKE) weight-table-check
+	$(MAKE) esu_mem-place esu_mem-eqcheck
+	$(MAKE) floorplan-check-esu_mem floorplan-selftest-esu_mem
+	$(MAKE) early
+	@echo "ci: every step passed"
+
+.PHONY: help function early ci weight-table-check
