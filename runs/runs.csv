@@ -1,3 +1,6 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 esu_mem_place,esu_mem,place,57.6,0,-6.6,,,19310,0ba30bd
 esu_mem_groute,esu_mem,groute,-207.7,-5057.2,-6.7,3365,,19310,0ba30bd
+esu_lane_place,esu_lane,place,23.6,0,-9.4,,,4204,8d0086a
+esu_top_place_scan_east,esu_top,place,-69.9,-597.5,-10.0,,,77071,e7457ef
+esu_top_place,esu_top,place,25.9,0,-7.5,,,77036,8d0086a
