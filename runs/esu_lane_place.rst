@@ -110,10 +110,20 @@ cells of the constraints. They rest on ideal clocks and estimated wires, and
 the SRAM's arcs come from its typical view, so every figure the top takes
 from them is an estimate.
 
+Global route
+------------
+
+One global route was run after placement (``make esu_lane-groute``, with
+M2 to M5 reduced by 25%). It has no overflow, and setup on its parasitics is
+WNS +22.2 ps with TNS 0::
+
+    Total           744004        202969           27.28%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (33.1, 68.4) (35.3, 70.7) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
+
 Not checked
 -----------
 
 Hold is not repaired before the clock tree. 166 of the output ports have no
-buffer (RSZ-9982), which the sign-off check electrical will ask for. Global
-route, the clock tree, IR drop and every sign-off check past the early run
-were not run.
+buffer (RSZ-9982), which the sign-off check electrical will ask for. The
+clock tree, detailed routing, IR drop and every sign-off check past the early
+run were not run.

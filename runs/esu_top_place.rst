@@ -127,6 +127,22 @@ the whole height of the east column, away from the result pins, and the load
 stage's write data took over 900 ps of wire and repeaters to reach the
 memory partition.
 
+Global route
+------------
+
+One global route was run after placement (``make esu_top-groute``, with M2
+to M7 reduced by 25%). It overflows by 78 tracks, in single gcells scattered
+over the columns, the channel over the memory partition and the north
+channel, and the flow stops there. Setup on its parasitics is WNS -86.5 ps
+and TNS -7,662 ps. The five worst paths run from lane 3's result port into the
+reorder entries of the egress.
+
+::
+
+    M6              636241        207862           32.67%             1 /  0 / 19
+    M7             1415387        131119            9.26%             0 /  1 / 29
+    Total          3214090        697907           21.71%             3 /  2 / 78
+
 Not checked
 -----------
 
@@ -143,5 +159,5 @@ once, on a north channel set to 20 um::
 The early sign-off run with signoff/esu_top.toml stops, because that file
 does not yet name the lanes and the memory partition as macros with their
 abstracts and views. With a local copy that does, lock, placement, sdc,
-constrained and exceptions pass on build/esu_top/place.def. Global route, the
-clock tree, IR drop and the other sign-off checks were not run.
+constrained and exceptions pass on build/esu_top/place.def. The clock tree,
+detailed routing, IR drop and the other sign-off checks were not run.
