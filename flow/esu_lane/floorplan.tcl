@@ -63,7 +63,7 @@ set_io_pin_constraint -pin_names $gather -region bottom:$gather_start-[expr {$ga
 set_io_pin_constraint -pin_names $gather -group -order
 
 # dispatch, control and result pins, north
-# The dispatch bus arrives from the ingress in the west, results leave for the egress in the east.
+# The dispatch bus arrives from the ingress in the west, and results leave for the egress in the east.
 set dispatch [lmap port [get_ports {dsp_*}] { get_name $port }]
 set control [lmap port [get_ports {clk rst_n scan_*}] { get_name $port }]
 set result [lmap port [get_ports {out_*}] { get_name $port }]
