@@ -4,7 +4,7 @@ load_stage place
 
 set reports $build/reports
 file mkdir $reports
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_routing_capacity
 tee -variable log [list global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt -verbose]
 write_guides $build/groute.guide
 

@@ -4,7 +4,7 @@ load_stage stitch
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -5,7 +5,8 @@ load_stage floorplan
 # scan flops
 # Every DFFHQN flop is rebuilt as the SDFH cell of the same size and threshold, keeping its name. Both have
 # only QN, so the function stays. swapMaster refuses a master with more pins.
-# The scan inputs are wired by the stitch after global placement.
+# The scan inputs are wired by the stitch after global placement. A flop placed at the floorplan keeps
+# its place.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -23,6 +24,11 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm SE] connect $scan_enable
     set region [$inst getRegion]
     if {$region ne "NULL"} { $region addInst $scan_flop }
+    if {[$inst isPlaced]} {
+        $scan_flop setLocation {*}[$inst getLocation]
+        $scan_flop setOrient [$inst getOrient]
+        $scan_flop setPlacementStatus [$inst getPlacementStatus]
+    }
     odb::dbInst_destroy $inst
     $scan_flop rename $name
     incr swapped

@@ -10,6 +10,9 @@ define_corners slow fast
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty -corner slow $lib }
 foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty -corner fast $lib }
 
+# defaults that a level may change
+set max_wire_length 0
+set layer_adjustments {}
 source flow/$level/setup.tcl
 source flow/lib/checks.tcl
 
@@ -35,4 +38,11 @@ proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
     write_def $build/$stage.def
+}
+
+# global routing capacity, with the level's own changes
+proc set_routing_capacity {} {
+    global top_layer layer_adjustments
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+    foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 }
