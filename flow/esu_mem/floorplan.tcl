@@ -91,6 +91,99 @@ foreach region $pair_regions {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
+# bit slices
+# Bit i of the crossbar is held at height i / 192 of the core: the bank data registers and their
+# inverters beside their SRAMs, the selects in the channels of pairs 1 and 2, and each lane's OR and
+# response register in its own channel. Left free, the response registers follow their pins north, and
+# the placer gathers the selects at the ends of their channels, so the words cross the SRAM columns in a
+# few bands. The cells are held through global placement only.
+set row_height 0.27
+set site_width 0.054
+set slice_pitch [expr {($core_height - $row_height) / 192.0}]
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# Cells pack outwards from the channel's edges for the two banks and from its middle for the rest.
+set cursors {}
+proc hold {inst bit} {
+    global block dbu core_margin pair_width column_inset macro_halo site_width slice_pitch row_height row_orient cursors
+    set name [$inst getName]
+    if {[regexp {^bank\\\[(\d+)\\\]\.} $name -> bank]} {
+        set pair [expr {$bank / 2}]
+        set side [expr {$bank % 2 ? "right" : "left"}]
+    } elseif {[regexp {^lane\\\[(\d+)\\\]\.u_port[./]} $name -> pair]} {
+        set side middle
+    } elseif {[regexp {\.u_(west|east)_select[./]} $name -> half]} {
+        set pair [expr {$half eq "west" ? 1 : 2}]
+        set side middle
+    } else {
+        return 0
+    }
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set row [expr {round(($bit + 0.5) * $slice_pitch / $row_height)}]
+    set left [expr {$core_margin + $pair * $pair_width + $column_inset + 16.72 + $macro_halo + 1.0}]
+    set right [expr {$core_margin + ($pair + 1) * $pair_width - $column_inset - 16.72 - $macro_halo - 1.0}]
+    set key $pair,$row,$side
+    if {![dict exists $cursors $key]} {
+        dict set cursors $key [dict get [dict create left $left right $right middle [expr {($left + $right) / 2}]] $side]
+    }
+    set x [dict get $cursors $key]
+    if {$side eq "right"} {
+        set x [expr {$x - $width}]
+        dict set cursors $key [expr {$x - $site_width}]
+    } else {
+        dict set cursors $key [expr {$x + $width + $site_width}]
+    }
+    set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
+    set y [expr {round(($core_margin + $row * $row_height) * $dbu)}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation [expr {round($x * $dbu)}] $y
+    $inst setPlacementStatus FIRM
+    return 1
+}
+
+# logic between the bank data registers and a response register, through nets of a word bit alone
+proc slice_logic {register} {
+    set cells {}
+    set front [list $register]
+    while {[llength $front]} {
+        set next {}
+        foreach cell $front {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getITerms]] > 9} continue
+                foreach pin [$net getITerms] {
+                    if {![$pin isOutputSignal]} continue
+                    set driver [$pin getInst]
+                    if {[regexp {^(DFF|SDF|ICG|fakeram)} [[$driver getMaster] getName]] || $driver in $cells} continue
+                    lappend cells $driver
+                    lappend next $driver
+                }
+            }
+        }
+        set front $next
+    }
+    return $cells
+}
+
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^bank\\\[\d+\\\]\.u_bank\.(feature|term)_data\\\[(\d+)\\\]} [$inst getName] -> half bit]} {
+        incr held [hold $inst [expr {$half eq "term" ? $bit + 128 : $bit}]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^lane\\\[\d+\\\]\.u_port\.gather_rsp_data\\\[(\d+)\\\]} [$inst getName] -> bit]} continue
+    incr held [hold $inst $bit]
+    foreach cell [slice_logic $inst] {
+        if {[$cell getPlacementStatus] ne "FIRM"} { incr held [hold $cell $bit] }
+    }
+}
+puts "bit slices: $held cells held"
+
 # power grid
 # M1 and M2 rails join the M7 straps by via stacks, so that M3 to M6 stay free for the crossbar.
 # Over the SRAMs, M5 stripes pick up the M4 supply pins and a few M6 stripes carry them to the straps.

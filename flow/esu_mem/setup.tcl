@@ -16,4 +16,15 @@ set lane_pitch 87.0
 set scan_chains {clk {0 1 2 3 4}}
 
 # placement
+# The crossing words run up to 250 um east-west. Repeaters every 80 um keep their slew and the detours
+# of the global route within what repair at placement saw.
 set place_density 0.6
+set max_wire_length 80
+
+# global route
+# The usual 25% reduction stands for tracks lost to pin access and to vias from the layers below. Over the
+# SRAM columns M6 has neither, as the SRAMs obstruct M1 to M4 and every wire there only crosses, so M6
+# keeps 10% for the router's own detours. It is set for the whole partition, because a region adjustment
+# leaves one track on the gcell edges along the region's east side, which walls the columns off. The
+# channels fit within 25% on their own.
+set layer_adjustments {M6 0.10}
