@@ -6,3 +6,8 @@ esu_top_place_scan_east,esu_top,place,-69.9,-597.5,-10.0,,,77071,e7457ef
 esu_top_place,esu_top,place,25.9,0,-7.5,,,77036,8d0086a
 esu_lane_groute,esu_lane,groute,22.2,0,-9.5,0,,4204,8d0086a
 esu_top_groute,esu_top,groute,-86.5,-7662.3,-8.1,78,,77036,8d0086a
+esu_mem_groute_held_registers,esu_mem,groute,-41.4,-89.6,-6.7,6517,,19479,
+esu_mem_groute_held_slices,esu_mem,groute,45.4,0,-6.7,5767,,19402,
+esu_mem_groute_slices_m6_25,esu_mem,groute,,,,23,,19402,
+esu_mem_place_slices,esu_mem,place,27.7,0,-6.6,,,19402,34d4833
+esu_mem_groute_slices,esu_mem,groute,59.7,0,-6.7,0,,19402,34d4833
