@@ -22,7 +22,7 @@ source $platform/openRoad/make_tracks.tcl
 # edge next to the gather pins, where the issue and response registers are.
 set replay [lindex [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }] 0]
 if {$replay eq ""} { fail "no replay SRAM in the netlist" }
-place_macro -macro_name [$replay getName] -location [list $core_margin $core_margin] -orientation MY -exact
+place_macro -macro_name [$replay getName] -location [list $core_margin $core_margin] -orientation MY
 $replay setPlacementStatus FIRM
 
 # rows and taps
