@@ -59,7 +59,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "esu_lane",
+    "esu_mem"
   ],
   "platform": "asap7",
   "flow": {
