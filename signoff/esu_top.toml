@@ -1,6 +1,11 @@
 include = "signoff/esu_top.limits.toml"
 design = "designs/esu_top.json"
 
+# The partitions' views are read from each level's build. A run of the function checks needs none of
+# them, so a clean copy passes there before any layout exists.
+[vars]
+views = "build"
+
 [files]
 synth = "build/esu_top/synth.v"
 def = "build/esu_top/final.def"
@@ -18,6 +23,19 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# hardened partitions
+[[macro]]
+name = "esu_lane"
+lef = "$views/esu_lane/esu_lane.lef"
+gds = "$views/esu_lane/final.gds"
+lib = { slow = "$views/esu_lane/esu_lane_slow.lib", typical = "$views/esu_lane/esu_lane_typical.lib", fast = "$views/esu_lane/esu_lane_fast.lib" }
+
+[[macro]]
+name = "esu_mem"
+lef = "$views/esu_mem/esu_mem.lef"
+gds = "$views/esu_mem/final.gds"
+lib = { slow = "$views/esu_mem/esu_mem_slow.lib", typical = "$views/esu_mem/esu_mem_typical.lib", fast = "$views/esu_mem/esu_mem_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/esu_top.func.sdc"]
@@ -31,3 +49,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# clock-domain crossings, as the specification's table lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request_level"]
+to = ["u_regs.u_request_sync.stage1"]
+reason = "request level from reg_clk into a two-flop synchronizer on clk, bounded to one clk period"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.held_write", "u_reg_front.held_address", "u_reg_front.held_write_data"]
+reason = "write flag, address and data are loaded with the request and held until the acknowledge returns; the core reads them only after the request level leaves its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+to = ["u_reg_front.u_ack_sync.stage1"]
+reason = "acknowledge level from clk into a two-flop synchronizer on reg_clk, bounded to one clk period"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+reason = "read data is loaded at the edge that raises the acknowledge and held while it stands; the front end takes it only after the acknowledge leaves its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous pin, synchronized on clk for the core and on reg_clk for the front end's view of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "asynchronous pin, synchronized on reg_clk for the register front end"
