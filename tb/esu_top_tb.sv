@@ -587,6 +587,22 @@ module esu_top_tb;
     return word;
   endfunction
 
+  // heads 0 and 1 hold 127 and -128 in every byte, heads 2 and 3 bytes within eight
+  // steps of either end. the nodes share the terms of the given word, so every edge
+  // of a destination over them weighs 255
+  function automatic node_word_t heavy_node(node_word_t terms);
+    node_word_t word;
+
+    word = terms;
+    for (int b = 0; b < 16; b++)
+      case (b / 4)
+        0: word[8 * b +: 8] = 8'h7f;
+        1: word[8 * b +: 8] = 8'h80;
+        default: word[8 * b +: 8] = (b % 2 == 0) ? 8'(127 - random_range(0, 7)) : 8'(random_range(0, 7) - 128);
+      endcase
+    return word;
+  endfunction
+
   function automatic node_word_t next_load(int special_percent);
     if (special_percent < 0)
       return word_requests.pop_front();
@@ -1030,12 +1046,15 @@ module esu_top_tb;
   task automatic test_arithmetic();
     logic [15:0] scales [15] = '{16'h0100, 16'h0000, 16'h0080, 16'h00fe, 16'h00ff, 16'h0101, 16'h010f, 16'h0110,
                                  16'h01fa, 16'h01fe, 16'h01ff, 16'h0202, 16'h03fe, 16'h8000, 16'hffff};
+    logic [15:0] heavy_scales [6] = '{16'h0100, 16'h0001, 16'h0080, 16'h00ff, 16'h0101, 16'hffff};
+    int heavy_degrees [5] = '{128, 129, 130, 256, 300};
     int first;
     int group;
     int degree;
     int ids [$];
     edge_beat_t header;
     logic [15:0] term;
+    node_word_t shared;
 
     watchdog_cycles = 40000;
 
@@ -1084,6 +1103,22 @@ module esu_top_tb;
             push_listed(ids.size(), 16'(16'h6100 + 16 * s + i), ids);
           end
         wait_drain(3000);
+      end
+
+    // sums near the top of their range. at a weight of 255, 130 edges of 127 and
+    // 129 edges of -128 are the fewest that pass 2^22 in magnitude
+    first = load_pointer;
+    shared = random_node(0);
+    for (int n = 0; n < 16; n++)
+      push_word(heavy_node(shared));
+    wait_loads();
+    window_ids(ids, first, 16);
+    foreach (heavy_scales[s])
+      begin
+        reg_write_register(ADDRESS_SCALE, {16'h0, heavy_scales[s]});
+        foreach (heavy_degrees[i])
+          push_listed(heavy_degrees[i], 16'(16'h6200 + 8 * s + i), ids);
+        wait_drain(4000);
       end
     check_status(1);
   endtask
