@@ -24,8 +24,8 @@ function-%:
 
 # constraints before routing, on each level's placed database or netlist
 EARLY_esu_mem := build/esu_mem/place.def
-EARLY_esu_lane := build/esu_lane/synth.v
-EARLY_esu_top := build/esu_top/synth.v
+EARLY_esu_lane := build/esu_lane/place.def
+EARLY_esu_top := build/esu_top/place.def
 early: $(addprefix early-,$(LEVELS_ALL))
 .SECONDEXPANSION:
 early-%: $$(EARLY_$$*)
@@ -39,10 +39,12 @@ weight-table-check:
 # placement with its equivalence proof, constraints before routing, and the
 # floorplan and scan targets
 ci:
-	$(MAKE) function
+	$(MAKE) -j3 function
 	$(MAKE) weight-table-check
 	$(MAKE) esu_mem-place esu_mem-eqcheck
-	$(MAKE) floorplan-check-esu_mem floorplan-selftest-esu_mem
+	$(MAKE) esu_lane-place esu_lane-abstract esu_mem-abstract
+	$(MAKE) esu_top-place
+	$(MAKE) floorplan-check floorplan-selftest-esu_mem
 	$(MAKE) early
 	@echo "ci: every step passed"
 
