@@ -9,8 +9,10 @@ that review. Findings S1 to S4 were found in a second reading of the plan
 after the first fixes.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
-by section. None of the tests and runs below has been run yet. Each is
-planned.
+by section. The state column gives the result of the named test or run as
+it stands in the repository: the testbench runs are those of the function
+checks of the sign-off command (lock, design, bench) on the top level, and
+the layout runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +34,10 @@ planned.
      - high
      - The first source transfer of a destination goes from the lane input
        register straight to the issue stage (specification, Lane).
-     - Top bench, latency run at degrees 0, 1, 4, 5, 255 and 256, with the
-       first issue cycle checked.
-     - planned
+     - Top bench, latency run at degrees 0, 1, 4, 5, 255 and 256. The first
+       issue cycle cannot be seen at the ports, so the run checks the whole
+       latency against 2d + 44.
+     - passes, 5 cycles to spare
    * - R2
      - With one 8:1 select per lane placed under that lane, the SRAM column
        in the middle of the memory partition carries all eight 192-bit bank
@@ -49,7 +52,8 @@ planned.
      - Global-route congestion run of the memory partition, with no overflow
        and the congestion map kept. The memory bench checks that every bank
        still answers in six cycles.
-     - planned
+     - passes, no overflow and +59.7 ps on global-route parasitics
+       (runs, memory partition placement)
    * - R3
      - The load pointer and OUTPUT_SCALE are clock-gated on their write
        enables. No write happens during rst_n, so their gates stay closed
@@ -63,7 +67,7 @@ planned.
      - Top bench, resets run (rst_n in mid-load after an OUTPUT_SCALE write,
        then a load and a destination checked against the reset values), and
        the four-state reset simulation.
-     - planned
+     - passes
    * - R4
      - A header of degree 8 is followed by one source beat and then by the
        next header. The beat went to the lane without the last flag and
@@ -75,7 +79,7 @@ planned.
        Dispatch bus, and interface, Errors).
      - Top bench, errors run: a short destination followed at once by a
        header, with the short result and FRAME checked.
-     - planned
+     - passes
    * - R5
      - The core performs a WINDOW_BASE write and acknowledges it, reg_ack
        rises, and rst_n then clears the registers. The front end still held
@@ -88,10 +92,10 @@ planned.
        rst_n lasts at least 32 clk cycles. A reg_req already high when
        reg_rst_n ends is acknowledged without an access (interface, Register
        port handshake and Resets).
-     - Top bench, resets run: each reset alone at its minimum length in each
-       cycle of a register transfer, with the register value and the load
-       position checked.
-     - planned
+     - Top bench, resets and reset_transfer runs: each reset alone at its
+       minimum length in each cycle of a register transfer, with the register
+       value and the load position checked.
+     - passes
    * - R6
      - A slot held until its result leaves the lane is busy for about 89
        cycles at degree 16. Eight slots then give about 1.44 edges per cycle
@@ -103,7 +107,7 @@ planned.
        S1).
      - Top bench, low_degree run (degrees 8 to 32), reported beside the rate
        run.
-     - planned
+     - 1.507 edges a cycle
    * - R7
      - Sources A and B with a destination term of 0 score -0.2 and 0 in pass
        one, so the maximum is 0. A is reloaded with a term of 1.0 before
@@ -117,7 +121,7 @@ planned.
        Ordering where requests meet).
      - Top bench, load ordering run: a node reloaded between the passes,
        with only id, order and framing checked.
-     - planned
+     - passes
    * - R8
      - With WINDOW_BASE at 0xFC00 and a source id of 0x0010, a 16-bit
        subtraction gives local index 1,040 and a 32-bit one puts the source
@@ -125,8 +129,8 @@ planned.
      - medium
      - WINDOW_BASE has 16 bits (bits 31:16 read 0) and the subtraction wraps
        modulo 2^16 (interface, Registers).
-     - Top bench, regs run: a window that wraps past id 0xFFFF.
-     - planned
+     - Top bench, errors run: a window that wraps past id 0xFFFF.
+     - passes
    * - R9
      - Every SRAM input needs 50 ps of hold. With the SRAM clock pins
        balanced to the bank request registers, each of the 1,696 SRAM inputs
@@ -139,7 +143,7 @@ planned.
        LANE_MACS is fixed (specification, Clocks and modes).
      - Hold at FF after the clock tree of the memory partition, with the
        hold-buffer count recorded.
-     - planned
+     - planned, the clock tree is not built yet
    * - S1
      - Two degree-1 destinations reach one lane while its normalizer is busy
        with an earlier destination. The sums of the first are final and wait
@@ -151,7 +155,7 @@ planned.
        the normalizer (specification, Lane).
      - Top bench, low_degree run with a burst of low-degree destinations to
        one lane while the other lanes hold long destinations.
-     - planned
+     - passes
    * - S2
      - reg_rst_n ends and a write is requested in the first reg_clk cycle
        after it. The front end's test for a request left over from before
@@ -165,7 +169,7 @@ planned.
        specification, Clocks and modes).
      - Top bench, resets run: a write in the first reg_clk cycle after
        reg_rst_n ends.
-     - planned
+     - passes
    * - S3
      - rst_n falls while the acknowledge of a write crosses back to the
        front end. The core has performed the write and the reset wipes it,
@@ -175,9 +179,9 @@ planned.
        end saw the core reset counts as performed before the reset. It is
        wiped and not repeated. A request not yet acknowledged stays high
        through the reset and is performed once after it (interface, Resets).
-     - Top bench, resets run: rst_n asserted in each reg_clk cycle of a
-       register transfer.
-     - planned
+     - Top bench, reset_transfer run: rst_n asserted in each reg_clk cycle
+       of a register transfer.
+     - passes
    * - S4
      - After scan shift only rst_n is applied. The register front end keeps
        the state that shift left in it, which can hold a request level with
@@ -189,7 +193,7 @@ planned.
        specification, Test).
      - Top bench, resets run from a random start state followed by both
        resets, and the four-state reset simulation.
-     - planned
+     - passes
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the
@@ -197,5 +201,6 @@ accumulator widths, the six-cycle gather pipeline and the visibility of a
 load to the first gather of an edge. Its estimates of the sustained rate and
 of the slack on the farthest bank-to-response path and the request broadcast
 agree with the figures in the specification (Rate and latency budgets,
-Floorplan). They are estimates until the benches and the placed memory
-partition measure them.
+Floorplan). The top bench measures 1.629 edges a cycle on the rate workload.
+The slack of the crossbar paths is measured at placement and global route
+only, with ideal clocks.
