@@ -57,8 +57,9 @@ esu_top_ENV = LEF_FILES="$(LEF_FILES) $(call partition_files,.lef)" \
 # layout stages, each from the database of the one before
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
 stage = @mkdir -p build/$(1)/logs; \
-    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) $($(1)_ENV) \
-    $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(2)$(if $(3),_$(3)).log 2>&1 || { tail -30 build/$(1)/logs/$(2)$(if $(3),_$(3)).log; exit 1; }
+    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) $(4) $($(1)_ENV) \
+    $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log 2>&1 || { tail -30 build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log; exit 1; }
+stage_log = $(or $(3),$(1)$(if $(2),_$(2)))
 
 build/%/floorplan.odb: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB)
 	$(call stage,$*,floorplan)
@@ -73,20 +74,55 @@ build/%/place.odb: build/%/stitch.odb flow/lib/place.tcl
 build/%/place.v: build/%/place.odb ;
 build/%/groute.odb: build/%/place.odb flow/lib/groute.tcl
 	$(call stage,$*,groute)
+build/%/cts.odb: build/%/groute.odb flow/lib/cts.tcl
+	$(call stage,$*,cts)
+build/%/route.odb: build/%/cts.odb flow/lib/route.tcl
+	$(call stage,$*,route)
+
+# parasitics of a routed stage, in a session of their own
+build/%/route.spef: build/%/route.odb flow/lib/extract.tcl
+	$(call stage,$*,extract,,EXTRACT_STAGE=route,route_extract)
+build/%/final.spef: build/%/final.odb flow/lib/extract.tcl
+	$(call stage,$*,extract,,EXTRACT_STAGE=final,final_extract)
+
+# a level's own changes to the routed database, where it has them
+define eco_rule
+build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/route.spef flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl)
+	$$(call stage,$(1),eco)
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
+
+build/%/final.odb: build/%/eco.odb flow/lib/final.tcl
+	$(call stage,$*,final)
+build/%/final.def build/%/final.v: build/%/final.odb ;
+
+# GDS merged from the final DEF and the kit's cell layouts
+# The kit has no layout for its SRAM stand-ins, which stay empty cells. A level adds the layouts of its
+# partitions in LEVEL_GDS_FILES.
+KIT_GDS := $(PLATFORM_DIR)/gds
+build/%/final.gds: build/%/final.odb flow/lib/gds.py
+	@TOP=$($*_TOP) DEF_FILE=build/$*/final.def GDS_OUT=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    GDS_FILES="$(foreach vt,$(VT_TAGS),$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) $($*_GDS_FILES)" \
+	    GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' $($*_ENV) \
+	    klayout -zz -r flow/lib/gds.py > build/$*/logs/gds.log 2>&1 || { tail -30 build/$*/logs/gds.log; exit 1; }
 
 # partition abstracts, one session a corner
+# They come from the final database once the level has one, and from the placed one until then.
+abstract_stage = $(if $(wildcard build/$(1)/final.odb),final,place)
 define abstract_rules
-build/$(1)/$(1).lef: build/$(1)/place.odb flow/lib/abstract.tcl
-	$$(call stage,$(1),abstract,slow)
-	$$(call stage,$(1),abstract,fast)
-	$$(call stage,$(1),abstract,typical)
+build/$(1)/$(1).lef: build/$(1)/$(call abstract_stage,$(1)).odb $(if $(filter final,$(call abstract_stage,$(1))),build/$(1)/final.spef) \
+    flow/lib/abstract.tcl
+	$$(call stage,$(1),abstract,slow,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
+	$$(call stage,$(1),abstract,fast,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
+	$$(call stage,$(1),abstract,typical,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
 build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typical.lib: build/$(1)/$(1).lef ;
 $(1)-abstract: build/$(1)/$(1).lef
 .PHONY: $(1)-abstract
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
-.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb
+.PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb \
+    build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb
 
 # pictures, cut to 32 colours to keep them small
 doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
@@ -105,6 +141,10 @@ $(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-groute: build/$(level)/groute.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/eco.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(level)-eqcheck: build/$(level)/eqcheck.pass))
 $(foreach level,$(LEVELS),$(eval $(level)-images: doc/images/$(level)_place.png doc/images/$(level)_congestion.png))
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place groute eqcheck images))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place groute cts route eco final eqcheck images))

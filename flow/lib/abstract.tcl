@@ -7,7 +7,10 @@ source flow/lib/checks.tcl
 
 # A session holds one corner, or the fast view takes the slow corner's clock to output.
 foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liberty $lib }
-read_db $build/place.odb
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] && $::env(ABSTRACT_STAGE) ne "" ? $::env(ABSTRACT_STAGE) : "place"}]
+set routed [expr {$stage ne "place"}]
+set ::clock_tree_built $routed
+read_db $build/$stage.odb
 
 # The view is timed without driving cells, which it would count into every arc, the clock's too.
 set file [open $::env(SDC_FILE)]
@@ -20,7 +23,15 @@ check_sdc_names $build/abstract.sdc
 source $platform/setRC.tcl
 
 # timing view
-estimate_parasitics -placement
+# A routed level is timed on its extracted parasitics and its built clock tree. The constraints are
+# read again on them, so that the port budgets count from the mean arrival of the routed tree.
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $build/$stage.spef
+    read_sdc $build/abstract.sdc
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${top}_$corner $build/${top}_$corner.lib
 
 # abstract

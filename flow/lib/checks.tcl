@@ -80,3 +80,12 @@ proc check_supplies {args} {
         }
     }
 }
+
+# markers in a router report
+proc drc_count {file} {
+    if {![file exists $file]} { fail "no router report $file" }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}

@@ -1,0 +1,49 @@
+import os
+import re
+import sys
+
+import pya
+
+top = os.environ["TOP"]
+allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY") or "$^")
+
+# DEF with the kit's layer map
+# The technology file names its LEF by a path that counts from the DEF's folder, so the LEF files are
+# given here whole.
+technology = pya.Technology()
+technology.load(os.environ["KLAYOUT_TECH"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = os.environ["LEF_FILES"].split()
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(os.environ["DEF_FILE"], options)
+
+# The cells that the DEF brought are empty frames from LEF. They are cleared, vias aside, so that the
+# kit's GDS fills them.
+top_index = layout.cell(top).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in os.environ["GDS_FILES"].split():
+    layout.read(gds)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top).copy_tree(layout.cell(top))
+
+errors = 0
+for cell in merged.each_cell():
+    if cell.is_empty():
+        if allow_empty.match(cell.name):
+            print(f"gds: {cell.name} has no layout in the kit and stays an empty cell")
+        else:
+            print(f"gds: ERROR {cell.name} has no layout")
+            errors += 1
+    elif cell.name != top and cell.parent_cells() == 0:
+        print(f"gds: ERROR {cell.name} is not placed under {top}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+merged.write(os.environ["GDS_OUT"])
+print(f"gds: wrote {os.environ['GDS_OUT']}, {merged.cells()} cells")
