@@ -13,6 +13,11 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liber
 # defaults that a level may change
 set max_wire_length 0
 set layer_adjustments {}
+set max_skew 30
+set hold_margin 0
+set fill_cells [concat {*}[lmap flavour {R L} {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour }
+}]]
 source flow/$level/setup.tcl
 source flow/lib/checks.tcl
 

@@ -1,0 +1,33 @@
+set ::clock_tree_built 1
+source flow/lib/setup.tcl
+
+load_stage cts
+set_propagated_clock [all_clocks]
+
+# global route, then repair on its parasitics
+set reports $build/reports
+set_routing_capacity
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Fill goes in before the detailed route, since decap cells placed after it can break spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+save_stage route
