@@ -76,6 +76,7 @@ build/%/groute.odb: build/%/place.odb flow/lib/groute.tcl
 	$(call stage,$*,groute)
 build/%/cts.odb: build/%/groute.odb flow/lib/cts.tcl
 	$(call stage,$*,cts)
+$(foreach level,$(LEVELS),$(eval build/$(level)/cts.odb: $(wildcard flow/$(level)/clock.tcl)))
 build/%/route.odb: build/%/cts.odb flow/lib/route.tcl
 	$(call stage,$*,route)
 
@@ -129,6 +130,11 @@ doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/place.def IMAGE_FILE=$@ IMAGE_WIDTH=$($*_IMAGE_WIDTH) $($*_ENV) \
 	    openroad -no_init -exit flow/lib/image.tcl > build/$*/logs/place_image.log 2>&1
+	convert $@ -colors 32 PNG8:$@
+doc/images/%_final.png: build/%/final.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/$*/final.def IMAGE_FILE=$@ IMAGE_WIDTH=$($*_IMAGE_WIDTH) $($*_ENV) \
+	    openroad -no_init -exit flow/lib/image.tcl > build/$*/logs/final_image.log 2>&1
 	convert $@ -colors 32 PNG8:$@
 doc/images/%_congestion.png: build/%/place.odb flow/lib/congestion_image.tcl
 	@mkdir -p $(@D)
