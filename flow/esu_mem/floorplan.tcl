@@ -184,6 +184,33 @@ foreach inst [$block getInsts] {
 }
 puts "bit slices: $held cells held"
 
+# write registers
+# The shared write data register and the write input register before it are held in the gap between
+# pairs 0 and 1, each bit level with its SRAM data pins, with the input register's clock gate beside
+# them. Left free, the input register spreads over the west third of the partition, and its gate,
+# which takes wr_valid straight from the port, is then clocked 220 ps ahead of the registers.
+set gap_left [expr {$core_margin + $pair_width - $column_inset + $macro_halo + 0.5}]
+set feature_y [expr {[lindex [[$block findInst {bank\[0\].u_bank.u_feature.u_macro}] getLocation] 1] / double($dbu)}]
+set term_y [expr {[lindex [[$block findInst {bank\[0\].u_bank.u_term.u_macro}] getLocation] 1] / double($dbu)}]
+set gap_cursors {}
+foreach inst [$block getInsts] {
+    if {![regexp {^write_(input|data)\\\[(\d+)\\\]} [$inst getName] -> kind bit]} continue
+    set y [expr {$bit < 128 ? $feature_y + 39.216 + 0.288 * $bit : $term_y + 19.104 + 0.288 * ($bit - 128)}]
+    set row [expr {round(($y - $core_margin) / $row_height)}]
+    set x [expr {[dict exists $gap_cursors $row] ? [dict get $gap_cursors $row] : $gap_left}]
+    dict set gap_cursors $row [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $site_width}]
+    set y [expr {round(($core_margin + $row * $row_height) * $dbu)}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation [expr {round(($core_margin + round(($x - $core_margin) / $site_width) * $site_width) * $dbu)}] $y
+    $inst setPlacementStatus FIRM
+}
+set gate [$block findInst u_write_input_gate.u_cell]
+set row [expr {round(($term_y - $core_margin) / $row_height)}]
+set y [expr {round(($core_margin + $row * $row_height) * $dbu)}]
+$gate setOrient [dict get $row_orient $y]
+$gate setLocation [expr {round(($core_margin + round(($gap_left + 3.0 - $core_margin) / $site_width) * $site_width) * $dbu)}] $y
+$gate setPlacementStatus FIRM
+
 # power grid
 # M1 and M2 rails join the M7 straps by via stacks, so that M3 to M6 stay free for the crossbar.
 # Over the SRAMs, M5 stripes pick up the M4 supply pins and a few M6 stripes carry them to the straps.

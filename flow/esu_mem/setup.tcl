@@ -28,3 +28,11 @@ set max_wire_length 80
 # leaves one track on the gcell edges along the region's east side, which walls the columns off. The
 # channels fit within 25% on their own.
 set layer_adjustments {M6 0.10}
+
+# clock tree
+set max_skew 25
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_lead 40
+set hold_margin 10
