@@ -12,3 +12,9 @@ set scan_chains {clk {0 1 2 3 4 5}}
 
 # placement
 set place_density 0.65
+
+# clock tree
+set max_skew 25
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 10
