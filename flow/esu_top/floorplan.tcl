@@ -70,6 +70,89 @@ if {$row_west < $core_margin || $row_east > $die_width - $core_margin} { fail "t
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 5.4
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
+# north channel
+# Cells stand in the north channel only in the columns. Between them it is left to the buses that run
+# from lane to lane, because repeaters there took every horizontal track for their pins while M6 over
+# the lanes stood nearly empty. The buses are repeated in the channels instead, and their hops cross
+# the lanes on M6. The rows and their taps stay, so that the rails join the columns to the grid, and
+# the blockages fill the gaps between the tap columns.
+set row_height 0.27
+set site_width 0.054
+set north_bottom [expr {round($lane_top * $dbu)}]
+set north_top [expr {round(($die_height - $core_margin) * $dbu)}]
+set north_west [expr {[[[lindex $lanes 0] getBBox] xMin] - round($macro_halo * $dbu)}]
+set north_east [expr {[[[lindex $lanes end] getBBox] xMax] + round($macro_halo * $dbu)}]
+set edges [list $north_west $north_east]
+foreach tap [$block getInsts] {
+    if {![string match TAPCELL* [[$tap getMaster] getName]]} continue
+    set tap_box [$tap getBBox]
+    if {[$tap_box yMin] < $north_bottom || [$tap_box xMax] <= $north_west || [$tap_box xMin] >= $north_east} continue
+    lappend edges [$tap_box xMin] [$tap_box xMax]
+}
+set blocked 0
+foreach {from to} [lsort -integer -unique $edges] {
+    if {$to - $from < round($site_width * $dbu)} continue
+    create_blockage -region [list [expr {$from / double($dbu)}] [expr {$north_bottom / double($dbu)}] \
+        [expr {$to / double($dbu)}] [expr {$north_top / double($dbu)}]]
+    incr blocked
+}
+puts "floorplan: $blocked placement blockages in the north channel"
+
+# egress bit slices
+# Every lane's result bus feeds all sixteen reorder entries. Left free, the placer spread each entry
+# over the whole die, so that every result bit became a chain of repeaters along the north channel.
+# Bit b of all entries and of the result register is held in one slice instead, so that each lane
+# drives one short branch a bit and the entry selects gather around their registers. The slices fill
+# the three channels and the east column, 36 each, taken in the order of the lane's out_data pins from
+# west to east, so that no bit crosses another where it leaves its lane. The registers are held
+# through global placement only, and are spaced by their scan twin's width.
+set db [ord::get_db]
+set flop_pitch [expr {[[$db findMaster SDFHx1_ASAP7_75t_R] getWidth] / double($dbu) + $site_width}]
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set strip_bottom [expr {$lane_y + $macro_halo}]
+set slice_rows [expr {floor(($lane_top - $strip_bottom) / $row_height / 36)}]
+set pin_order {}
+for {set bit 0} {$bit < 144} {incr bit} {
+    lappend pin_order [list $bit [[[$lane_master findMTerm "out_data\[$bit\]"] getBBox] xMin]]
+}
+set pin_order [lsort -real -index 1 $pin_order]
+set strip_of {}
+set place_in_strip {}
+foreach item $pin_order {
+    set index [dict size $strip_of]
+    dict set strip_of [lindex $item 0] [expr {$index / 36}]
+    dict set place_in_strip [lindex $item 0] [expr {$index % 36}]
+}
+set slices {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_egress\.g_entry\\\[\d+\\\]\.entry_stored\\\[(\d+)\\\]} [$inst getName] -> bit]
+        || [regexp {^u_egress\.result_data\\\[(\d+)\\\]} [$inst getName] -> bit]} {
+        dict lappend slices $bit $inst
+    }
+}
+if {[dict size $slices] != 144} { fail "expected 144 egress bit slices, found [dict size $slices]" }
+dict for {bit flops} $slices {
+    set strip [dict get $strip_of $bit]
+    set left [expr {$lane_x + $strip * $lane_pitch + $lane_width + $macro_halo + 0.5}]
+    set right [expr {min($left + $channel_width - 2 * $macro_halo - 1.0, $die_width - $core_margin - 0.5)}]
+    set per_row [expr {int(($right - $left) / $flop_pitch)}]
+    set first_row [expr {round(($strip_bottom - $core_margin) / $row_height + ([dict get $place_in_strip $bit] + 0.5) * $slice_rows) - 1}]
+    set index 0
+    foreach inst $flops {
+        set row [expr {$first_row + $index / $per_row}]
+        set x [expr {$core_margin + round(($left + ($index % $per_row) * $flop_pitch - $core_margin) / $site_width) * $site_width}]
+        set y [expr {round(($core_margin + $row * $row_height) * $dbu)}]
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation [expr {round($x * $dbu)}] $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+}
+puts "egress: [dict size $slices] bit slices of [llength [lindex [dict values $slices] 0]] registers held, $slice_rows rows apart"
+
 # power grid
 # M9 straps cover the whole die, with via stacks down to the rails of the top's own rows and to the
 # lanes' M6 straps. M8 straps lie over the partitions only, where they join the memory partition's M7
@@ -91,7 +174,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# Stacks two cuts wide, because at the strap's full width the stacks at every rail closed the vertical
+# tracks under each strap, a third of a channel.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [$lane_master getName] -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0

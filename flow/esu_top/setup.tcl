@@ -14,3 +14,8 @@ set scan_chains {clk {29 30 31 32 33} reg_clk {34}}
 
 # placement
 set place_density 0.5
+
+# global route
+# The usual 25% reduction stands for tracks lost to pin access and to vias from below. Over the lanes,
+# which obstruct M1 to M5, the top's M6 and M7 wires only cross and lose neither, so both keep 10%.
+set layer_adjustments {M6 0.10 M7 0.10}
