@@ -1120,6 +1120,18 @@ module esu_top_tb;
           push_listed(heavy_degrees[i], 16'(16'h6200 + 8 * s + i), ids);
         wait_drain(4000);
       end
+
+    // random scales over random sums
+    first = load_pointer;
+    push_loads(64, 0);
+    wait_loads();
+    for (int s = 0; s < 12; s++)
+      begin
+        reg_write_register(ADDRESS_SCALE, {16'h0, 16'(random32())});
+        for (int i = 0; i < 12; i++)
+          push_destination(random_range(1, 12), first, 64, 0, 0);
+        wait_drain(3000);
+      end
     check_status(1);
   endtask
 
