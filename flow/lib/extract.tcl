@@ -8,9 +8,9 @@ set_propagated_clock [all_clocks]
 # Extraction drops the router's patches from the database in memory, so it runs in a session of its
 # own that saves nothing but the parasitics. The constraints are read again on them, so that the port
 # budgets count from the mean arrival of the routed tree.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/$stage.spef }
 read_sdc $::env(SDC_FILE)
 
 set reports $build/reports
