@@ -53,6 +53,8 @@ esu_top_SYNTH_ENV = MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(call partition_files,_
 esu_top_ENV = LEF_FILES="$(LEF_FILES) $(call partition_files,.lef)" \
     SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call partition_files,_slow.lib)" \
     FAST_LIB_FILES="$(FAST_LIB_FILES) $(call partition_files,_fast.lib)"
+esu_top_GDS_FILES = $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+build/esu_top/final.gds: $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 
 # layout stages, each from the database of the one before
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
