@@ -96,6 +96,26 @@ foreach {from to} [lsort -integer -unique $edges] {
         [expr {$to / double($dbu)}] [expr {$north_top / double($dbu)}]]
     incr blocked
 }
+set channel_head 6.0
+set head_bottom [expr {round(($lane_top - $channel_head) * $dbu)}]
+set lane_boxes [lmap inst $lanes { $inst getBBox }]
+foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
+    set x0 [expr {[$west xMax] + round($macro_halo * $dbu)}]
+    set x1 [expr {[$east xMin] - round($macro_halo * $dbu)}]
+    set edges [list $x0 $x1]
+    foreach tap [$block getInsts] {
+        if {![string match TAPCELL* [[$tap getMaster] getName]]} continue
+        set tap_box [$tap getBBox]
+        if {[$tap_box yMin] < $head_bottom || [$tap_box yMin] >= $north_bottom || [$tap_box xMax] <= $x0 || [$tap_box xMin] >= $x1} continue
+        lappend edges [$tap_box xMin] [$tap_box xMax]
+    }
+    foreach {from to} [lsort -integer -unique $edges] {
+        if {$to - $from < round($site_width * $dbu)} continue
+        create_blockage -region [list [expr {$from / double($dbu)}] [expr {$head_bottom / double($dbu)}] \
+            [expr {$to / double($dbu)}] [expr {$north_bottom / double($dbu)}]]
+        incr blocked
+    }
+}
 puts "floorplan: $blocked placement blockages in the north channel"
 
 # egress bit slices
@@ -113,7 +133,7 @@ foreach row [$block getRows] {
     dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 set strip_bottom [expr {$lane_y + $macro_halo}]
-set slice_rows [expr {floor(($lane_top - $strip_bottom) / $row_height / 36)}]
+set slice_rows [expr {floor(($lane_top - $channel_head - $strip_bottom) / $row_height / 36)}]
 set pin_order {}
 for {set bit 0} {$bit < 144} {incr bit} {
     lappend pin_order [list $bit [[[$lane_master findMTerm "out_data\[$bit\]"] getBBox] xMin]]

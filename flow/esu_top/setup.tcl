@@ -15,6 +15,14 @@ set scan_chains {clk {29 30 31 32 33} reg_clk {34}}
 # placement
 set place_density 0.5
 
+# clock tree
+# The partitions' trees are built from the same buffer cells, so that the insertion delays scale alike
+# between corners.
+set max_skew 25
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 10
+
 # global route
 # The usual 25% reduction stands for tracks lost to pin access and to vias from below. Over the lanes,
 # which obstruct M1 to M5, the top's M6 and M7 wires only cross and lose neither, so both keep 10%.
