@@ -5,6 +5,9 @@ EQUIV := eqcheck
 
 PNR_RUN := $(PNR) -no_init -exit
 
+# a level's settings that only the layout tool has, read after each stage's database
+esu_top_PNR_HOOK := tools/pnr_esu_top.tcl
+
 # synthesis
 build/%/synth.v: tools/synth.tcl
 	@mkdir -p $(@D)/logs
