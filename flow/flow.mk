@@ -59,7 +59,7 @@ build/esu_top/final.gds: $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 # layout stages, each from the database of the one before
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
 stage = @mkdir -p build/$(1)/logs; \
-    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) $(4) $($(1)_ENV) \
+    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) PNR_HOOK=$($(1)_PNR_HOOK) $(4) $($(1)_ENV) \
     $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log 2>&1 || { tail -30 build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log; exit 1; }
 stage_log = $(or $(3),$(1)$(if $(2),_$(2)))
 

@@ -33,9 +33,11 @@ proc read_constraints {} {
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
 
+# A level's settings that only the layout tool has come from the hook that the tools' make include names.
 proc load_stage {stage} {
     global build
     read_db $build/$stage.odb
+    if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} { source $::env(PNR_HOOK) }
     read_constraints
 }
 
