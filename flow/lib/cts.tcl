@@ -13,6 +13,29 @@ if {[file exists flow/$level/clock.tcl]} {
     clock_tree_synthesis -max_skew $max_skew
 }
 
+# The tree stays as built. Repair would otherwise resize its cells and swap their threshold for
+# setup, which undoes the balance of the leaves.
+set block [ord::get_db_block]
+set clock_cells {}
+set clock_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_nets [[$block findBTerm [get_name $source]] getNet] }
+}
+for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+    foreach pin [[lindex $clock_nets $index] getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || [$inst isBlock] || [$inst getMaster] in $clock_cells} continue
+        if {![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} continue
+        lappend clock_cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend clock_nets [$output getNet] }
+        }
+    }
+}
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
+foreach net $clock_nets { $net setDoNotTouch 1 }
+puts "clock tree held: [llength $clock_cells] cells, [llength $clock_nets] nets"
+
 # Port budgets follow the tree. The constraints are read again once the tree has parasitics, as the
 # reference pin nearest the mean clock arrival is picked when they are read.
 set ::clock_tree_built 1
