@@ -11,31 +11,124 @@ foreach inst [$block getInsts] {
     dict lappend sram_clocks $bank [$inst findITerm clk]
 }
 
+# The sign-off limit of 60 ps at the clock pins holds at TT. At SS the same tree is about 1.3 times
+# slower, so the tree is built to 75 ps there.
+# set_max_transition -clock_path $clock_slew [all_clocks]
 clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each bank's two SRAMs get a clock buffer of their own beside their clock pins, as 25 fF a pin would
-# slow the branch that they hung on. Its input is the net on the path to the bank's request registers
-# whose early arrival at the SRAMs comes closest to 40 ps ahead of those registers. Most SRAM inputs
-# then meet their 50 ps of hold without hold buffers.
-set dbu [$block getDbUnitsPerMicron]
+# clock pin slew
+# The sign-off limit of 60 ps at the clock pins holds at TT, where the tree builder does not look. Its
+# leaves reach 113 ps at SS, where 80 ps keeps the TT figure under 60, so a leaf buffer that drives more
+# gets the next size up.
+set leaf_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+for {set round 0} {$round < 3} {incr round} {
+    set resized 0
+    foreach inst [$block getInsts] {
+        set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $leaf_sizes] - 1} continue
+        set slew 0
+        foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[$pin getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$pin getInst] getMaster] getName]]} continue
+            set sta_pin [get_pins [[$pin getInst] getName]/CLK]
+            set slew [expr {max($slew, [get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]
+        }
+        if {$slew <= $clock_slew} continue
+        replace_cell $inst [lindex $leaf_sizes [expr {$size + 1}]]
+        incr resized
+    }
+    estimate_parasitics -placement
+    puts "clock pin slew round $round: $resized leaf buffers made larger"
+    if {!$resized} break
+}
+
+# leaf balance
+# The tree builder leaves whole leaves, most of them behind a clock gate, up to 80 ps apart at SS,
+# while the registers on one leaf lie within a few ps. Each round, a leaf early against the median
+# register gets a delay buffer in front of its driver, and a late one has its driver moved one level
+# up the tree, so that the registers on port paths stay within 30 ps of the mean. Where every leaf
+# behind a clock gate is early or late, the gate is moved instead, which also gives its enable more
+# time when it is padded. Padding all up to the latest leaf would cost 75 ps of latency, and with it
+# 10% of OCV on every port path.
+proc clock_driver {net} {
+    set drivers [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }]
+    lindex $drivers 0
+}
+proc clock_input {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend leaves [clock_driver [[$inst findITerm CLK] getNet]] [$inst getName]/CLK
+}
+set gates {}
+foreach driver [dict keys $leaves] {
+    set gate $driver
+    while {$gate ne "" && ![string match ICG* [[$gate getMaster] getName]]} {
+        set gate [clock_driver [[clock_input $gate] getNet]]
+    }
+    if {$gate ne ""} { dict lappend gates $gate $driver }
+}
+proc leaf_times {pins} {
+    lmap pin $pins { set pin [get_pins $pin]; expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2} }
+}
+set times [lsort -real [leaf_times [concat {*}[dict values $leaves]]]]
+set median [lindex $times [expr {int($balance_quantile * [llength $times])}]]
+
+proc balance_leaves {} {
+    global leaves gates median balance_rounds balance_tolerance balance_buffer balance_move_up
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set early {}
+        set late {}
+        dict for {driver pins} $leaves {
+            set arrivals [leaf_times $pins]
+            set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $median}]
+            if {$offset < -$balance_tolerance} { lappend early $driver }
+            if {$offset > $balance_tolerance} { lappend late $driver }
+        }
+        foreach side {early late} {
+            dict for {gate drivers} $gates {
+                if {[llength [lmap driver $drivers { if {$driver in [set $side]} continue; set driver }]]} continue
+                set $side [concat $gate [lmap driver [set $side] { if {$driver in $drivers} continue; set driver }]]
+            }
+        }
+        foreach inst $early {
+            insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/[[[clock_input $inst] getMTerm] getName]] \
+                -buffer_name clock_delay -net_name clock_delay
+        }
+        set moved 0
+        foreach inst [expr {$balance_move_up ? $late : {}}] {
+            set input [clock_input $inst]
+            set parent [clock_driver [$input getNet]]
+            if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+            $input connect [[clock_input $parent] getNet]
+            incr moved
+        }
+        estimate_parasitics -placement
+        puts [format "leaf balance round %d: median %.1f ps, %d drivers padded, %d moved up" $round $median [llength $early] $moved]
+        if {![llength $early] && !$moved} break
+    }
+}
+balance_leaves
+
+# Each bank's two SRAMs get a clock buffer of their own, as 25 fF a pin would slow the branch that
+# they hung on. Its input is the net on the path to the bank's request registers whose early arrival
+# at the SRAMs comes closest to 40 ps ahead of those registers. Most SRAM inputs then meet their 50 ps
+# of hold without hold buffers. The buffer stands beside that net's driver, so that the branch gains
+# one pin and no wire.
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 for {set bank 0} {$bank < 8} {incr bank} {
     set registers [get_pins [lmap name {term_enable feature_enable write_enable granted_lane row} {
         string cat "bank\\\[$bank\\\].u_bank.$name*/CLK"
     }]]
     set times [lmap pin $registers { get_property $pin arrival_min_rise }]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
+    set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
 
     set pins [dict get $sram_clocks $bank]
-    set box [[lindex $pins 0] getBBox]
     set macro [[lindex $pins 0] getInst]
-    set side [expr {[$box xMin] > [[$macro getBBox] xMin] ? 1 : -1}]
-    set x [expr {[$box xMin] + $side * 3 * $dbu}]
-    set y [expr {([[[lindex $pins 0] getBBox] yMin] + [[[lindex $pins 1] getBBox] yMin]) / 2}]
-    set buffer [odb::dbInst_create $block $master sram_clock_$bank]
-    $buffer setLocation [expr {$x / 54 * 54}] [expr {$y / 270 * 270}]
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$bank]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block sram_clock_$bank]
     $net setSigType CLOCK
@@ -44,21 +137,28 @@ for {set bank 0} {$bank < 8} {incr bank} {
 
     set branch {}
     set source [[[$block findInst "bank\\\[$bank\\\].u_bank.term_enable\$_SDFF_PP0_"] findITerm CLK] getNet]
-    while {$source ne "NULL"} {
+    while {[set driver [clock_driver $source]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
         lappend branch $source
-        set driver [lmap pin [$source getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }]
-        if {![llength $driver] || ![string match clkbuf* [[lindex $driver 0] getName]]} break
-        set source [[[lindex $driver 0] findITerm A] getNet]
+        set source [[$driver findITerm A] getNet]
     }
     set best {}
     foreach source $branch {
         [$buffer findITerm A] connect $source
+        $buffer setLocation {*}[[clock_driver $source] getLocation]
         estimate_parasitics -placement
-        set lead [expr {[get_property [get_pins [$macro getName]/clk] arrival_min_rise] - $target}]
+        set lead [expr {[get_property [get_pins [$macro getName]/clk] arrival_min_rise] - $aim}]
         if {![llength $best] || abs($lead) < abs([lindex $best 1])} { set best [list $source $lead] }
     }
     [$buffer findITerm A] connect [lindex $best 0]
+    $buffer setLocation {*}[[clock_driver [lindex $best 0]] getLocation]
     puts [format "bank %d SRAMs: clock from %s, %.1f ps from the aim" $bank [[lindex $best 0] getName] [lindex $best 1]]
 }
 global_connect
 estimate_parasitics -placement
+balance_leaves
+
+# port buffers
+# Every port that switches needs a cell of its own at the boundary. They go in after the tree, because
+# with them in place the tree builder clustered its leaves on wires that it priced far below the
+# estimate, and the registers came 200 ps apart.
+buffer_ports -inputs -outputs

@@ -5,6 +5,16 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 remove_fillers
+
+# scan enable tree
+# scan_en is held by case analysis in both modes, and repair passes over the nets of such a port, which
+# leaves buffers of its tree with 64 loads and 360 ps of slew at SS against the 320 ps limit. The case
+# is lifted for one repair of slew and load, and read again with the constraints.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -215,6 +215,7 @@ $gate setPlacementStatus FIRM
 # M1 and M2 rails join the M7 straps by via stacks, so that M3 to M6 stay free for the crossbar.
 # Over the SRAMs, M5 stripes pick up the M4 supply pins and a few M6 stripes carry them to the straps.
 # Via stacks from every M4 pin to M7 would block a tenth of the M6 tracks that the bank data crosses on.
+# The V6 cuts under the M7 straps are spread to 80 nm, as pdngen's own 34 nm break the 45 nm spacing rule.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -225,7 +226,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 1.2

@@ -31,8 +31,14 @@ set layer_adjustments {M6 0.10}
 
 # clock tree
 set max_skew 25
+set clock_slew 80
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_lead 40
 set hold_margin 10
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_tolerance 10
+set balance_rounds 4
+set balance_quantile 0.75
+set balance_move_up 0
