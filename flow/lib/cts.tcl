@@ -24,7 +24,7 @@ foreach clock [all_clocks] {
 for {set index 0} {$index < [llength $clock_nets]} {incr index} {
     foreach pin [[lindex $clock_nets $index] getITerms] {
         set inst [$pin getInst]
-        if {![$pin isInputSignal] || [$inst isBlock] || [$inst getMaster] in $clock_cells} continue
+        if {![$pin isInputSignal] || [$inst isBlock] || $inst in $clock_cells} continue
         if {![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} continue
         lappend clock_cells $inst
         foreach output [$inst getITerms] {
