@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$route_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 estimate_parasitics -global_routing
