@@ -37,6 +37,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_lead 40
 set hold_margin 10
+
+# route
+# Hold is repaired after the tree and on the route's extracted wires, not on the global route's
+# estimate. That estimate put 535 ends short of hold, which took 2,559 buffers, and the extracted route
+# then showed 116 ps to spare at those into the bank data registers.
+set route_hold_repair 0
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_tolerance 10
 set balance_rounds 4
