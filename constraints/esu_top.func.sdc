@@ -69,10 +69,13 @@ set_output_delay {*}$register_port -max 375 [get_ports "scan_out\[34\]"]
 set_output_delay {*}$register_port -min 0 [get_ports "scan_out\[34\]"]
 
 # resets
-set_input_delay {*}$core -max 375 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$register_port -max 2000 [get_ports reg_rst_n]
-set_input_delay {*}$register_port -min 0 [get_ports reg_rst_n]
+# Both are bounded below by a maximum delay that ignores clock latency, so their input delays count
+# from the clock's edge at the pin. From the mean register arrival they would add the tree's whole
+# latency to a bound that leaves it out.
+set_input_delay -clock clk -max 375 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock reg_clk -max 2000 [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 
 # rst_n is asynchronous and enters only its two synchronizers, one on each clock. One clk period from the
 # pin bounds it, and an asynchronous pin has no hold to meet.

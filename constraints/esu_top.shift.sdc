@@ -48,3 +48,25 @@ set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+# register port crossings
+# The tester runs both clocks at the same period, but their trees are not balanced against each other,
+# so the crossings keep their functional form, bounded to one shift period with no hold check. In
+# shift no register takes its functional input, since scan_en selects every scan input, and the held
+# data and levels cross exactly as in func.
+set period 10000
+set request_sync [get_pins u_regs.u_request_sync.stage1*/D]
+set_max_delay $period -ignore_clock_latency -from [get_cells u_reg_front.request_level*] -to $request_sync
+set_false_path -hold -from [get_cells u_reg_front.request_level*] -to $request_sync
+
+set held [get_cells u_reg_front.held_*]
+set_max_delay $period -ignore_clock_latency -from $held -to [get_clocks clk]
+set_false_path -hold -from $held -to [get_clocks clk]
+
+set ack_sync [get_pins u_reg_front.u_ack_sync.stage1*/D]
+set_max_delay $period -ignore_clock_latency -from [get_cells u_regs.core_ack*] -to $ack_sync
+set_false_path -hold -from [get_cells u_regs.core_ack*] -to $ack_sync
+
+set read_data [get_cells u_regs.core_read_data*]
+set_max_delay $period -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
+set_false_path -hold -from $read_data -to [get_clocks reg_clk]
