@@ -22,7 +22,10 @@ set memory_height [expr {[[$memory getMaster] getHeight] / double($dbu)}]
 # outline
 # The lane row and the memory partition, with a column on each side, set the width, and the 1.5:1
 # outline the height.
-set lane_pitch [expr {$lane_width + $channel_width}]
+# The lanes stand on the 0.048 um grid of the M5 tracks that reach their pins, so the pitch is the
+# grid step at or below a lane and a channel. At 87 um the odd lanes lay half a track off, and the
+# router's accesses to their pins broke the M6 and V6 rules along their north and south edges.
+set lane_pitch [expr {floor(($lane_width + $channel_width) / 0.048 + 1e-6) * 0.048}]
 set row_width [expr {3 * $lane_pitch + $lane_width}]
 set die_width [expr {ceil((max($row_width, $memory_width) + 2 * $column_width) / 0.048) * 0.048}]
 set die_height [expr {round($die_width / $aspect_ratio / 0.048) * 0.048}]
@@ -33,18 +36,22 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # memory partition along the south
+# Its write port has M4 pins on its west edge, which the router reaches only along M4 tracks. At the
+# core margin of 1.08 um they lay halfway between the top's tracks, so the partition stands on the
+# 0.048 um track grid.
 set memory_x [expr {round(($die_width - $memory_width) / 2 / 0.048) * 0.048}]
-place_macro -macro_name [$memory getName] -location [list $memory_x $core_margin] -exact
+set memory_y [expr {ceil($core_margin / 0.048) * 0.048}]
+place_macro -macro_name [$memory getName] -location [list $memory_x $memory_y] -exact
 $memory setPlacementStatus FIRM
-set memory_top [expr {$core_margin + $memory_height}]
+set memory_top [expr {$memory_y + $memory_height}]
 
 # lanes in a row above it, lane 0 westmost
 # The row stands as close to the memory partition as the north channel allows, and no further away than
-# a channel's width.
+# a channel's width, on the track grid like the memory partition.
 set lane_y [expr {min($memory_top + $channel_width, $die_height - $core_margin - $north_channel - $lane_height)}]
-set lane_y [expr {floor($lane_y / 2.16) * 2.16}]
+set lane_y [expr {floor($lane_y / 0.048 + 1e-6) * 0.048}]
 set lane_top [expr {$lane_y + $lane_height}]
-if {$lane_y < $memory_top} { fail "lanes and memory partition do not fit a $die_width um wide 1.5:1 outline" }
+if {$lane_y < $memory_top + $macro_halo} { fail "lanes and memory partition do not fit a $die_width um wide 1.5:1 outline" }
 
 set lane_x [expr {round(($die_width - $row_width) / 2 / 0.048) * 0.048}]
 set lane_pin [[[$lane_master findMTerm gather_req_valid] getBBox] xMin]
@@ -70,53 +77,42 @@ if {$row_west < $core_margin || $row_east > $die_width - $core_margin} { fail "t
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 5.4
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
-# north channel
+# north channel and channel heads
 # Cells stand in the north channel only in the columns. Between them it is left to the buses that run
 # from lane to lane, because repeaters there took every horizontal track for their pins while M6 over
-# the lanes stood nearly empty. The buses are repeated in the channels instead, and their hops cross
-# the lanes on M6. The rows and their taps stay, so that the rails join the columns to the grid, and
-# the blockages fill the gaps between the tap columns.
+# the lanes stood nearly empty. The top 6 um of the channels between lanes stay free as well, so that
+# the buses are repeated below the band where the lanes' pins leave. The rows and their taps stay, so
+# that the rails join the columns to the grid, and the blockages fill the gaps between the taps.
 set row_height 0.27
 set site_width 0.054
-set north_bottom [expr {round($lane_top * $dbu)}]
-set north_top [expr {round(($die_height - $core_margin) * $dbu)}]
-set north_west [expr {[[[lindex $lanes 0] getBBox] xMin] - round($macro_halo * $dbu)}]
-set north_east [expr {[[[lindex $lanes end] getBBox] xMax] + round($macro_halo * $dbu)}]
-set edges [list $north_west $north_east]
-foreach tap [$block getInsts] {
-    if {![string match TAPCELL* [[$tap getMaster] getName]]} continue
-    set tap_box [$tap getBBox]
-    if {[$tap_box yMin] < $north_bottom || [$tap_box xMax] <= $north_west || [$tap_box xMin] >= $north_east} continue
-    lappend edges [$tap_box xMin] [$tap_box xMax]
-}
 set blocked 0
-foreach {from to} [lsort -integer -unique $edges] {
-    if {$to - $from < round($site_width * $dbu)} continue
-    create_blockage -region [list [expr {$from / double($dbu)}] [expr {$north_bottom / double($dbu)}] \
-        [expr {$to / double($dbu)}] [expr {$north_top / double($dbu)}]]
-    incr blocked
-}
-set channel_head 6.0
-set head_bottom [expr {round(($lane_top - $channel_head) * $dbu)}]
-set lane_boxes [lmap inst $lanes { $inst getBBox }]
-foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
-    set x0 [expr {[$west xMax] + round($macro_halo * $dbu)}]
-    set x1 [expr {[$east xMin] - round($macro_halo * $dbu)}]
+proc block_between_taps {x0 y0 x1 y1} {
+    global block dbu site_width blocked
     set edges [list $x0 $x1]
     foreach tap [$block getInsts] {
         if {![string match TAPCELL* [[$tap getMaster] getName]]} continue
-        set tap_box [$tap getBBox]
-        if {[$tap_box yMin] < $head_bottom || [$tap_box yMin] >= $north_bottom || [$tap_box xMax] <= $x0 || [$tap_box xMin] >= $x1} continue
-        lappend edges [$tap_box xMin] [$tap_box xMax]
+        set box [$tap getBBox]
+        if {[$box yMin] < $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        lappend edges [$box xMin] [$box xMax]
     }
     foreach {from to} [lsort -integer -unique $edges] {
         if {$to - $from < round($site_width * $dbu)} continue
-        create_blockage -region [list [expr {$from / double($dbu)}] [expr {$head_bottom / double($dbu)}] \
-            [expr {$to / double($dbu)}] [expr {$north_bottom / double($dbu)}]]
+        create_blockage -region [list [expr {$from / double($dbu)}] [expr {$y0 / double($dbu)}] \
+            [expr {$to / double($dbu)}] [expr {$y1 / double($dbu)}]]
         incr blocked
     }
 }
-puts "floorplan: $blocked placement blockages in the north channel"
+set halo [expr {round($macro_halo * $dbu)}]
+set lane_boxes [lmap inst $lanes { $inst getBBox }]
+set north_bottom [expr {round($lane_top * $dbu)}]
+block_between_taps [expr {[[lindex $lane_boxes 0] xMin] - $halo}] $north_bottom \
+    [expr {[[lindex $lane_boxes end] xMax] + $halo}] [expr {round(($die_height - $core_margin) * $dbu)}]
+set channel_head 6.0
+foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
+    block_between_taps [expr {[$west xMax] + $halo}] [expr {round(($lane_top - $channel_head) * $dbu)}] \
+        [expr {[$east xMin] - $halo}] $north_bottom
+}
+puts "floorplan: $blocked placement blockages in the north channel and the channel heads"
 
 # egress bit slices
 # Every lane's result bus feeds all sixteen reorder entries. Left free, the placer spread each entry
@@ -172,6 +168,37 @@ dict for {bit flops} $slices {
     }
 }
 puts "egress: [dict size $slices] bit slices of [llength [lindex [dict values $slices] 0]] registers held, $slice_rows rows apart"
+
+# clock gates by column
+# A reorder entry's clock gate, and the result register's, clock registers in all four slice columns.
+# Each gets a copy in every further column, so that its tree stays in one column. Whole, a gate stood
+# 250 ps ahead of its registers behind the tree, its enable path lost that, and before the tree its
+# gated net crossed the die and crowded the channels.
+set lane_east_edges [lmap inst $lanes { [$inst getBBox] xMax }]
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set columns {}
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$pin isInputSignal] || ![[$pin getInst] isPlaced]} continue
+        set x [lindex [[$pin getInst] getLocation] 0]
+        dict lappend columns [llength [lmap edge $lane_east_edges { if {$x > $edge} { set edge } else continue }]] $pin
+    }
+    if {[dict size $columns] < 2} continue
+    foreach column [lrange [lsort -integer [dict keys $columns]] 1 end] {
+        set name "[$gate getName]_column$column"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach terminal {CLK ENA SE} { [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet] }
+        set net [odb::dbNet_create $block $name]
+        [$copy findITerm GCLK] connect $net
+        foreach pin [dict get $columns $column] {
+            $pin disconnect
+            $pin connect $net
+        }
+        incr copies
+    }
+}
+puts "egress: $copies copies of clock gates, one for each further column of a gate's registers"
 
 # power grid
 # M9 straps cover the whole die, with via stacks down to the rails of the top's own rows and to the

@@ -1,0 +1,32 @@
+set block [ord::get_db_block]
+set reports $build/reports
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup and hold on extracted wires, hold in both modes
+# The global route's estimates and extraction part by a few picoseconds on the read selects into the
+# result register and on the port paths, which the route left just short. Setup repair keeps each
+# cell's footprint, since the routed cells stay where they are.
+remove_fillers
+set before [llength [$block getInsts]]
+set placed [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
+global_route -start_incremental
+repair_timing -setup -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin
+read_sdc -mode shift [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+
+# Only the new cells are legalized, so that the routed ones keep their wires.
+foreach inst $placed { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $placed { $inst setPlacementStatus PLACED }
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+puts "eco: [drc_count $reports/eco_drc.rpt] violations"
+check_placement -verbose
+check_antennas -report_file $reports/eco_antennas.rpt
