@@ -48,3 +48,42 @@ checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftes
 
 .PHONY: floorplan-check floorplan-selftest floorplan-selftest-fixture reset-sim reset-sim-selftest checks checks-selftest \
     $(addprefix floorplan-check-,$(CHECK_LEVELS)) $(addprefix floorplan-selftest-,$(CHECK_LEVELS))
+
+# flat timing of the top on every level's final netlist and parasitics, one session a mode
+FLAT_TIMING_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_TIMING_RUN := $(PNR_RUN)
+flat_timing = MODE=$(1) VIEWS=build REPORTS=$(2) $(3) $(FLAT_TIMING_RUN) scripts/flat_timing.tcl > $(2)/$(1).log 2>&1; \
+    status=$$?; grep -E "^FLAT_TIMING" $(2)/$(1).log || tail -5 $(2)/$(1).log; exit $$status
+
+flat-timing:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@status=0; for mode in func shift; do ($(call flat_timing,$$mode,$(FLAT_TIMING_DIR))) || status=1; done; exit $$status
+
+# A clock 100 ps faster than the specification's must fail.
+flat-timing-selftest:
+	@mkdir -p $(FLAT_TIMING_DIR)/tight
+	sed 's/^set period 937.5$$/set period 837.5/' constraints/esu_top.func.sdc > $(FLAT_TIMING_DIR)/tight/esu_top.func.sdc
+	@grep -q "^set period 837.5$$" $(FLAT_TIMING_DIR)/tight/esu_top.func.sdc || { echo "no period to tighten"; exit 1; }
+	@if ($(call flat_timing,func,$(FLAT_TIMING_DIR)/tight,SDC=$(FLAT_TIMING_DIR)/tight/esu_top.func.sdc)); then \
+	    echo "MISSED: the tightened clock passed"; exit 1; fi
+	@grep -q "^FLAT_TIMING FAIL: mode func misses timing" $(FLAT_TIMING_DIR)/tight/func.log || { echo "MISSED: no timing verdict"; exit 1; }
+	@echo "caught: $$(grep -m1 '^FLAT_TIMING func' $(FLAT_TIMING_DIR)/tight/func.log)"
+
+# scan shift through all 35 chains of the final top and its partitions
+SCAN_SIM_DIR := $(CHECKS_DIR)/scan_sim
+scan_sim = SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/scan_shift_sim $(1) $(2) build/esu_lane/final.v build/esu_mem/final.v
+
+scan-sim:
+	$(call scan_sim,$(SCAN_SIM_DIR)/final,build/esu_top/final.v)
+
+# One clock gate of the top with its test enable tied low must break the chains through its registers.
+scan-sim-selftest:
+	@mkdir -p $(SCAN_SIM_DIR)/gate_off
+	perl -0pe 's/(\bICGx\w+\s+\S+\s*\([^;]*?\.SE\()[^)]*\)/$${1}1'"'"'b0)/' build/esu_top/final.v > $(SCAN_SIM_DIR)/gate_off/esu_top.v
+	@! cmp -s build/esu_top/final.v $(SCAN_SIM_DIR)/gate_off/esu_top.v || { echo "no clock gate to change"; exit 1; }
+	@if $(call scan_sim,$(SCAN_SIM_DIR)/gate_off,$(SCAN_SIM_DIR)/gate_off/esu_top.v) > $(SCAN_SIM_DIR)/gate_off.log 2>&1; then \
+	    echo "MISSED: the chains shifted through a closed clock gate"; exit 1; fi
+	@grep -q "^SCAN_SIM FAIL: [0-9]* of 35 chains" $(SCAN_SIM_DIR)/gate_off.log || { tail -5 $(SCAN_SIM_DIR)/gate_off.log; echo "MISSED: no verdict on the chains"; exit 1; }
+	@echo "caught: $$(grep -m1 '^SCAN_SIM FAIL' $(SCAN_SIM_DIR)/gate_off.log)"
+
+.PHONY: flat-timing flat-timing-selftest scan-sim scan-sim-selftest
