@@ -51,22 +51,26 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # register port crossings
 # The tester runs both clocks at the same period, but their trees are not balanced against each other,
-# so the crossings keep their functional form, bounded to one shift period with no hold check. In
-# shift no register takes its functional input, since scan_en selects every scan input, and the held
-# data and levels cross exactly as in func.
+# so the crossings keep their functional form with one shift period as the bound. In shift no register
+# takes its functional input, since scan_en selects every scan input.
 set period 10000
+
+# The request level enters its synchronizer on clk, bounded like the held data that leave with it.
 set request_sync [get_pins u_regs.u_request_sync.stage1*/D]
 set_max_delay $period -ignore_clock_latency -from [get_cells u_reg_front.request_level*] -to $request_sync
 set_false_path -hold -from [get_cells u_reg_front.request_level*] -to $request_sync
 
+# The held write flag, address and data stay until the acknowledge returns, so there is no hold check.
 set held [get_cells u_reg_front.held_*]
 set_max_delay $period -ignore_clock_latency -from $held -to [get_clocks clk]
 set_false_path -hold -from $held -to [get_clocks clk]
 
+# The acknowledge level enters its synchronizer on reg_clk, bounded like the request.
 set ack_sync [get_pins u_reg_front.u_ack_sync.stage1*/D]
 set_max_delay $period -ignore_clock_latency -from [get_cells u_regs.core_ack*] -to $ack_sync
 set_false_path -hold -from [get_cells u_regs.core_ack*] -to $ack_sync
 
+# Read data holds while the acknowledge stands, so there is no hold check.
 set read_data [get_cells u_regs.core_read_data*]
 set_max_delay $period -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]
