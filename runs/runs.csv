@@ -11,3 +11,11 @@ esu_mem_groute_held_slices,esu_mem,groute,45.4,0,-6.7,5767,,19402,
 esu_mem_groute_slices_m6_25,esu_mem,groute,,,,23,,19402,
 esu_mem_place_slices,esu_mem,place,27.7,0,-6.6,,,19402,34d4833
 esu_mem_groute_slices,esu_mem,groute,59.7,0,-6.7,0,,19402,34d4833
+esu_top_groute_slices,esu_top,groute,-44.5,-133.2,-6.9,0,,77199,c54b9a0
+esu_top_place_final_views,esu_top,place,40.6,0,-6.9,,,76825,0d3547b
+esu_top_groute_final_views,esu_top,groute,47.5,0,-7.6,0,,76825,0d3547b
+esu_top_cts,esu_top,cts,-16.1,-140.1,9.1,,,,0d3547b
+esu_top_route,esu_top,route,44.8,0,6.2,0,0,,0d3547b
+esu_top_final,esu_top,final,44.4,0,12.0,0,0,77327,0d3547b
+esu_top_flat_func,esu_top,flat,11.2,0,10.4,,,,0d3547b
+esu_top_flat_shift,esu_top,flat,7483.8,0,10.1,,,,0d3547b
