@@ -213,9 +213,11 @@ $gate setPlacementStatus FIRM
 
 # power grid
 # M1 and M2 rails join the M7 straps by via stacks, so that M3 to M6 stay free for the crossbar.
-# Over the SRAMs, M5 stripes pick up the M4 supply pins and a few M6 stripes carry them to the straps.
-# Via stacks from every M4 pin to M7 would block a tenth of the M6 tracks that the bank data crosses on.
-# The V6 cuts under the M7 straps are spread to 80 nm, as pdngen's own 34 nm break the 45 nm spacing rule.
+# Over the SRAMs, M5 stripes pick up the M4 supply pins and M6 stripes every 10 um carry them to the
+# straps. Via stacks from every M4 pin to M7 would block a tenth of the M6 tracks that the bank data
+# crosses on. With M6 stripes every 20 um and V6 cuts 340 nm apart, the term SRAMs saw 2.6% of drop
+# against the 1.5% limit, most of it in the few V5 and V6 cuts on the way to one M7 strap. The V6 cuts
+# stand 80 nm apart, as pdngen's own 34 nm break the 45 nm spacing rule.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -230,10 +232,10 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 1.2
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 pdngen
 
 # pins
