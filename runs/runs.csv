@@ -19,3 +19,9 @@ esu_top_route,esu_top,route,44.8,0,6.2,0,0,,0d3547b
 esu_top_final,esu_top,final,44.4,0,12.0,0,0,77327,0d3547b
 esu_top_flat_func,esu_top,flat,11.2,0,10.4,,,,0d3547b
 esu_top_flat_shift,esu_top,flat,7483.8,0,10.1,,,,0d3547b
+esu_lane_place_on_track,esu_lane,place,27.2,0,-10.0,,,4208,0d3547b
+esu_lane_groute_on_track,esu_lane,groute,26.8,0,-10.1,0,,4208,0d3547b
+esu_lane_cts,esu_lane,cts,14.5,0,10.0,,,4456,0d3547b
+esu_lane_route,esu_lane,route,14.5,0,7.4,0,0,,0d3547b
+esu_lane_final,esu_lane,final,14.5,0,11.8,0,0,4540,0d3547b
+esu_lane_signoff,esu_lane,signoff,18.9,0,11.4,0,0,4540,0d3547b

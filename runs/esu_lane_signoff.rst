@@ -1,0 +1,269 @@
+Lane partition, clock tree to sign-off
+======================================
+
+The lane was taken from its placed database through the clock tree, global
+and detailed routing, an ECO on the routed database, fill and the GDS merge
+with ``make esu_lane-final``, and its abstract and timing views were written
+from the final database with ``make esu_lane-abstract``. The full sign-off
+(``signoff run signoff/esu_lane.toml -j 4``) passes every check that applies.
+The figures below are from a clean build of commit 0d3547b.
+
+Stages
+------
+
+Setup is at SS and hold is the worst of SS and FF, both as the layout tool
+reports them. Each stage repairs on the parasitics named in its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup WNS, ps
+     - TNS, ps
+     - Hold WNS, ps
+     - Cells
+     - Area, um²
+     - Utilization
+   * - placement, ideal clocks
+     - placement estimate
+     - +27.2
+     - 0
+     - -10.0
+     - 24,605
+     - 4,208
+     - 62%
+   * - global route
+     - global route
+     - +26.8
+     - 0
+     - -10.1
+     - 24,605
+     - 4,208
+     - 62%
+   * - clock tree and repair
+     - placement estimate
+     - +14.5
+     - 0
+     - +10.0
+     -
+     - 4,456
+     - 66%
+   * - route, after repair on the global route
+     - global route
+     - +10.8
+     - 0
+     - +10.3
+     -
+     -
+     - 66%
+   * - route, extracted
+     - extraction
+     - +14.5
+     - 0
+     - +7.4
+     -
+     -
+     -
+   * - ECO and final
+     - extraction
+     - +14.5
+     - 0
+     - +11.8
+     - 28,127
+     - 4,540
+     - 67%
+   * - sign-off
+     - sign-off's extraction
+     - +18.9
+     - 0
+     - +11.4
+     - 28,127
+     - 4,229
+     - 67.2%
+
+Cells leave out taps, fill and the SRAM. The global route and the detailed
+route end with no overflow and no violation. 71.3% of the cells are RVT and
+28.7% LVT, since synthesis and repair are given only those two libraries.
+
+The tree has 286 buffers of the memory partition's cells, 244.1 to 251.6 ps
+of latency at SS and a tree skew of 7.5 ps, from the tree builder's log::
+
+    [INFO CTS-0018]     Created 286 clock buffers.
+    [INFO CTS-0901]  Latency 244.1 - 251.6 ps, skew 7.5 ps, largest slew at a register 45.0 ps, wire 9208 um
+
+The ports got 287 input and 170 output buffers (BUFx3, LVT).
+
+Replay SRAM pins off the track grid
+-----------------------------------
+
+The first detailed route stopped before it began::
+
+    [ERROR DRT-0073] No access point for u_replay.u_macro/rdata_out[0] (fakeregfile_128x64). 194 pins have none
+
+The floorplan placed the SRAM at exactly (1.08, 1.08) um. Its M4 pins lie
+0.060 um above its origin, so they sat halfway between the M4 tracks, which
+start at 0.012 um on a 0.048 um pitch. place_macro now puts the SRAM on the
+track grid, at 1.104 um, and every pin has an access point. Placed setup
+moved from +23.6 to +27.2 ps with it.
+
+Clock edges at the SRAM's leaf
+------------------------------
+
+The SRAM's clock pins are taken off the clock net before the tree is built,
+so that the tree builder gives it no macro tree of its own, and are hung on
+the register tree afterwards. A first layout tied them straight to the
+nearest ungated leaf, and sign-off's clock check failed::
+
+    fail slew/func/TT: 73.648 ps (at most 60), word_count[10]$_DFF_P_/CLK; 12 of 4813 pins over
+
+The two pins load 25 fF each, as much as 50 flops, on top of the leaf's own
+flops. They now have a buffer of their own (replay_clock), of
+the same cell as the leaf buffer and driven from the net ahead of it, so
+that the SRAM stays level with the flops around it. The worst clock pin slew
+at TT fell to 32.0 ps. The SRAM needs no early clock, since its inputs had
+10 ps of hold to spare with ideal clocks.
+
+Hold after routing
+------------------
+
+Hold is repaired three times: after the tree on placement estimates, in the
+route stage on the global route, and in the ECO on the route's extraction.
+The estimates put more wire on the short paths from the input buffers than
+extraction finds (22.8 ps estimated against 14.3 ps extracted from
+input4179 to u_issue.response_data[183]), so a repair on estimates leaves
+these paths short once the layout is extracted. On the first layout the
+route extracted at -6.3 ps of hold.
+
+The constraints were read before the parasitics in the first layout, so the
+register nearest the mean clock arrival, from which every port delay
+counts, was picked on a tree without wires. Reading the constraints again
+once the parasitics are in moved the worst hold endpoint of that layout
+from -5.0 to -0.7 ps. Every stage now reads them again after its
+parasitics.
+
+The ECO (flow/esu_lane/eco.tcl) removes the fill, repairs hold to a 10 ps
+margin in the functional mode and then with the shift constraints, places
+only the new cells with every routed cell locked, fills again and routes the
+changes. It added 741 buffers, 374 for the functional mode and 367 for the
+scan inputs in shift, and the route ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers
+     - Cells
+   * - after the tree, functional and shift
+     - 1,321
+   * - route, on the global route
+     - 402
+   * - ECO, on extraction
+     - 741
+
+Most of them sit on port paths. Every port has a minimum delay of 0 against
+the mean clock arrival, which counts from the early edge of the reference
+register while the capturing flop takes its own late edge. Before repair,
+port paths came out of the tree up to 24 ps short of hold at FF and 38 ps
+at SS.
+
+Sign-off
+--------
+
+The last run was ``signoff run signoff/esu_lane.toml -j 4 --record`` on the
+clean build, which also wrote the lane's rows of runs/signoff.csv::
+
+    PASS  slack        36 of 36 items passed, 388 s
+    PASS  routing      5 of 5 items passed, 402 s
+    PASS  clocks       10 of 10 items passed, 601 s
+    PASS  drc          3 of 3 items passed, 850 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS esu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Result
+   * - slack
+     - setup/func/SS
+     - +18.9 ps, u_mac.product_slot to u_mac.g_sums[1].slot_accumulator[71]
+   * - slack
+     - hold/func/FF and hold/shift/FF
+     - +11.4 ps, u_normalize.out_data[43] to the scan input of out_data[54]
+   * - slack
+     - hold/func/SS
+     - +33.0 ps
+   * - clocks
+     - slew/func/TT
+     - 32.2 ps (at most 60)
+   * - clocks
+     - port_skew/func/SS
+     - 7.9 ps (at most 46.9), 0 of 465 port registers over
+   * - electrical
+     - port_buffers
+     - 0 ports meet logic with no buffer
+   * - routing
+     - rules, opens, shorts
+     - 0 violations, 0 of 30,337 nets open, 0 shorts
+   * - drc
+     - deck
+     - 0 markers judged, 9,300 in the 9 rules that stock blocks break
+   * - lvs
+     - opens, shorts, ports
+     - 0 of 30,339 nets open, 0 shorts, 477 ports labelled
+   * - equiv
+     - registers
+     - 4,813 of 4,813 next states proved equal to synthesis
+   * - ir
+     - drop/VDD, drop/VSS
+     - 6.04 mV (0.86%) and 5.69 mV (0.81%), at most 1.5%
+   * - power
+     - total
+     - 15.35 mW on the workload at TT
+
+Four sign-off runs decided the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Setup at SS, ps
+     - Hold at FF, ps
+     - Verdict
+   * - slack, electrical, clocks
+     - SRAM clock pins on a leaf
+     - +23.4
+     - +10.2
+     - clocks fail, slew 73.6 ps at TT
+   * - slack, electrical, clocks
+     - SRAM on its own clock buffer
+     - +27.6
+     - +11.5
+     - pass
+   * - full
+     - the same
+     - +27.6
+     - +11.5
+     - FAIL, record only: no row in runs/signoff.csv
+   * - full, with --record
+     - clean build of 0d3547b
+     - +18.9
+     - +11.4
+     - PASS
+
+Setup lost 8.7 ps between the last two layouts because the clock-tree stage
+now holds the built tree against repair. The earlier repair resized and
+swapped the threshold of tree cells on the late paths, which bought slack
+there at the cost of the balance of the leaves.
+
+Not checked
+-----------
+
+Antenna rules were not checked, because the kit's LEF has none. The DRC deck
+ran on 36 of the die's 80 windows. Every path through the replay SRAM is
+timed on its typical view with a 10% derate. The rtl check rests 124 of its
+14,749 compare points on random cycles rather than a proof, and the
+crossings check did not search the shift mode. Flat timing of the lane
+inside the top, on both levels' extracted parasitics, was not run here.

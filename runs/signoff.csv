@@ -1,0 +1,32 @@
+name,figure,value
+esu_lane,bench_cycles,40696
+esu_lane,bench_dest_latency_slack,5
+esu_lane,bench_edges_per_cycle,1.629
+esu_lane,bench_edges_per_cycle_low_degree,1.507
+esu_lane,cell_area_um2,4229.24
+esu_lane,core_area_um2,6760.92
+esu_lane,die_area_um2,7128
+esu_lane,excepted_endpoints,0
+esu_lane,exceptions,2
+esu_lane,hold_slack_ns,0.011406
+esu_lane,period_ns,0.9375
+esu_lane,power_mw,15.3528
+esu_lane,setup_slack_ns,0.018911
+esu_lane,synth_cells,23411
+esu_lane,timed_endpoints,19706
+esu_lane,wire_length_um,125796
+esu_mem,bench_gather_latency_max,6
+esu_mem,bench_gather_latency_min,6
+esu_mem,cell_area_um2,2828.81
+esu_mem,core_area_um2,44706.2
+esu_mem,die_area_um2,45722.9
+esu_mem,excepted_endpoints,0
+esu_mem,exceptions,2
+esu_mem,gather_latency_spread,0
+esu_mem,hold_slack_ns,0.009058
+esu_mem,period_ns,0.9375
+esu_mem,power_mw,102.996
+esu_mem,setup_slack_ns,-0.03729
+esu_mem,synth_cells,10915
+esu_mem,timed_endpoints,17314
+esu_mem,wire_length_um,564271
