@@ -6,7 +6,8 @@ and detailed routing, an ECO on the routed database, fill and the GDS merge
 with ``make esu_lane-final``, and its abstract and timing views were written
 from the final database with ``make esu_lane-abstract``. The full sign-off
 (``signoff run signoff/esu_lane.toml -j 4``) passes every check that applies.
-The figures below are from a clean build of commit 0d3547b.
+The figures below are from a rebuild of every stage, synthesis included, at
+commit 0d3547b.
 
 Stages
 ------
@@ -105,7 +106,8 @@ The floorplan placed the SRAM at exactly (1.08, 1.08) um. Its M4 pins lie
 0.060 um above its origin, so they sat halfway between the M4 tracks, which
 start at 0.012 um on a 0.048 um pitch. place_macro now puts the SRAM on the
 track grid, at 1.104 um, and every pin has an access point. Placed setup
-moved from +23.6 to +27.2 ps with it.
+moved from +23.6 to +27.2 ps with it, and the floorplan check
+(``make floorplan-check-esu_lane``) still passes.
 
 Clock edges at the SRAM's leaf
 ------------------------------
@@ -170,7 +172,7 @@ Sign-off
 --------
 
 The last run was ``signoff run signoff/esu_lane.toml -j 4 --record`` on the
-clean build, which also wrote the lane's rows of runs/signoff.csv::
+rebuilt layout, which also wrote the lane's rows of runs/signoff.csv::
 
     PASS  slack        36 of 36 items passed, 388 s
     PASS  routing      5 of 5 items passed, 402 s
@@ -248,7 +250,7 @@ Four sign-off runs decided the layout.
      - +11.5
      - FAIL, record only: no row in runs/signoff.csv
    * - full, with --record
-     - clean build of 0d3547b
+     - rebuilt at 0d3547b
      - +18.9
      - +11.4
      - PASS
