@@ -11,7 +11,8 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make function    lock, design and bench at every level"
 	@echo "make early       constraints of every level before routing"
-	@echo "make signoff     every level from RTL to GDS, then sign-off"
+	@echo "make signoff     every level from RTL to GDS, then sign-off and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
 	@echo "make model       protocol models"
 
 # function checks
@@ -49,3 +50,43 @@ ci:
 	@echo "ci: every step passed"
 
 .PHONY: help function early ci weight-table-check
+
+# threshold-voltage mix of the final netlists, the lane counted once a copy
+FINAL_NETLISTS := esu_lane=build/esu_lane/final.v*4 esu_mem=build/esu_mem/final.v esu_top=build/esu_top/final.v
+vt-share: build/esu_lane/final.v build/esu_mem/final.v build/esu_top/final.v
+	python3 scripts/vt_share.py $(FINAL_NETLISTS)
+vt-share-selftest:
+	@if python3 scripts/vt_share.py over=tests/cases/vt_share_over.v; then echo "MISSED vt_share_over"; exit 1; fi
+
+# every level from RTL to GDS, then sign-off one level at a time, since a
+# whole run takes most of the memory; every step runs, and any failure fails
+# the target at the end
+OWN_CHECKS := flat-timing scan-sim reset-sim floorplan-check vt-share
+signoff:
+	$(MAKE) esu_mem-final esu_lane-final
+	$(MAKE) esu_mem-abstract esu_lane-abstract
+	$(MAKE) esu_top-final
+	@status=0; \
+	for level in esu_lane esu_mem esu_top; do \
+	    signoff run signoff/$$level.toml -j 4 || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# hand-off views
+HANDOFF := build/handoff
+handoff_level = mkdir -p $(HANDOFF)/$(1) && cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef $(HANDOFF)/$(1)/ && \
+    cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+handoff: esu_lane-final esu_mem-final esu_top-final esu_lane-abstract esu_mem-abstract
+	$(call handoff_level,esu_lane)
+	$(call handoff_level,esu_mem)
+	$(call handoff_level,esu_top)
+	cp build/esu_lane/esu_lane.lef build/esu_lane/esu_lane_*.lib $(HANDOFF)/esu_lane/
+	cp build/esu_mem/esu_mem.lef build/esu_mem/esu_mem_*.lib $(HANDOFF)/esu_mem/
+	cp build/esu_top/esu_top.lef build/esu_top/esu_top_*.lib $(HANDOFF)/esu_top/
+
+$(eval $(call abstract_rules,esu_top))
+
+.PHONY: vt-share vt-share-selftest signoff handoff
