@@ -1,5 +1,7 @@
 include = "signoff/esu_top.limits.toml"
 design = "designs/esu_top.json"
+# The layout is read flat with the four lanes and the memory partition, so every tool gets twice its time.
+patience = 2
 
 # The partitions' views are read from each level's build. A run of the function checks needs none of
 # them, so a clean copy passes there before any layout exists.
