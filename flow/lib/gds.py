@@ -45,5 +45,8 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(os.environ["GDS_OUT"])
+# Without timestamps the same layout gives the same file, which sign-off of the level above compares.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(os.environ["GDS_OUT"], save)
 print(f"gds: wrote {os.environ['GDS_OUT']}, {merged.cells()} cells")
