@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
         lappend sram_clocks $iterm
     }
 }
+if {[llength $sram_clocks] != 2} { fail "the replay SRAM has [llength $sram_clocks] pins on the clock net, not its two clocks" }
 
 clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 
