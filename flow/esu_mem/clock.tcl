@@ -14,7 +14,8 @@ foreach inst [$block getInsts] {
 # The sign-off limit of 60 ps at the clock pins holds at TT. At SS the same tree is about 1.3 times
 # slower, so the tree is built to 75 ps there.
 # set_max_transition -clock_path $clock_slew [all_clocks]
-clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -45,18 +46,24 @@ for {set round 0} {$round < 3} {incr round} {
 
 # leaf balance
 # The tree builder leaves whole leaves, most of them behind a clock gate, up to 80 ps apart at SS,
-# while the registers on one leaf lie within a few ps. Each round, a leaf early against the median
-# register gets a delay buffer in front of its driver, and a late one has its driver moved one level
-# up the tree, so that the registers on port paths stay within 30 ps of the mean. Where every leaf
-# behind a clock gate is early or late, the gate is moved instead, which also gives its enable more
-# time when it is padded. Padding all up to the latest leaf would cost 75 ps of latency, and with it
-# 10% of OCV on every port path.
+# while the registers on one leaf lie within a few ps. Each round, a leaf more than 40 ps ahead of the
+# latest leaf gets a delay buffer in front of its driver, so that the registers on port paths stay
+# within the 47 ps of the mean that sign-off allows. Where every leaf behind a clock gate is early,
+# the gate is padded instead, which also gives its enable more time. Leaves are timed by the mean of
+# their early arrival at FF and late arrival at SS.
 proc clock_driver {net} {
     set drivers [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }]
     lindex $drivers 0
 }
 proc clock_input {inst} {
     $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+proc leaf_time {pins} {
+    set times [lmap pin $pins {
+        set pin [get_pins $pin]
+        expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+    }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 set leaves {}
 foreach inst [$block getInsts] {
@@ -71,44 +78,23 @@ foreach driver [dict keys $leaves] {
     }
     if {$gate ne ""} { dict lappend gates $gate $driver }
 }
-proc leaf_times {pins} {
-    lmap pin $pins { set pin [get_pins $pin]; expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2} }
-}
-set times [lsort -real [leaf_times [concat {*}[dict values $leaves]]]]
-set median [lindex $times [expr {int($balance_quantile * [llength $times])}]]
+set aim [expr {[tcl::mathfunc::max {*}[lmap pins [dict values $leaves] { leaf_time $pins }]] - $balance_window}]
 
 proc balance_leaves {} {
-    global leaves gates median balance_rounds balance_tolerance balance_buffer balance_move_up
+    global leaves gates aim balance_rounds balance_buffer
     for {set round 0} {$round < $balance_rounds} {incr round} {
-        set early {}
-        set late {}
-        dict for {driver pins} $leaves {
-            set arrivals [leaf_times $pins]
-            set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $median}]
-            if {$offset < -$balance_tolerance} { lappend early $driver }
-            if {$offset > $balance_tolerance} { lappend late $driver }
-        }
-        foreach side {early late} {
-            dict for {gate drivers} $gates {
-                if {[llength [lmap driver $drivers { if {$driver in [set $side]} continue; set driver }]]} continue
-                set $side [concat $gate [lmap driver [set $side] { if {$driver in $drivers} continue; set driver }]]
-            }
+        set early [dict keys [dict filter $leaves script {driver pins} { expr {[leaf_time $pins] < $aim} }]]
+        dict for {gate drivers} $gates {
+            if {[llength [lmap driver $drivers { if {$driver in $early} continue; set driver }]]} continue
+            set early [concat $gate [lmap driver $early { if {$driver in $drivers} continue; set driver }]]
         }
         foreach inst $early {
             insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/[[[clock_input $inst] getMTerm] getName]] \
                 -buffer_name clock_delay -net_name clock_delay
         }
-        set moved 0
-        foreach inst [expr {$balance_move_up ? $late : {}}] {
-            set input [clock_input $inst]
-            set parent [clock_driver [$input getNet]]
-            if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
-            $input connect [[clock_input $parent] getNet]
-            incr moved
-        }
         estimate_parasitics -placement
-        puts [format "leaf balance round %d: median %.1f ps, %d drivers padded, %d moved up" $round $median [llength $early] $moved]
-        if {![llength $early] && !$moved} break
+        puts [format "leaf balance round %d: aim %.1f ps, %d drivers padded" $round $aim [llength $early]]
+        if {![llength $early]} break
     }
 }
 balance_leaves
@@ -124,7 +110,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
         string cat "bank\\\[$bank\\\].u_bank.$name*/CLK"
     }]]
     set times [lmap pin $registers { get_property $pin arrival_min_rise }]
-    set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
+    set sram_aim [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
 
     set pins [dict get $sram_clocks $bank]
     set macro [[lindex $pins 0] getInst]
@@ -146,7 +132,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
         [$buffer findITerm A] connect $source
         $buffer setLocation {*}[[clock_driver $source] getLocation]
         estimate_parasitics -placement
-        set lead [expr {[get_property [get_pins [$macro getName]/clk] arrival_min_rise] - $aim}]
+        set lead [expr {[get_property [get_pins [$macro getName]/clk] arrival_min_rise] - $sram_aim}]
         if {![llength $best] || abs($lead) < abs([lindex $best 1])} { set best [list $source $lead] }
     }
     [$buffer findITerm A] connect [lindex $best 0]
