@@ -16,7 +16,7 @@ help:
 	@echo "make model       protocol models"
 
 # function checks
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 signoff_out = build/signoff/$(1)-$(2)
 
 function: $(addprefix function-,$(LEVELS_ALL))
