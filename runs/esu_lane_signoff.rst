@@ -7,7 +7,7 @@ with ``make esu_lane-final``, and its abstract and timing views were written
 from the final database with ``make esu_lane-abstract``. The full sign-off
 (``signoff run signoff/esu_lane.toml -j 4``) passes every check that applies.
 The figures below are from a rebuild of every stage, synthesis included, at
-commit 0d3547b.
+commit 0d3547b. The layout rebuilt at commit 684008a has the same DEF.
 
 Stages
 ------
@@ -224,7 +224,7 @@ rebuilt layout, which also wrote the lane's rows of runs/signoff.csv::
      - total
      - 15.35 mW on the workload at TT
 
-Four sign-off runs decided the layout.
+Five sign-off runs decided the layout.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +254,32 @@ Four sign-off runs decided the layout.
      - +18.9
      - +11.4
      - PASS
+   * - full
+     - the same, GDS written without timestamps
+     - +18.9
+     - +11.4
+     - PASS, record within 2% of the row
 
-Setup lost 8.7 ps between the last two layouts because the clock-tree stage
-now holds the built tree against repair. The earlier repair resized and
-swapped the threshold of tree cells on the late paths, which bought slack
-there at the cost of the balance of the leaves.
+The last run is the one of record. The GDS merge now writes no timestamps,
+so a rebuild of the same database gives the same file, which the level
+check of the top compares. The DEF came out identical on a rebuild.
+
+Setup lost 8.7 ps between the second and fourth layouts because the
+clock-tree stage now holds the built tree against repair. The earlier repair
+resized and swapped the threshold of tree cells on the late paths, which
+bought slack there at the cost of the balance of the leaves.
+
+Flow checks
+-----------
+
+Each check that the lane's stages make was tried once on a bad input. The
+clock script stopped on a layout with one SRAM clock pin cut (``the replay
+SRAM has 1 pins on the clock net, not its two clocks``) and on a tree built
+of inverters, whose leaves the SRAM search cannot walk (``no ungated leaf of
+the clock tree for the replay SRAM``). The GDS merge, left without the LVT
+cell layouts, stopped on FILLERxp5_ASAP7_75t_L and the other LVT cells and
+wrote no file. The count of router markers gave 1,353 on a route cut to one
+iteration, as the router did, and stopped on a missing report.
 
 Not checked
 -----------
