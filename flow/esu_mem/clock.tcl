@@ -105,6 +105,15 @@ balance_leaves
 # of hold without hold buffers. The buffer stands beside that net's driver, so that the branch gains
 # one pin and no wire.
 set master [[ord::get_db] findMaster $sram_clock_buffer]
+# Each of these buffers draws 60 uA into the 18 nm rails, which join the grid only under the M7
+# straps, so it is put under the nearest strap. Four um along the rails from one cost 15 mV of drop.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} { lappend straps [$box xMin] }
+    }
+}
+set straps [lsort -unique -integer $straps]
 for {set bank 0} {$bank < 8} {incr bank} {
     set registers [get_pins [lmap name {term_enable feature_enable write_enable granted_lane row} {
         string cat "bank\\\[$bank\\\].u_bank.$name*/CLK"
@@ -136,7 +145,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
         if {![llength $best] || abs($lead) < abs([lindex $best 1])} { set best [list $source $lead] }
     }
     [$buffer findITerm A] connect [lindex $best 0]
-    $buffer setLocation {*}[[clock_driver [lindex $best 0]] getLocation]
+    lassign [[clock_driver [lindex $best 0]] getLocation] x y
+    set strap [lindex [lsort -integer -index 1 [lmap strap $straps { list $strap [expr {abs($strap - $x)}] }]] 0 0]
+    $buffer setLocation $strap $y
     puts [format "bank %d SRAMs: clock from %s, %.1f ps from the aim" $bank [[lindex $best 0] getName] [lindex $best 1]]
 }
 global_connect
