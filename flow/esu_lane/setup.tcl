@@ -18,3 +18,6 @@ set max_skew 25
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10
+
+# ECO
+set eco_setup_margin 10
