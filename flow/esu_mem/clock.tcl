@@ -11,18 +11,17 @@ foreach inst [$block getInsts] {
     dict lappend sram_clocks $bank [$inst findITerm clk]
 }
 
-# The sign-off limit of 60 ps at the clock pins holds at TT. At SS the same tree is about 1.3 times
-# slower, so the tree is built to 75 ps there.
-# set_max_transition -clock_path $clock_slew [all_clocks]
+# Leaves hold at most 16 registers within 15 um. The bit slices spread each response register group
+# over the whole channel, and larger leaves left 74 ps of slew at their far registers on wire alone.
 clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # clock pin slew
-# The sign-off limit of 60 ps at the clock pins holds at TT, where the tree builder does not look. Its
-# leaves reach 113 ps at SS, where 80 ps keeps the TT figure under 60, so a leaf buffer that drives more
-# gets the next size up.
+# The sign-off limit of 60 ps at the clock pins holds at TT, where the tree builder does not look.
+# Sign-off's extraction reads about as much slew at TT as this estimate does at SS, so a leaf buffer
+# whose registers see more than 55 ps at SS gets the next size up.
 set leaf_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 for {set round 0} {$round < 3} {incr round} {
     set resized 0

@@ -1,7 +1,4 @@
-# repair on the route's extracted parasitics
-# The estimates of the global route leave input paths into the lane ports 5 to 15 ps short and the
-# paths into the SRAMs with little hold to spare, so one round of repair runs on extracted wires. It
-# keeps 5 ps of setup in hand, as sign-off's own extraction read a path 1.8 ps worse than this one.
+# timing on the route's extracted parasitics
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -61,8 +58,15 @@ foreach inst [$block getInsts] {
     foreach object $held { $object setDoNotTouch 1 }
     puts "late gate: [$inst getName] clocked one buffer later"
 }
+
+# repair
+# The global route's estimate leaves input paths into the lane ports 5 to 15 ps short and the paths
+# into the SRAMs with little hold to spare, so one round of repair runs on extracted wires. It keeps
+# 5 ps of setup in hand, as sign-off's own extraction read a path 1.8 ps worse than this one.
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
+# port buffers
 # Repair may take a port buffer out again, and each port that switches needs one of its own, or an
 # inverter.
 foreach port [$block getBTerms] {
@@ -72,6 +76,8 @@ foreach port [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
     puts "port [$port getName] buffered again"
 }
+
+# legalize, fill and route again
 detailed_placement
 filler_placement $fill_cells
 global_connect

@@ -38,6 +38,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_lead 40
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_window 40
+set balance_rounds 4
 set hold_margin 10
 
 # route
@@ -45,9 +48,8 @@ set hold_margin 10
 # estimate. That estimate put 535 ends short of hold, which took 2,559 buffers, and the extracted route
 # then showed 116 ps to spare at those into the bank data registers.
 set route_hold_repair 0
+
+# ECO on the extracted route
 set eco_setup_margin 5
 set late_leaf_limit 35
 set port_buffer BUFx3_ASAP7_75t_L
-set balance_buffer BUFx2_ASAP7_75t_R
-set balance_window 40
-set balance_rounds 4
