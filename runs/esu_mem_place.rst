@@ -7,8 +7,10 @@ west and east 4:1 selects in the pin channels of pairs 1 and 2, and each
 lane's 207 gather pins in a 24 um group on the north edge. Each bit of the
 crossbar is held in a band at its own height through global placement.
 Placement meets the clock at the slow corner, and global route meets the
-floorplan gate of zero overflow with +59.7 ps at the slow corner on its
-parasitics.
+floorplan gate of zero overflow with +48.7 ps at the slow corner on its
+parasitics. The figures below are those of the floorplan that went on to the
+clock tree, which also holds the write registers and has more M6 supply
+stripes over the SRAMs than at the gate (see the sign-off record).
 
 Final run
 ---------
@@ -25,19 +27,19 @@ Final run
    * - utilization at the floorplan, cells and macros over the core
      - 41.3%
    * - cells after placement, without taps and macros
-     - 16,631 cells, 2,260 um², of which 5,825 repair buffers and inverters
+     - 17,081 cells, 2,299 um², of which 6,223 repair buffers and inverters
    * - utilization after placement
      - 43%
    * - setup at SS, placed, ideal clocks
-     - WNS +27.7 ps, TNS 0
+     - WNS +18.3 ps, TNS 0
    * - hold at FF, placed, before any hold repair
-     - WNS -6.6 ps
+     - WNS -6.7 ps
    * - global route overflow
      - 0
    * - setup at SS on global-route parasitics
-     - WNS +59.7 ps, TNS 0
+     - WNS +48.7 ps, TNS 0
    * - global route wire length
-     - 540,530 um
+     - 557,497 um
    * - placed netlist against the RTL
      - equivalent
    * - run time, synthesis to global route with 4 threads
@@ -45,16 +47,13 @@ Final run
 
 From build/esu_mem/logs/groute.log::
 
-    M6             1035045        298073           28.80%             0 /  0 /  0
-    Total          4580465        869094           18.97%             0 /  0 /  0
-    [INFO GRT-0018] Total wirelength: 540530 um
-    worst slack max 59.7
+    M6             1017054        313741           30.85%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 557497 um
+    worst slack max 48.7
 
-The worst path at global route is now the scan output of the chain that
-ends at bank 6's feature_data[0] at the south edge, 257.8 ps against the
-317.5 ps that the output budget leaves. The worst crossbar path, from bank
-6's data_lane register through lane 0's east select into lane 0's response
-register, has +74.2 ps.
+The worst path at global route is the scan output of the chain that ends at
+bank 6's feature_data[0] at the south edge, which has 48.7 ps of the 317.5
+ps that the output budget leaves.
 
 Cause
 -----
@@ -123,9 +122,14 @@ whole partition gains capacity only where the reason holds.
      - +27.7
      - not timed
      - 23 (M6 16)
-   * - same placement, M6 at 10% (final)
+   * - same placement, M6 at 10% (gate passed)
      - +27.7
      - +59.7
+     - 0
+   * - write registers held at their SRAM data pins, M6 supply stripes every
+       10 um over the SRAMs (final)
+     - +18.3
+     - +48.7
      - 0
 
 In the second run with regions, 5,700 of the 5,767 overflowing tracks lay

@@ -25,3 +25,9 @@ esu_lane_cts,esu_lane,cts,14.5,0,10.0,,,4456,0d3547b
 esu_lane_route,esu_lane,route,14.5,0,7.4,0,0,,0d3547b
 esu_lane_final,esu_lane,final,14.5,0,11.8,0,0,4540,0d3547b
 esu_lane_signoff,esu_lane,signoff,18.9,0,11.4,0,0,4540,0d3547b
+esu_mem_place_final,esu_mem,place,18.3,0,-6.7,,,19441,e20c153
+esu_mem_groute_final,esu_mem,groute,48.7,0,-6.7,0,,19441,e20c153
+esu_mem_cts,esu_mem,cts,-59.0,-792.8,5.0,,,19679,e20c153
+esu_mem_route,esu_mem,route,-19.6,-30.2,-13.8,0,0,19723,e20c153
+esu_mem_final,esu_mem,final,2.9,0,9.9,0,0,19804,e20c153
+esu_mem_signoff,esu_mem,signoff,4.3,0,8.0,0,0,19804,e20c153

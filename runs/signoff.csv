@@ -17,16 +17,16 @@ esu_lane,timed_endpoints,19706
 esu_lane,wire_length_um,125796
 esu_mem,bench_gather_latency_max,6
 esu_mem,bench_gather_latency_min,6
-esu_mem,cell_area_um2,2828.81
+esu_mem,cell_area_um2,2661.77
 esu_mem,core_area_um2,44706.2
 esu_mem,die_area_um2,45722.9
 esu_mem,excepted_endpoints,0
 esu_mem,exceptions,2
 esu_mem,gather_latency_spread,0
-esu_mem,hold_slack_ns,0.009058
+esu_mem,hold_slack_ns,0.007978
 esu_mem,period_ns,0.9375
-esu_mem,power_mw,102.996
-esu_mem,setup_slack_ns,-0.03729
+esu_mem,power_mw,103.514
+esu_mem,setup_slack_ns,0.004292
 esu_mem,synth_cells,10915
 esu_mem,timed_endpoints,17314
-esu_mem,wire_length_um,564271
+esu_mem,wire_length_um,559826
