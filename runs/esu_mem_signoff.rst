@@ -73,17 +73,64 @@ The final layout has 44.3% utilization, 559,826 um of signal wire and
 has 449 buffers, of which 246 are delay buffers that balance its leaves, and
 a mean latency of 350 ps at SS and 196 ps at FF.
 
-From the sign-off report::
+From the sign-off report, with the notes left out::
 
-    PASS  slack        36 of 36 items passed
-    PASS  clocks       10 of 10 items passed
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
     PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        3 of 3 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
     PASS  drc          3 of 3 items passed
-    figures: setup_slack_ns=0.004292 hold_slack_ns=0.007978 port_skew_ns=0.0397
-      clock_skew_ns=0.0741 clock_slew_ps=41.0 ir_drop_pct=1.44 power_mw=103.5
+    PASS  goals        2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS esu_mem: 28 passed; not applicable: frozen, antenna, rebuilt,
       levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Value
+   * - setup slack, func at SS
+     - +4.3 ps
+   * - hold slack, worst of all modes and corners
+     - +8.0 ps (func and shift at FF)
+   * - registers on port paths, farthest from the mean arrival
+     - 39.7 ps (at most 46.9)
+   * - clock skew, clock latency at SS
+     - 74.1 ps, 350 ps
+   * - clock slew at the register pins, TT
+     - 41.0 ps at most (at most 60)
+   * - static drop
+     - 1.44%, 10.1 mV (at most 1.5%)
+   * - power at TT, of which SRAMs
+     - 103.5 mW, 100.0 mW
+   * - DRC markers, router violations
+     - 0, 0
+   * - mutants caught
+     - 90%, with three survivors noted in the report
 
 Clock tree
 ----------
