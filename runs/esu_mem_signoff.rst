@@ -254,7 +254,11 @@ Not checked
 -----------
 
 Setup at SS has 4.3 ps to spare and the drop 1.44% against 1.5%, so a small
-change of the netlist or grid can tip either. Run to run, changes that touch
+change of the netlist or grid can tip either. The worst drop, on VSS, is at
+the root clock buffer in the gap between pairs 1 and 2, which stands 4 um
+from the nearest via stack as the SRAM clock buffers did. Putting it under
+a strap as well should give margin, but it moves the tree, and it was not
+tried on the signed-off layout. Run to run, changes that touch
 the placement moved the final setup slack by up to 15 ps. The SRAM timing
 and power are the kit's typical estimates, and the drop counts each SRAM at
 the power in signoff/esu_mem.limits.toml. The hold buffers between SRAMs and
