@@ -255,7 +255,7 @@ Not checked
 
 Setup at SS has 4.3 ps to spare and the drop 1.44% against 1.5%, so a small
 change of the netlist or grid can tip either. The worst drop, on VSS, is at
-the root clock buffer in the gap between pairs 1 and 2, which stands 4 um
+the root clock buffer in the gap between pairs 1 and 2, which stands 5 um
 from the nearest via stack as the SRAM clock buffers did. Putting it under
 a strap as well should give margin, but it moves the tree, and it was not
 tried on the signed-off layout. Run to run, changes that touch
