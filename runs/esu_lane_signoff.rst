@@ -6,8 +6,8 @@ and detailed routing, an ECO on the routed database, fill and the GDS merge
 with ``make esu_lane-final``, and its abstract and timing views were written
 from the final database with ``make esu_lane-abstract``. The full sign-off
 (``signoff run signoff/esu_lane.toml -j 4``) passes every check that applies.
-The figures below are from a rebuild of every stage, synthesis included, at
-commit 0d3547b. The layout rebuilt at commit 684008a has the same DEF.
+The figures below are from the layout built at commit 9ca2e6f, every stage
+from synthesis on.
 
 Stages
 ------
@@ -44,48 +44,49 @@ reports them. Each stage repairs on the parasitics named in its row.
      - 62%
    * - clock tree and repair
      - placement estimate
-     - +14.5
+     - +12.8
      - 0
      - +10.0
      -
-     - 4,456
-     - 66%
+     - 4,399
+     - 65%
    * - route, after repair on the global route
      - global route
-     - +10.8
+     - +14.8
      - 0
-     - +10.3
+     - +13.5
      -
      -
-     - 66%
+     -
    * - route, extracted
      - extraction
-     - +14.5
+     - +20.5
      - 0
-     - +7.4
+     - +9.2
      -
      -
      -
    * - ECO and final
      - extraction
-     - +14.5
+     - +20.5
      - 0
-     - +11.8
-     - 28,127
-     - 4,540
-     - 67%
+     - +12.1
+     - 26,722
+     - 4,442
+     - 66%
    * - sign-off
      - sign-off's extraction
-     - +18.9
+     - +24.6
      - 0
-     - +11.4
-     - 28,127
-     - 4,229
-     - 67.2%
+     - +11.6
+     - 26,722
+     - 4,130 (cells only)
+     - 65.7%
 
 Cells leave out taps, fill and the SRAM. The global route and the detailed
-route end with no overflow and no violation. 71.3% of the cells are RVT and
-28.7% LVT, since synthesis and repair are given only those two libraries.
+route end with no overflow and no violation. 69.9% of the cells are RVT and
+30.1% LVT, and none SLVT, since synthesis and repair are given only the RVT
+and LVT libraries.
 
 The tree has 286 buffers of the memory partition's cells, 244.1 to 251.6 ps
 of latency at SS and a tree skew of 7.5 ps, from the tree builder's log::
@@ -120,11 +121,11 @@ nearest ungated leaf, and sign-off's clock check failed::
     fail slew/func/TT: 73.648 ps (at most 60), word_count[10]$_DFF_P_/CLK; 12 of 4813 pins over
 
 The two pins load 25 fF each, as much as 50 flops, on top of the leaf's own
-flops. They now have a buffer of their own (replay_clock), of
-the same cell as the leaf buffer and driven from the net ahead of it, so
-that the SRAM stays level with the flops around it. The worst clock pin slew
-at TT fell to 32.0 ps. The SRAM needs no early clock, since its inputs had
-10 ps of hold to spare with ideal clocks.
+flops. They now have a buffer of their own (replay_clock), of the same cell
+as the leaf buffer and driven from the net ahead of it, so that the SRAM
+stays level with the flops around it. The worst clock pin slew at TT fell to
+32.0 ps, and is 30.9 ps on the last layout. The SRAM needs no early clock,
+since its inputs had 10 ps of hold to spare with ideal clocks.
 
 Hold after routing
 ------------------
@@ -144,40 +145,85 @@ once the parasitics are in moved the worst hold endpoint of that layout
 from -5.0 to -0.7 ps. Every stage now reads them again after its
 parasitics.
 
-The ECO (flow/esu_lane/eco.tcl) removes the fill, repairs hold to a 10 ps
-margin in the functional mode and then with the shift constraints, places
-only the new cells with every routed cell locked, fills again and routes the
-changes. It added 741 buffers, 374 for the functional mode and 367 for the
-scan inputs in shift, and the route ended with no violation.
+The ECO (flow/esu_lane/eco.tcl) removes the fill, repairs setup and then
+hold to a 10 ps margin in the functional mode and hold again with the shift
+constraints, places only the new cells with every routed cell locked, fills
+again and routes the changes.
+
+Scan chains by clock leaf
+-------------------------
+
+The first signed-off layout held 2,479 hold buffers. Traced through the
+final netlist, 1,569 of them ended on a scan input, and 3,216 hops of the
+chains, about two in three, joined flops on different clock leaves. The
+stitch follows placement, before the tree exists, and a hop between two leaves
+carries their skew and the derates of both branches, which the flop's 30 ps
+clock to output at FF does not cover with the 10 ps margin. The clock script
+now reorders each chain once the tree stands, so that it takes each leaf's
+flops together, leaves in the order the chain first reaches them. The first
+and last flop of each chain and each synchronizer pair stay in place, and the
+script traces every chain again and stops if one has lost a flop::
+
+    scan reorder: 3205 scan inputs moved, hops between leaves from 3216 to 351, chains of 802, 802, 802, 802, 802, 803 flops
+
+The chains are then no longer in placement order within a leaf's region, as
+the specification's Test section describes the stitch. The scan shift
+simulation (scripts/scan_shift_sim) on the final netlists of the top, the
+lanes and the memory partition passes with them::
+
+    chain 0: 802 flops, 66 bits out intact
+    chain 5: 803 flops, 65 bits out intact
+    SCAN_SIM PASS: 35 chains of 25333 flops
+
+The ECO's hold repair also padded ends that already met the margin, against
+coupling that sign-off does not count. In shift, where setup is ample, that
+padding put 260 buffers on paths that are late in the functional mode, and
+took the final setup from +20.5 to +4.6 ps (u_mac.product_slot to
+u_normalize.held_accumulator[23], through hold8760). The ECO now pads only
+ends that miss the margin, keeps 10 ps of setup and takes out no buffer, so
+that every port keeps its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Hold buffers
-     - Cells
+     - Placement order, padded ECO
+     - By leaf, ECO on misses
    * - after the tree, functional and shift
      - 1,321
+     - 737
    * - route, on the global route
      - 402
+     - 251
    * - ECO, on extraction
      - 741
+     - 1
+   * - in the final netlist, with placement's
+     - 2,479
+     - 1,004
+   * - of these, ending on a scan input
+     - 1,569
+     - 99
+   * - area, um²
+     - 4,540
+     - 4,442
 
-Most of them sit on port paths. Every port has a minimum delay of 0 against
-the mean clock arrival, which counts from the early edge of the reference
-register while the capturing flop takes its own late edge. Before repair,
-port paths came out of the tree up to 24 ps short of hold at FF and 38 ps
-at SS.
+686 of the remaining hold buffers sit behind an input port. Every port has a
+minimum delay of 0 against the mean clock arrival, which counts from the
+early edge of the reference register while the capturing flop takes its own
+late edge. Before repair, port paths came out of the tree up to 24 ps short
+of hold at FF and 38 ps at SS.
 
 Sign-off
 --------
 
 The last run was ``signoff run signoff/esu_lane.toml -j 4 --record`` on the
-rebuilt layout, which also wrote the lane's rows of runs/signoff.csv::
+layout of 9ca2e6f, which also renewed the lane's rows of runs/signoff.csv::
 
-    PASS  slack        36 of 36 items passed, 388 s
-    PASS  routing      5 of 5 items passed, 402 s
-    PASS  clocks       10 of 10 items passed, 601 s
-    PASS  drc          3 of 3 items passed, 850 s
+    PASS  routing      5 of 5 items passed, 146 s
+    PASS  slack        36 of 36 items passed, 434 s
+    PASS  clocks       10 of 10 items passed, 586 s
+    PASS  drc          3 of 3 items passed, 739 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS esu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
@@ -189,42 +235,42 @@ rebuilt layout, which also wrote the lane's rows of runs/signoff.csv::
      - Result
    * - slack
      - setup/func/SS
-     - +18.9 ps, u_mac.product_slot to u_mac.g_sums[1].slot_accumulator[71]
+     - +24.6 ps, u_normalize.held_weight_sum[32] to u_normalize.g_divide[2].group_remainder[30]
    * - slack
      - hold/func/FF and hold/shift/FF
-     - +11.4 ps, u_normalize.out_data[43] to the scan input of out_data[54]
+     - +11.6 ps, dsp_data[5] to input_data[5]
    * - slack
      - hold/func/SS
-     - +33.0 ps
+     - +26.1 ps, gather_rsp_data[184] to u_issue.response_data[184]
    * - clocks
      - slew/func/TT
-     - 32.2 ps (at most 60)
+     - 30.9 ps (at most 60)
    * - clocks
      - port_skew/func/SS
-     - 7.9 ps (at most 46.9), 0 of 465 port registers over
+     - 8.2 ps (at most 46.9), 0 of 465 port registers over
    * - electrical
      - port_buffers
      - 0 ports meet logic with no buffer
    * - routing
      - rules, opens, shorts
-     - 0 violations, 0 of 30,337 nets open, 0 shorts
+     - 0 violations, 0 of 28,929 nets open, 0 shorts
    * - drc
      - deck
-     - 0 markers judged, 9,300 in the 9 rules that stock blocks break
+     - 0 markers judged, 9,207 in the 10 rules that stock blocks break
    * - lvs
-     - opens, shorts, ports
-     - 0 of 30,339 nets open, 0 shorts, 477 ports labelled
+     - opens, shorts
+     - 0 of 28,931 nets open, 0 shorts
    * - equiv
      - registers
      - 4,813 of 4,813 next states proved equal to synthesis
    * - ir
      - drop/VDD, drop/VSS
-     - 6.04 mV (0.86%) and 5.69 mV (0.81%), at most 1.5%
+     - 6.12 mV (0.87%) and 5.77 mV (0.82%), at most 1.5%
    * - power
      - total
-     - 15.35 mW on the workload at TT
+     - 15.29 mW on the workload at TT
 
-Five sign-off runs decided the layout.
+Six sign-off runs decided the layout.
 
 .. list-table::
    :header-rows: 1
@@ -259,10 +305,16 @@ Five sign-off runs decided the layout.
      - +18.9
      - +11.4
      - PASS, record within 2% of the row
+   * - full, with --record
+     - chains by clock leaf, ECO on misses (9ca2e6f)
+     - +24.6
+     - +11.6
+     - PASS
 
-The last run is the one of record. The GDS merge now writes no timestamps,
-so a rebuild of the same database gives the same file, which the level
-check of the top compares. The DEF came out identical on a rebuild.
+The last run is the one of record. The GDS merge writes no timestamps since
+the fifth run, so a rebuild of the same database gives the same file, which
+the level check of the top compares. The DEF came out identical on a
+rebuild.
 
 Setup lost 8.7 ps between the second and fourth layouts because the
 clock-tree stage now holds the built tree against repair. The earlier repair
@@ -279,14 +331,17 @@ of inverters, whose leaves the SRAM search cannot walk (``no ungated leaf of
 the clock tree for the replay SRAM``). The GDS merge, left without the LVT
 cell layouts, stopped on FILLERxp5_ASAP7_75t_L and the other LVT cells and
 wrote no file. The count of router markers gave 1,353 on a route cut to one
-iteration, as the router did, and stopped on a missing report.
+iteration, as the router did, and stopped on a missing report. The trace of
+the chains after the reorder stopped on a chain with one scan input cut
+(``scan chain 2 has 1 flops after the reorder, 802 before``).
 
 Not checked
 -----------
 
 Antenna rules were not checked, because the kit's LEF has none. The DRC deck
 ran on 36 of the die's 80 windows. Every path through the replay SRAM is
-timed on its typical view with a 10% derate. The rtl check rests 124 of its
+timed on its typical view with a 10% derate. The rtl check rests 123 of its
 14,749 compare points on random cycles rather than a proof, and the
 crossings check did not search the shift mode. Flat timing of the lane
-inside the top, on both levels' extracted parasitics, was not run here.
+inside the top, on both levels' extracted parasitics, was not run with this
+record.

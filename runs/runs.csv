@@ -31,3 +31,7 @@ esu_mem_cts,esu_mem,cts,-59.0,-792.8,5.0,,,19679,e20c153
 esu_mem_route,esu_mem,route,-19.6,-30.2,-13.8,0,0,19723,e20c153
 esu_mem_final,esu_mem,final,2.9,0,9.9,0,0,19804,e20c153
 esu_mem_signoff,esu_mem,signoff,4.3,0,8.0,0,0,19804,e20c153
+esu_lane_cts_leaf_chains,esu_lane,cts,12.8,0,10.0,,,4399,9ca2e6f
+esu_lane_route_leaf_chains,esu_lane,route,20.5,0,9.2,0,0,,9ca2e6f
+esu_lane_final_leaf_chains,esu_lane,final,20.5,0,12.1,0,0,4442,9ca2e6f
+esu_lane_signoff_leaf_chains,esu_lane,signoff,24.6,0,11.6,0,0,4442,9ca2e6f

@@ -3,18 +3,18 @@ esu_lane,bench_cycles,40696
 esu_lane,bench_dest_latency_slack,5
 esu_lane,bench_edges_per_cycle,1.629
 esu_lane,bench_edges_per_cycle_low_degree,1.507
-esu_lane,cell_area_um2,4229.24
+esu_lane,cell_area_um2,4130.48
 esu_lane,core_area_um2,6760.92
 esu_lane,die_area_um2,7128
 esu_lane,excepted_endpoints,0
 esu_lane,exceptions,2
-esu_lane,hold_slack_ns,0.011406
+esu_lane,hold_slack_ns,0.011625
 esu_lane,period_ns,0.9375
-esu_lane,power_mw,15.3528
-esu_lane,setup_slack_ns,0.018911
+esu_lane,power_mw,15.2888
+esu_lane,setup_slack_ns,0.024629
 esu_lane,synth_cells,23411
 esu_lane,timed_endpoints,19706
-esu_lane,wire_length_um,125796
+esu_lane,wire_length_um,126370
 esu_mem,bench_gather_latency_max,6
 esu_mem,bench_gather_latency_min,6
 esu_mem,cell_area_um2,2661.77
