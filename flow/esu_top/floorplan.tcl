@@ -189,7 +189,7 @@ foreach gate [$block getInsts] {
         set name "[$gate getName]_column$column"
         set copy [odb::dbInst_create $block [$gate getMaster] $name]
         foreach terminal {CLK ENA SE} { [$copy findITerm $terminal] connect [[$gate findITerm $terminal] getNet] }
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_gated]
         [$copy findITerm GCLK] connect $net
         foreach pin [dict get $columns $column] {
             $pin disconnect
