@@ -143,7 +143,10 @@ the layout runs are recorded in runs/.
        LANE_MACS is fixed (specification, Clocks and modes).
      - Hold at FF after the clock tree of the memory partition, with the
        hold-buffer count recorded.
-     - planned, the clock tree is not built yet
+     - passes. The final layout holds 2,608 hold buffers, 107 of them at
+       the SRAM inputs and 823 after the SRAM outputs, where the SRAM
+       model's fixed 218 ps read delay runs ahead of the bank data
+       registers at FF (runs, memory partition sign-off)
    * - S1
      - Two degree-1 destinations reach one lane while its normalizer is busy
        with an earlier destination. The sums of the first are final and wait
