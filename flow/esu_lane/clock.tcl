@@ -24,7 +24,7 @@ clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clo
 # leaf nearest the SRAM
 # The SRAM is clocked with the flops of the nearest leaf, which leaves the paths into it 10 ps over its
 # 50 ps hold time with ideal clocks, so it needs no early clock. Its two clock pins load 25 fF each,
-# as much as 40 flops, so they get a buffer of their own on the net ahead of that leaf. Leaves behind
+# as much as 50 flops, so they get a buffer of their own on the net ahead of that leaf. Leaves behind
 # a clock gate are passed over.
 proc driver_of {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }

@@ -15,7 +15,6 @@ set placed [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLA
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $eco_setup_margin
-report_worst_slack -max -digits 1
 
 # Constraints read into a mode of their own replace those of the session, so the functional ones are
 # read again after the shift repair.
@@ -24,7 +23,6 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
