@@ -24,8 +24,27 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# A partition's GDS, which has its block as its one top cell, brings the kit's cells again. Read over
+# them it would add every shape a second time, so the block's frame is taken out and put back after a
+# read that keeps the cells that stand.
 for gds in os.environ["GDS_FILES"].split():
-    layout.read(gds)
+    probe = pya.Layout()
+    probe.read(gds)
+    blocks = [cell.name for cell in probe.top_cells()]
+    if len(blocks) != 1 or blocks[0] == top or not layout.has_cell(blocks[0]):
+        layout.read(gds)
+        continue
+    frame = layout.cell(blocks[0])
+    placements = [(parent.parent_cell_index(), parent.inst().cplx_trans) for parent in frame.each_parent_inst()]
+    layout.delete_cell(frame.cell_index())
+    keep = pya.LoadLayoutOptions()
+    keep.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(gds, keep)
+    block = layout.cell(blocks[0]).cell_index()
+    for parent, transform in placements:
+        layout.cell(parent).insert(pya.CellInstArray(block, transform))
+    print(f"gds: {blocks[0]} from {gds}, {len(placements)} placements")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
