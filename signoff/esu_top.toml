@@ -84,3 +84,14 @@ reason = "asynchronous pin, synchronized on clk for the core and on reg_clk for 
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "asynchronous pin, synchronized on reg_clk for the register front end"
+
+# inputs that the design never reads, as the interface specification has it (Edge stream, Registers)
+[[allow]]
+what = "unread_input"
+names = ["edge_data[80]", "edge_data[81]", "edge_data[82]", "edge_data[83]", "edge_data[84]", "edge_data[85]"]
+reason = "bits [85:80] of a header beat are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the registers hold 16 bits, and write data bits 31:16 are ignored"

@@ -1,8 +1,13 @@
 set block [ord::get_db_block]
 
 # port buffers
-# scan_en is held by case analysis, which buffer_ports passes over, and already has its buffer tree.
+# scan_en is held by case analysis in each mode, which keeps buffer_ports and repair off its net, and its
+# tree from synthesis went over the slew limit once the clock gates were copied. Without the case
+# analysis for this step it gets a port buffer and a tree within the limits, and the stage reads the
+# constraints again after the hook.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+repair_design -max_wire_length $max_wire_length
 
 # The partitions' clock pins are sinks with the insertion delay of their own trees, from their timing
 # views, so the tree reaches each pin early by that delay.

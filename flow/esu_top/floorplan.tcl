@@ -231,7 +231,9 @@ add_pdn_connect -grid lanes -layers {M6 M9}
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [[$memory getMaster] getName] -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid memory -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 straps twice as dense over the memory partition, whose current came down through the M8 straps
+# and their vias to its M7 straps with 12.8 mV of drop at its middle, over the top's 10.5 mV.
+add_pdn_stripe -grid memory -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid memory -layers {M7 M8}
 add_pdn_connect -grid memory -layers {M8 M9} -cut_pitch 0.114
 pdngen
