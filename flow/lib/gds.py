@@ -27,7 +27,15 @@ for cell in layout.each_cell():
 
 # A partition's GDS, which has its block as its one top cell, brings the kit's cells again. Read over
 # them it would add every shape a second time, so the block's frame is taken out and put back after a
-# read that keeps the cells that stand.
+# read that renames every cell whose name stands. A renamed cell drawn as the standing one, as the
+# kit's cells are, is merged back into it. Grid vias that two levels gave one name and drew apart
+# stay apart.
+def drawing(cell):
+    shapes = sorted((layout.get_info(index).to_s(), str(shape)) for index in layout.layer_indexes() for shape in cell.shapes(index).each())
+    instances = sorted((layout.cell(instance.cell_index).name.split("$")[0], str(instance.cplx_trans)) for instance in cell.each_inst())
+    return shapes, instances
+
+
 for gds in os.environ["GDS_FILES"].split():
     probe = pya.Layout()
     probe.read(gds)
@@ -36,15 +44,29 @@ for gds in os.environ["GDS_FILES"].split():
         layout.read(gds)
         continue
     frame = layout.cell(blocks[0])
-    placements = [(parent.parent_cell_index(), parent.inst().cplx_trans) for parent in frame.each_parent_inst()]
+    placements = [(parent.parent_cell_index(), parent.child_inst().cplx_trans) for parent in frame.each_parent_inst()]
     layout.delete_cell(frame.cell_index())
-    keep = pya.LoadLayoutOptions()
-    keep.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-    layout.read(gds, keep)
+    standing = {cell.name for cell in layout.each_cell()}
+    rename = pya.LoadLayoutOptions()
+    rename.cell_conflict_resolution = pya.LoadLayoutOptions.RenameCell
+    layout.read(gds, rename)
+    merged_cells = 0
+    for cell in list(layout.each_cell()):
+        name = cell.name.split("$")[0]
+        if cell.name == name or name not in standing:
+            continue
+        kept = layout.cell(name)
+        if drawing(kept) != drawing(cell):
+            continue
+        for parent in list(cell.each_parent_inst()):
+            instance = parent.child_inst()
+            instance.cell_index = kept.cell_index()
+        layout.delete_cell(cell.cell_index())
+        merged_cells += 1
     block = layout.cell(blocks[0]).cell_index()
     for parent, transform in placements:
         layout.cell(parent).insert(pya.CellInstArray(block, transform))
-    print(f"gds: {blocks[0]} from {gds}, {len(placements)} placements")
+    print(f"gds: {blocks[0]} from {gds}, {len(placements)} placements, {merged_cells} cells drawn as the standing ones")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
