@@ -3,11 +3,12 @@ set block [ord::get_db_block]
 # port buffers
 # scan_en is held by case analysis in each mode, which keeps buffer_ports and repair off its net, and its
 # tree from synthesis went over the slew limit once the clock gates were copied. Without the case
-# analysis for this step it gets a port buffer and a tree within the limits, and the stage reads the
-# constraints again after the hook.
+# analysis for this step it gets a port buffer and a tree with a fifth of the slew limit in hand, as
+# without it the routed tree left nine pins 7.5 ps over, and the stage reads the constraints again
+# after the hook.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin 20
 
 # The partitions' clock pins are sinks with the insertion delay of their own trees, from their timing
 # views, so the tree reaches each pin early by that delay.
