@@ -4,8 +4,9 @@ Top, global route
 The top's first global route overflowed by 78 tracks and missed setup by
 86.5 ps, on paths from the lanes' result ports into the reorder buffer. It
 now routes with no overflow and meets setup on the global route's
-parasitics, with the partitions' final views. The figures are from
-``make esu_top-groute`` at commit 0d3547b.
+parasitics with the partitions' final views of 0d3547b's time, and is 26.9
+ps short with those of their signed-off layouts, which the repair behind the
+tree closes. The figures are from ``make esu_top-groute``.
 
 Reorder buffer
 --------------
@@ -92,9 +93,16 @@ those cures off, and on the same floorplan placement went from -100.4 to
      - 0
      - +47.5
      - 0
+   * - the same (0ebd81b)
+     - final, signed off
+     - 0
+     - -26.9
+     - -34.0
 
-Placement meets setup at +40.6 ps and the global route at +47.5 ps. Hold
-is repaired after the tree. The floorplan check passes.
+On the latest views placement meets setup at +7.2 ps, and the global route
+misses it by 26.9 ps on one path from lane 2's result bus into a reorder
+entry, whose two select gates take 161 and 111 ps. Hold is repaired
+after the tree. The floorplan check passes.
 
 Not checked
 -----------

@@ -35,3 +35,10 @@ esu_lane_cts_leaf_chains,esu_lane,cts,12.8,0,10.0,,,4399,9ca2e6f
 esu_lane_route_leaf_chains,esu_lane,route,20.5,0,9.2,0,0,,9ca2e6f
 esu_lane_final_leaf_chains,esu_lane,final,20.5,0,12.1,0,0,4442,9ca2e6f
 esu_lane_signoff_leaf_chains,esu_lane,signoff,24.6,0,11.6,0,0,4442,9ca2e6f
+esu_top_place_signed_off_views,esu_top,place,7.2,0,-6.6,,,76836,63c83b7
+esu_top_groute_signed_off_views,esu_top,groute,-26.9,-34.0,-6.6,0,,76836,63c83b7
+esu_top_cts_signed_off_views,esu_top,cts,0.3,0,9.6,,,,63c83b7
+esu_top_route_signed_off_views,esu_top,route,35.5,0,8.0,0,0,,63c83b7
+esu_top_final_signed_off_views,esu_top,final,35.4,0,13.1,0,0,77354,63c83b7
+esu_top_flat_func_signed_off_views,esu_top,flat,20.5,0,10.2,,,,63c83b7
+esu_top_flat_shift_signed_off_views,esu_top,flat,7385.3,0,10.2,,,,63c83b7
