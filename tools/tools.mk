@@ -16,9 +16,17 @@ build/%/synth.v: tools/synth.tcl
 	@grep -h "FLOW-040" $(@D)/logs/synth.log
 
 # equivalence of the placed netlist with the RTL
-build/%/eqcheck.pass: build/%/place.v tools/eqcheck.sh
+build/%/equiv.pass: build/%/place.v tools/eqcheck.sh
 	$($*_ENV) tools/eqcheck.sh $($*_TOP) build/$* "$($*_RTL)" build/$*/place.v "$($*_CLOCKS)"
 	@touch $@
 
 # simulation of a bench from a file list
 SIM_FLAGS := sim --threads 4
+
+# tools that the project needs on the machine
+TOOLS_NEEDED := signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad yosys klayout
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: tools-check
