@@ -42,7 +42,7 @@ weight-table-check:
 ci:
 	$(MAKE) -j3 function
 	$(MAKE) weight-table-check
-	$(MAKE) esu_mem-place esu_mem-eqcheck
+	$(MAKE) esu_mem-place esu_mem-equiv
 	$(MAKE) esu_lane-place esu_lane-abstract esu_mem-abstract
 	$(MAKE) esu_top-place
 	$(MAKE) floorplan-check floorplan-selftest-esu_mem

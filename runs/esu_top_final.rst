@@ -186,7 +186,7 @@ What fails stands in signoff/pending:
 Not checked
 -----------
 
-The placed netlist's equivalence with the RTL (``make esu_top-eqcheck``)
+The placed netlist's equivalence with the RTL (``make esu_top-equiv``)
 ended inconclusive after the clock gates were copied: the checker paired no
 copy with the RTL's gate and named 2,489 differing points, without a trace
 that shows a difference at a port. Sign-off's own equivalence and RTL
