@@ -416,11 +416,20 @@ module esu_lane (
       dsp_credit <= |freed;
   end
 
+  // The checks below start once a reset has acted on the lane. From a random start state the top's
+  // reset pipeline can hold reset_n high for some cycles before the core reset reaches the lane.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   // the ingress sends a header only against a credit
-  header_has_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) header_now |-> (idle != 2'b00));
+  header_has_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) header_now |-> (idle != 2'b00));
 
   // a replay read is never sampled with a write to its word
-  replay_read_after_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  replay_read_after_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed)
     !(write_now && (|read_grant) && ({open_slot, word_count[open_slot][5:0]} == {read_slot, read_beat[read_slot]})));
 
 endmodule
