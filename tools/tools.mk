@@ -9,14 +9,18 @@ PNR_RUN := $(PNR) -no_init -exit
 esu_top_PNR_HOOK := tools/pnr_esu_top.tcl
 
 # synthesis
-build/%/synth.v: tools/synth.tcl
+build/%/synth.sum: tools/synth.tcl FORCE
+	$(inputs_sum)
+build/%/synth.v: build/%/synth.sum
 	@mkdir -p $(@D)/logs
 	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=constraints/$*.func.sdc $($*_SYNTH_ENV) \
 	    $(SYNTH) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/logs/synth.log
 
 # equivalence of the placed netlist with the RTL
-build/%/equiv.pass: build/%/place.v tools/eqcheck.sh
+build/%/equiv.sum: build/%/place.v tools/eqcheck.sh FORCE
+	$(inputs_sum)
+build/%/equiv.pass: build/%/equiv.sum
 	$($*_ENV) tools/eqcheck.sh $($*_TOP) build/$* "$($*_RTL)" build/$*/place.v "$($*_CLOCKS)"
 	@touch $@
 
