@@ -24,14 +24,14 @@ esu_mem_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_sram_feature.sv rtl
 esu_mem_CLOCKS := clk
 esu_mem_KEEP := esu_mem_select esu_mem_bank esu_mem_port
 
-build/esu_mem/synth.v: $(esu_mem_RTL) constraints/esu_mem.func.sdc flow/flow.mk
+build/esu_mem/synth.sum: $(esu_mem_RTL) constraints/esu_mem.func.sdc flow/flow.mk
 
 esu_lane_TOP := esu_lane
 esu_lane_RTL := rtl/esu_sync.sv rtl/esu_clock_gate.sv rtl/esu_sram_replay.sv rtl/esu_weight_table.sv rtl/esu_bf16_to_fixed.sv \
     $(sort $(wildcard rtl/esu_lane*.sv))
 esu_lane_CLOCKS := clk
 
-build/esu_lane/synth.v: $(esu_lane_RTL) constraints/esu_lane.func.sdc flow/flow.mk
+build/esu_lane/synth.sum: $(esu_lane_RTL) constraints/esu_lane.func.sdc flow/flow.mk
 
 # The top reads the partitions as macros, by their abstracts and a timing view for each corner, which
 # the stages get in their environment.
@@ -45,7 +45,7 @@ partition_views = $(foreach level,$(PARTITIONS),build/$(level)/$(level)$(1))
 # Tools that run in a folder of their own, and the equivalence checker that refuses links, get real paths.
 partition_files = $(foreach level,$(PARTITIONS),$(realpath build)/$(level)/$(level)$(1))
 
-build/esu_top/synth.v: $(esu_top_RTL) constraints/esu_top.func.sdc flow/flow.mk $(call partition_views,.lef) \
+build/esu_top/synth.sum: $(esu_top_RTL) constraints/esu_top.func.sdc flow/flow.mk $(call partition_views,.lef) \
     $(call partition_views,_slow.lib)
 
 esu_top_SYNTH_ENV = MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(call partition_files,_slow.lib)" \
@@ -54,56 +54,84 @@ esu_top_ENV = LEF_FILES="$(LEF_FILES) $(call partition_files,.lef)" \
     SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(call partition_files,_slow.lib)" \
     FAST_LIB_FILES="$(FAST_LIB_FILES) $(call partition_files,_fast.lib)"
 esu_top_GDS_FILES = $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
-build/esu_top/final.gds: $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+build/esu_top/gds.sum: $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 
 # layout stages, each from the database of the one before
+# A stage depends on a checksum of its inputs, which is written again only when one of them changes
+# in content, so that a new date alone redoes nothing.
+FORCE:
+.PHONY: FORCE
+inputs_sum = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
 stage = @mkdir -p build/$(1)/logs; \
     LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) PNR_HOOK=$($(1)_PNR_HOOK) $(4) $($(1)_ENV) \
     $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log 2>&1 || { tail -30 build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log; exit 1; }
 stage_log = $(or $(3),$(1)$(if $(2),_$(2)))
 
-build/%/floorplan.odb: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB)
+build/%/floorplan.sum: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+	$(inputs_sum)
+build/%/scan.sum: build/%/floorplan.odb flow/lib/scan.tcl FORCE
+	$(inputs_sum)
+build/%/gplace.sum: build/%/scan.odb flow/lib/gplace.tcl FORCE
+	$(inputs_sum)
+build/%/stitch.sum: build/%/gplace.odb flow/lib/stitch.tcl FORCE
+	$(inputs_sum)
+build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl FORCE
+	$(inputs_sum)
+build/%/groute.sum: build/%/place.odb flow/lib/groute.tcl FORCE
+	$(inputs_sum)
+build/%/cts.sum: build/%/groute.odb flow/lib/cts.tcl FORCE
+	$(inputs_sum)
+$(foreach level,$(LEVELS),$(eval build/$(level)/cts.sum: $(wildcard flow/$(level)/clock.tcl)))
+build/%/route.sum: build/%/cts.odb flow/lib/route.tcl FORCE
+	$(inputs_sum)
+build/%/eco.sum: build/%/route.odb build/%/route.spef flow/lib/eco.tcl FORCE
+	$(inputs_sum)
+$(foreach level,$(LEVELS),$(eval build/$(level)/eco.sum: $(wildcard flow/$(level)/eco.tcl)))
+build/%/final.sum: build/%/eco.odb flow/lib/final.tcl FORCE
+	$(inputs_sum)
+
+build/%/floorplan.odb: build/%/floorplan.sum
 	$(call stage,$*,floorplan)
-build/%/scan.odb: build/%/floorplan.odb flow/lib/scan.tcl
+build/%/scan.odb: build/%/scan.sum
 	$(call stage,$*,scan)
-build/%/gplace.odb: build/%/scan.odb flow/lib/gplace.tcl
+build/%/gplace.odb: build/%/gplace.sum
 	$(call stage,$*,gplace)
-build/%/stitch.odb: build/%/gplace.odb flow/lib/stitch.tcl
+build/%/stitch.odb: build/%/stitch.sum
 	$(call stage,$*,stitch)
-build/%/place.odb: build/%/stitch.odb flow/lib/place.tcl
+build/%/place.odb: build/%/place.sum
 	$(call stage,$*,place)
-build/%/place.v: build/%/place.odb ;
-build/%/groute.odb: build/%/place.odb flow/lib/groute.tcl
+build/%/place.v build/%/place.def: build/%/place.odb ;
+build/%/groute.odb: build/%/groute.sum
 	$(call stage,$*,groute)
-build/%/cts.odb: build/%/groute.odb flow/lib/cts.tcl
+build/%/cts.odb: build/%/cts.sum
 	$(call stage,$*,cts)
-$(foreach level,$(LEVELS),$(eval build/$(level)/cts.odb: $(wildcard flow/$(level)/clock.tcl)))
-build/%/route.odb: build/%/cts.odb flow/lib/route.tcl
+build/%/route.odb: build/%/route.sum
 	$(call stage,$*,route)
-
-# parasitics of a routed stage, in a session of their own
-build/%/route.spef: build/%/route.odb flow/lib/extract.tcl
-	$(call stage,$*,extract,,EXTRACT_STAGE=route,route_extract)
-build/%/final.spef: build/%/final.odb flow/lib/extract.tcl
-	$(call stage,$*,extract,,EXTRACT_STAGE=final,final_extract)
-
-# a level's own changes to the routed database, where it has them
-define eco_rule
-build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/route.spef flow/lib/eco.tcl $(wildcard flow/$(1)/eco.tcl)
-	$$(call stage,$(1),eco)
-endef
-$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
-
-build/%/final.odb: build/%/eco.odb flow/lib/final.tcl
+build/%/eco.odb: build/%/eco.sum
+	$(call stage,$*,eco)
+build/%/final.odb: build/%/final.sum
 	$(call stage,$*,final)
 build/%/final.def build/%/final.v: build/%/final.odb ;
+
+# parasitics of a routed stage, in a session of their own
+build/%/route_extract.sum: build/%/route.odb flow/lib/extract.tcl FORCE
+	$(inputs_sum)
+build/%/route.spef: build/%/route_extract.sum
+	$(call stage,$*,extract,,EXTRACT_STAGE=route,route_extract)
+build/%/final_extract.sum: build/%/final.odb flow/lib/extract.tcl FORCE
+	$(inputs_sum)
+build/%/final.spef: build/%/final_extract.sum
+	$(call stage,$*,extract,,EXTRACT_STAGE=final,final_extract)
 
 # GDS merged from the final DEF and the kit's cell layouts
 # The kit has no layout for its SRAM stand-ins, which stay empty cells. A level adds the layouts of its
 # partitions in LEVEL_GDS_FILES.
 KIT_GDS := $(PLATFORM_DIR)/gds
-build/%/final.gds: build/%/final.odb flow/lib/gds.py
+build/%/gds.sum: build/%/final.odb flow/lib/gds.py FORCE
+	$(inputs_sum)
+build/%/final.gds: build/%/gds.sum
 	@TOP=$($*_TOP) DEF_FILE=build/$*/final.def GDS_OUT=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    GDS_FILES="$(foreach vt,$(VT_TAGS),$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) $($*_GDS_FILES)" \
 	    GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' $($*_ENV) \
@@ -113,8 +141,10 @@ build/%/final.gds: build/%/final.odb flow/lib/gds.py
 # They come from the final database once the level has one, and from the placed one until then.
 abstract_stage = $(if $(wildcard build/$(1)/final.odb),final,place)
 define abstract_rules
-build/$(1)/$(1).lef: build/$(1)/$(call abstract_stage,$(1)).odb $(if $(filter final,$(call abstract_stage,$(1))),build/$(1)/final.spef) \
-    flow/lib/abstract.tcl
+build/$(1)/abstract.sum: build/$(1)/$(call abstract_stage,$(1)).odb $(if $(filter final,$(call abstract_stage,$(1))),build/$(1)/final.spef) \
+    flow/lib/abstract.tcl FORCE
+	$$(inputs_sum)
+build/$(1)/$(1).lef: build/$(1)/abstract.sum
 	$$(call stage,$(1),abstract,slow,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
 	$$(call stage,$(1),abstract,fast,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
 	$$(call stage,$(1),abstract,typical,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
@@ -125,7 +155,7 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb \
-    build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb
+    build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb %.sum
 
 # pictures, cut to 32 colours to keep them small
 doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl
