@@ -58,22 +58,24 @@ vt-share: build/esu_lane/final.v build/esu_mem/final.v build/esu_top/final.v
 vt-share-selftest:
 	@if python3 scripts/vt_share.py over=tests/cases/vt_share_over.v; then echo "MISSED vt_share_over"; exit 1; fi
 
-# every level from RTL to GDS, then sign-off one level at a time, since a
-# whole run takes most of the memory; every step runs, and any failure fails
-# the target at the end
+# every level from RTL to GDS, then sign-off and the own checks
+# The partitions are signed off while the top is built. The top's whole run takes most of the memory
+# and runs alone. Every step runs, and any failure fails the target at the end.
 OWN_CHECKS := flat-timing scan-sim reset-sim floorplan-check vt-share
+SIGNOFF_FLAGS :=
 signoff:
-	$(MAKE) esu_mem-final esu_lane-final
+	$(MAKE) -j2 esu_mem-final esu_lane-final
 	$(MAKE) esu_mem-abstract esu_lane-abstract
-	$(MAKE) esu_top-final
 	@status=0; \
-	for level in esu_lane esu_mem esu_top; do \
-	    signoff run signoff/$$level.toml -j 4 || status=1; \
-	done; \
+	$(MAKE) -k -j3 signoff-esu_lane signoff-esu_mem esu_top-final || status=1; \
+	$(MAKE) signoff-esu_top || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+signoff-%:
+	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS)
 
 # hand-off views
 HANDOFF := build/handoff
