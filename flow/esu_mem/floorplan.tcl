@@ -238,6 +238,25 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 pdngen
 
+# The SRAMs' M4 supply pins are 96 nm tall, and the M4 to M5 vias take that height. The kit has no
+# SRAM layout, so in the GDS each via's M4 stands alone at four times the least width, which the M4
+# width rule forbids. An M4 pad 12 nm taller at each side gives it five times the least width.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set least [$m4 getWidth]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} { continue }
+            foreach piece [[$box getBlockVia] getBoxes] {
+                if {[$piece getTechLayer] ne $m4 || ([$piece yMax] - [$piece yMin]) % (2 * $least) != 0} { continue }
+                lassign [$box getViaXY] x y
+                odb::dbSBox_create $swire $m4 [expr {$x + [$piece xMin]}] [expr {$y + [$piece yMin] - $least / 2}] \
+                    [expr {$x + [$piece xMax]}] [expr {$y + [$piece yMax] + $least / 2}] STRIPE
+            }
+        }
+    }
+}
+
 # pins
 # Each lane's gather ports lie in a 24 um group under that lane's gather pins, in bit order, so that
 # the top's gather routes are straight. Clock, reset and scan are under the channel between lanes 1
