@@ -222,12 +222,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # Stacks two cuts wide, because at the strap's full width the stacks at every rail closed the vertical
-# tracks under each strap, a third of a channel.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# tracks under each strap, a third of a channel. The default cut pitch puts V6 cuts 34 nm apart
+# against 45 nm, and V8 cuts need 57 nm, so the cuts stand 100 nm apart.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.1 0.1}
 
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [$lane_master getName] -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid lanes -layers {M6 M9}
+# Over the lanes' M6 straps the wide V6 bars stood 34 nm apart, and the M7 of each stack took the full
+# 1.6 um of the M9 strap, over the 0.64 um that M7 allows. Six columns of square cuts keep it at 0.53 um.
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch {0.1 0.1} -max_columns 6 -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [[$memory getMaster] getName] -halo [lrepeat 4 $macro_halo]
