@@ -155,7 +155,7 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb \
-    build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb \
+    build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/route.spef \
     $(foreach stage,synth floorplan scan gplace stitch place groute cts route eco final route_extract final_extract gds abstract equiv,build/%/$(stage).sum)
 
 # pictures, cut to 32 colours to keep them small
