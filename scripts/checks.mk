@@ -55,12 +55,14 @@ FLAT_TIMING_RUN := $(PNR_RUN)
 flat_timing = MODE=$(1) VIEWS=build REPORTS=$(2) $(3) $(FLAT_TIMING_RUN) scripts/flat_timing.tcl > $(2)/$(1).log 2>&1; \
     status=$$?; grep -E "^FLAT_TIMING" $(2)/$(1).log || tail -5 $(2)/$(1).log; exit $$status
 
-flat-timing:
+FLAT_TIMING_INPUTS := $(foreach level,esu_lane esu_mem esu_top,build/$(level)/final.v build/$(level)/final.spef)
+
+flat-timing: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(FLAT_TIMING_DIR)
 	@status=0; for mode in func shift; do ($(call flat_timing,$$mode,$(FLAT_TIMING_DIR))) || status=1; done; exit $$status
 
 # A clock 100 ps faster than the specification's must fail.
-flat-timing-selftest:
+flat-timing-selftest: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(FLAT_TIMING_DIR)/tight
 	sed 's/^set period 937.5$$/set period 837.5/' constraints/esu_top.func.sdc > $(FLAT_TIMING_DIR)/tight/esu_top.func.sdc
 	@grep -q "^set period 837.5$$" $(FLAT_TIMING_DIR)/tight/esu_top.func.sdc || { echo "no period to tighten"; exit 1; }
