@@ -238,20 +238,26 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 pdngen
 
-# The SRAMs' M4 supply pins are 96 nm tall, and the M4 to M5 vias take that height. The kit has no
-# SRAM layout, so in the GDS each via's M4 stands alone at four times the least width, which the M4
-# width rule forbids. An M4 pad 12 nm taller at each side gives it five times the least width.
+# The SRAMs' M4 supply pins are 96 nm tall, four times the least width, which the M4 width rule
+# forbids. The kit has no SRAM layout, so in the GDS the M4 of each M4 to M5 via stands alone at that
+# height, and where sign-off draws the pins a pad wider than the via bends the metal. An M4 strap 12 nm
+# taller at each side along the whole pin gives five times the least width in both cases.
 set m4 [[[ord::get_db] getTech] findLayer M4]
 set least [$m4 getWidth]
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [$box getBlockVia] eq "NULL"} { continue }
-            foreach piece [[$box getBlockVia] getBoxes] {
-                if {[$piece getTechLayer] ne $m4 || ([$piece yMax] - [$piece yMin]) % (2 * $least) != 0} { continue }
-                lassign [$box getViaXY] x y
-                odb::dbSBox_create $swire $m4 [expr {$x + [$piece xMin]}] [expr {$y + [$piece yMin] - $least / 2}] \
-                    [expr {$x + [$piece xMax]}] [expr {$y + [$piece yMax] + $least / 2}] STRIPE
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} { continue }
+        set swire [lindex [[$iterm getNet] getSWires] 0]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $m4 || ([$shape yMax] - [$shape yMin]) % (2 * $least) != 0} { continue }
+                set pin [odb::Rect]
+                $pin init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $pin
+                odb::dbSBox_create $swire $m4 [$pin xMin] [expr {[$pin yMin] - $least / 2}] \
+                    [$pin xMax] [expr {[$pin yMax] + $least / 2}] STRIPE
             }
         }
     }
