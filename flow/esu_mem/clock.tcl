@@ -106,13 +106,48 @@ balance_leaves
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 # Each of these buffers draws 60 uA into the 18 nm rails, which join the grid only under the M7
 # straps, so it is put under the nearest strap. Four um along the rails from one cost 15 mV of drop.
+# Left movable, the legalizer once pushed two of them together to the end of a row 3 um from the
+# strap, at 1.6% of drop, so each is held on free sites under the strap's middle.
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
     foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} { lappend straps [$box xMin] }
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} { lappend straps [expr {([$box xMin] + [$box xMax]) / 2}] }
     }
 }
 set straps [lsort -unique -integer $straps]
+set held_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} { lappend held_boxes [$inst getBBox] }
+}
+proc hold_under_strap {buffer x y} {
+    global block held_boxes
+    set width [[$buffer getMaster] getWidth]
+    set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+        set box [$row getBBox]
+        list [expr {abs([$box yMin] - $y)}] $row
+    }]]
+    foreach entry $rows {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set left [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+        set free 1
+        foreach held $held_boxes {
+            if {[$held xMin] < $left + $width && [$held xMax] > $left && [$held yMin] < [$box yMax] && [$held yMax] > [$box yMin]} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} continue
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $left [$box yMin]
+        $buffer setPlacementStatus FIRM
+        lappend held_boxes [$buffer getBBox]
+        return
+    }
+    error "no free sites under the strap at $x for [$buffer getName]"
+}
 for {set bank 0} {$bank < 8} {incr bank} {
     set registers [get_pins [lmap name {term_enable feature_enable write_enable granted_lane row} {
         string cat "bank\\\[$bank\\\].u_bank.$name*/CLK"
@@ -146,7 +181,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     [$buffer findITerm A] connect [lindex $best 0]
     lassign [[clock_driver [lindex $best 0]] getLocation] x y
     set strap [lindex [lsort -integer -index 1 [lmap strap $straps { list $strap [expr {abs($strap - $x)}] }]] 0 0]
-    $buffer setLocation $strap $y
+    hold_under_strap $buffer $strap $y
     puts [format "bank %d SRAMs: clock from %s, %.1f ps from the aim" $bank [[lindex $best 0] getName] [lindex $best 1]]
 }
 global_connect
