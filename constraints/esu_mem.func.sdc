@@ -38,8 +38,11 @@ set_input_delay {*}$outside -min 0 [get_ports gather_req_*]
 set_output_delay {*}$outside -max $output_budget [get_ports gather_rsp_*]
 set_output_delay {*}$outside -min 0 [get_ports gather_rsp_*]
 
-# load writes from the load stage, north
-set_input_delay {*}$outside -max $input_budget [get_ports wr_*]
+# load writes from the load stage, west
+# The load stage stands 12 um away, so the partition takes 90 ps of the top's share. wr_valid enables
+# the write input register's clock gate straight from the port.
+set write_budget 500
+set_input_delay {*}$outside -max $write_budget [get_ports wr_*]
 set_input_delay {*}$outside -min 0 [get_ports wr_*]
 
 # reset pipeline from the top
