@@ -29,13 +29,19 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
 # partition port budgets, derived in the specification (Partition port budgets)
+# The write port from the load stage has 500 ps, every other port 590 ps.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.590]
+input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.590]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = ["gather_req_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.590]
 
 [[timing.port]]
 name = ["*"]
