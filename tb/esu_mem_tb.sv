@@ -153,6 +153,7 @@ module esu_mem_tb;
 
   longint edge_count = 0;
   longint check_from = 0;
+  int edges_out_of_reset = 0;
   longint watchdog_edges = 100000;
   int errors = 0;
   int grants = 0;
@@ -301,6 +302,15 @@ module esu_mem_tb;
     lane_grant_sample = gather_rsp_grant;
     for (int k = 0; k < LANES; k++)
       lane_data_sample[k] = gather_rsp_data[192*k +: 192];
+
+    // the response register loads only for a grant, so the data holds through every other cycle
+    if (check_from > 0 && edges_out_of_reset > 3)
+      for (int k = 0; k < LANES; k++)
+        if (!gather_rsp_grant[k] && lane_data_sample[k] !== lane_data[k])
+          fail($sformatf("lane %0d response data changed from %h to %h with no grant", k, lane_data[k],
+                         lane_data_sample[k]));
+    edges_out_of_reset = rst_n ? edges_out_of_reset + 1 : 0;
+
     lane_grant <= gather_rsp_grant;
     for (int k = 0; k < LANES; k++)
       lane_data[k] <= gather_rsp_data[192*k +: 192];

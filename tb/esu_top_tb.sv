@@ -26,8 +26,6 @@ module esu_top_tb;
   localparam int ADDRESS_BASE = 2;
   localparam int ADDRESS_STATUS = 3;
   localparam int RACE_OFFSETS = 24;
-  // lane 0 is idle again this long after the first result of the burst set-up
-  localparam int BURST_DELAY = 200;
 
   // clocks and resets
   real period_ns = 0.9375;
@@ -1012,7 +1010,9 @@ module esu_top_tb;
 
   // lane 0 takes the first and the fifth destination, so lanes 1 to 3 end up with
   // two long ones each. those draw every source from bank 0 and outlast lane 0 by
-  // far, and the degree-1 burst then goes to lane 0 alone
+  // far, and the degree-1 burst then goes to lane 0 alone. once the first result has
+  // left, the fifth destination has its lane and its banks to itself, so lane 0 is
+  // idle within the latency bound for its degree
   task automatic test_burst();
     int degrees [8] = '{128, 256, 256, 256, 32, 256, 256, 256};
     int ids [$];
@@ -1030,7 +1030,7 @@ module esu_top_tb;
         push_listed(degrees[i], 16'(16'h7000 + i), ids);
       end
     wait_results(first + 1, 20000);
-    wait_clk(BURST_DELAY);
+    wait_clk(2 * degrees[4] + 44);
     for (int i = 0; i < 8; i++)
       begin
         ids.delete();
@@ -1135,12 +1135,52 @@ module esu_top_tb;
     check_status(1);
   endtask
 
+  // the ingress gives a header to the lowest lane with two free slots, else to the
+  // lowest with one. short destinations hold the lanes below the chosen one while the
+  // older destination arrives, then destinations on bank 0 fill the other lanes (those
+  // below twice), so that the newer one joins it during its pass one. the pair draws on
+  // banks 1 to 7 alone, so that lane never sees a refusal
+  task automatic lane_pair(int lane, bit newer, bit shifted, int older_ids [$], output int latency);
+    int ids [$];
+    int older;
+    int degree;
+
+    wait_drain(3000);
+    for (int p = 0; p < lane; p++)
+      begin
+        ids = '{int'(16'(8 * random_range(0, 63)) + model_base)};
+        push_listed(1, 16'(16'h3800 + p), ids);
+      end
+    older = header_count + lane;
+    push_listed(older_ids.size(), 16'(16'h3900 + lane), older_ids);
+    for (int x = 0; x < 3 + lane; x++)
+      begin
+        degree = (shifted && x == 2 + lane) ? 20 : 16;
+        ids.delete();
+        for (int n = 0; n < degree; n++)
+          ids.push_back(int'(16'(8 * random_range(0, 63)) + model_base));
+        push_listed(degree, 16'(16'h3a00 + x), ids);
+      end
+    if (newer)
+      begin
+        ids.delete();
+        for (int n = 0; n < 8; n++)
+          ids.push_back(int'(16'(8 * random_range(0, 63) + random_range(1, 7)) + model_base));
+        push_listed(8, 16'(16'h3b00 + lane), ids);
+      end
+    wait_drain(3000);
+    latency = int'(record_result_cycle[older % RING] - record_accept_cycle[older % RING]);
+  endtask
+
   task automatic test_latency();
     int degrees [6] = '{0, 1, 4, 5, 255, 256};
     int r;
     int latency;
     int slack;
     int least;
+    int ids [$];
+    int alone;
+    int paired;
 
     watchdog_cycles = 20000;
     push_loads(512, 0);
@@ -1155,8 +1195,33 @@ module esu_top_tb;
         latency = int'(record_result_cycle[r] - record_accept_cycle[r]);
         slack = 2 * degrees[i] + 44 - latency;
         $display("degree %0d latency %0d cycles, bound %0d", degrees[i], latency, 2 * degrees[i] + 44);
+        if (slack < 0)
+          fail($sformatf("degree %0d: latency %0d cycles over the bound", degrees[i], latency));
         if (slack < least)
           least = slack;
+      end
+
+    // the older destination goes first in either pass, so a newer one in its lane costs
+    // it no cycle. half of its sources lie out of the window, so that its pass one reads
+    // a replay word every other cycle, and the newer one arrives in both phases of that
+    for (int lane = 0; lane < 4; lane++)
+      begin
+        ids.delete();
+        for (int n = 0; n < 256; n++)
+          if (n % 4 < 2)
+            ids.push_back(int'(16'(8 * random_range(0, 63) + random_range(1, 7)) + model_base));
+          else
+            ids.push_back(int'(16'(WINDOW_NODES + n) + model_base));
+        lane_pair(lane, 1'b0, 1'b0, ids, alone);
+        for (int shifted = 0; shifted < 2; shifted++)
+          begin
+            lane_pair(lane, 1'b1, 1'(shifted), ids, paired);
+            $display("lane %0d: older destination alone %0d cycles, with a newer one (shift %0d) %0d",
+                     lane, alone, shifted, paired);
+            if (paired != alone)
+              fail($sformatf("lane %0d: a newer destination changed the latency of the older one from %0d to %0d cycles",
+                             lane, alone, paired));
+          end
       end
     $display("FIGURE dest_latency_slack %0d", least);
   endtask
@@ -1361,14 +1426,25 @@ module esu_top_tb;
     ack_hold_edges = 0;
   endtask
 
-  // degree-1 headers every other cycle across an OUTPUT_SCALE write, in two
-  // sweeps one cycle apart. the scale taken must change once from old to new
+  // degree-1 headers every other cycle across an OUTPUT_SCALE write, in two sweeps one
+  // cycle apart. the clocks meet alike at every write, so the new scale must hold from
+  // one fixed acceptance cycle on. a header accepted where a source beat is due waits in
+  // the ingress while the open destination closes, and must still take the value in
+  // force when it was accepted
   task automatic scale_boundary();
     node_word_t word;
     int ids [$];
     int first;
     int old_count;
     int new_count;
+    int offset;
+    int last_old;
+    int first_new;
+    int lead;
+    int r;
+    longint start_cycle;
+    realtime start_time;
+    logic [15:0] old_scale;
     logic [15:0] new_scale;
 
     word = random_node(0);
@@ -1378,37 +1454,93 @@ module esu_top_tb;
     wait_loads();
     ids.push_back(int'(16'((load_pointer + WINDOW_NODES - 1) % WINDOW_NODES) + model_base));
     sweep_phase = -1.0;
+    last_old = -1000;
+    first_new = 1000;
+    lead = 0;
     for (int shift = 0; shift < 2; shift++)
       begin
         new_scale = (model_scale == 16'h00c0) ? 16'h0100 : 16'h00c0;
         first = header_count;
         align_clocks();
+        start_cycle = cycle;
+        start_time = clk_rise_time;
         fork
           reg_write_register(ADDRESS_SCALE, {16'h0, new_scale});
           begin
-            wait_clk(shift);
+            // start from a clk edge, because the aligned reg_clk edge can fall just before one
+            wait_clk(shift + 1);
             #(period_ns * 0.25);
             for (int i = 0; i < 24; i++)
               push_listed(1, 16'(16'h5200 + 24 * shift + i), ids);
           end
         join
         wait_drain(3000);
+        if (shift == 0)
+          lead = int'(record_accept_cycle[first % RING] - start_cycle);
         old_count = 0;
         new_count = 0;
-        for (int r = first; r < header_count; r++)
-          if (record_scale_taken[r % RING] == new_scale)
-            new_count++;
-          else
-            begin
-              old_count++;
-              if (new_count > 0)
-                fail($sformatf("header %0d of the scale sweep took the old scale after a header that took %h",
-                               r - first, new_scale));
-            end
+        for (int h = first; h < header_count; h++)
+          begin
+            offset = int'(record_accept_cycle[h % RING] - start_cycle);
+            if (record_scale_taken[h % RING] == new_scale)
+              begin
+                new_count++;
+                if (offset < first_new)
+                  first_new = offset;
+              end
+            else
+              begin
+                old_count++;
+                if (offset > last_old)
+                  last_old = offset;
+                if (new_count > 0)
+                  fail($sformatf("header %0d of the scale sweep took the old scale after a header that took %h",
+                                 h - first, new_scale));
+              end
+          end
         $display("scale sweep %0d: %0d headers took the old value, %0d the new", shift, old_count, new_count);
         if (old_count == 0 || new_count == 0)
           fail("the scale sweep does not cross the write");
       end
+    $display("new scale from cycle %0d of the aligned access, reg_ack in cycle %0d", first_new,
+             int'((reg_ack_rise_time - start_time) / period_ns));
+    if (first_new - last_old != 1)
+      fail($sformatf("the scale sweeps switch in no single cycle: last old header in cycle %0d, first new in %0d",
+                     last_old, first_new));
+
+    // a header held in the ingress across the switch
+    for (int late = 0; late < 2; late++)
+      begin
+        old_scale = model_scale;
+        new_scale = (model_scale == 16'h00c0) ? 16'h0100 : 16'h00c0;
+        first = header_count;
+        if (first_new - 2 + late - lead < 1)
+          begin
+            fail("the scale switch comes too early for the held header");
+            break;
+          end
+        align_clocks();
+        start_cycle = cycle;
+        fork
+          reg_write_register(ADDRESS_SCALE, {16'h0, new_scale});
+          begin
+            wait_clk(first_new - 2 + late - lead);
+            #(period_ns * 0.25);
+            push_beat(header_beat(8, 16'(16'h5300 + late)));
+            push_beat(source_beat(16'(ids[0]), 16'(ids[0]), 16'(ids[0]), 16'(ids[0])));
+            push_listed(1, 16'(16'h5310 + late), ids);
+          end
+        join
+        wait_drain(3000);
+        r = (first + 1) % RING;
+        offset = int'(record_accept_cycle[r] - start_cycle);
+        if (offset != first_new - 1 + late)
+          fail($sformatf("held header accepted in cycle %0d of the aligned access, expected %0d", offset, first_new - 1 + late));
+        else if (record_scale_taken[r] !== (late ? new_scale : old_scale))
+          fail($sformatf("header accepted in cycle %0d and held in the ingress took scale %h, expected %h",
+                         offset, record_scale_taken[r], late ? new_scale : old_scale));
+      end
+    clear_status();
   endtask
 
   task automatic test_registers();
@@ -1818,6 +1950,9 @@ module esu_top_tb;
     if (unchecked_count == 0)
       fail("the reloaded destination was not recognized");
 
+    // outputs of a reloaded destination are free, but the stream keeps its framing
+    check_status(1);
+
     // the first source is reloaded between its two gathers with terms far above
     // every score of pass one, so its pass-two weight is clamped to 255
     first = load_pointer;
@@ -1837,6 +1972,7 @@ module esu_top_tb;
     wait_drain(3000);
     if (unchecked_count != unchecked + 1)
       fail("the destination whose score was lifted was not recognized as reloaded");
+    check_status(1);
   endtask
 
   task automatic test_backpressure();
