@@ -11,6 +11,17 @@ remove_fillers
 set before [llength [$block getInsts]]
 set placed [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
 global_route -start_incremental
+
+# scan enable tree
+# scan_en is held by case analysis in both modes, so repair passes over its nets. On the routed wires
+# its tree reached the memory partition's pin and a reorder entry's flops with 365 ps of slew, over
+# the 304 ps that the partition's view allows, though the tree had a fifth of the limit in hand at
+# placement. The case is lifted for one repair of slew and load on the extracted wires.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -match_cell_footprint
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 repair_timing -setup -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin
 read_sdc -mode shift [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
