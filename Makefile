@@ -81,7 +81,12 @@ signoff-%:
 HANDOFF := build/handoff
 handoff_level = mkdir -p $(HANDOFF)/$(1) && cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef $(HANDOFF)/$(1)/ && \
     cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-handoff: esu_lane-final esu_mem-final esu_top-final esu_lane-abstract esu_mem-abstract
+# The abstracts are made in a second make, which finds the final databases and takes its views from them.
+handoff:
+	$(MAKE) -j2 esu_mem-final esu_lane-final
+	$(MAKE) esu_mem-abstract esu_lane-abstract
+	$(MAKE) esu_top-final $(foreach level,$(LEVELS_ALL),build/$(level)/final.spef)
+	$(MAKE) esu_top-abstract
 	$(call handoff_level,esu_lane)
 	$(call handoff_level,esu_mem)
 	$(call handoff_level,esu_top)
