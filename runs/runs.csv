@@ -42,3 +42,13 @@ esu_top_route_signed_off_views,esu_top,route,35.5,0,8.0,0,0,,63c83b7
 esu_top_final_signed_off_views,esu_top,final,35.4,0,13.1,0,0,77354,63c83b7
 esu_top_flat_func_signed_off_views,esu_top,flat,20.5,0,10.2,,,,63c83b7
 esu_top_flat_shift_signed_off_views,esu_top,flat,7385.3,0,10.2,,,,63c83b7
+esu_lane_signoff_clean_checkout_1,esu_lane,signoff,24.6,0,11.6,,0,4442,4f8fd16
+esu_mem_signoff_clean_checkout_1,esu_mem,signoff,-5.4,-6.9,7.1,,36,,4f8fd16
+esu_top_signoff_clean_checkout_1,esu_top,signoff,59.1,0,8.4,,0,,4f8fd16
+esu_mem_signoff_clean_checkout_3,esu_mem,signoff,13.8,0,6.0,,0,19817,16f46e3
+esu_mem_signoff_clean_checkout_5,esu_mem,signoff,-103.8,-1396.0,-67.4,,,,a4833a2
+esu_lane_signoff_clean_checkout_6,esu_lane,signoff,24.6,0,11.6,,0,4442,ce74352
+esu_mem_signoff_clean_checkout_6,esu_mem,signoff,13.8,0,6.1,,0,19817,ce74352
+esu_top_signoff_clean_checkout_6,esu_top,signoff,77.4,0,10.8,,0,77344,ce74352
+esu_top_flat_func_clean_checkout_6,esu_top,flat,20.5,0,9.9,,,,ce74352
+esu_top_flat_shift_clean_checkout_6,esu_top,flat,7358.1,0,9.9,,,,ce74352

@@ -17,16 +17,33 @@ esu_lane,timed_endpoints,19706
 esu_lane,wire_length_um,126370
 esu_mem,bench_gather_latency_max,6
 esu_mem,bench_gather_latency_min,6
-esu_mem,cell_area_um2,2661.77
+esu_mem,cell_area_um2,2674.77
 esu_mem,core_area_um2,44706.2
 esu_mem,die_area_um2,45722.9
 esu_mem,excepted_endpoints,0
 esu_mem,exceptions,2
 esu_mem,gather_latency_spread,0
-esu_mem,hold_slack_ns,0.007978
+esu_mem,hold_slack_ns,0.006069
 esu_mem,period_ns,0.9375
-esu_mem,power_mw,103.514
-esu_mem,setup_slack_ns,0.004292
+esu_mem,power_mw,103.314
+esu_mem,setup_slack_ns,0.013848
 esu_mem,synth_cells,10915
 esu_mem,timed_endpoints,17314
-esu_mem,wire_length_um,559826
+esu_mem,wire_length_um,572454
+esu_top,bench_cycles,40696
+esu_top,bench_dest_latency_slack,5
+esu_top,bench_edges_per_cycle,1.629
+esu_top,bench_edges_per_cycle_low_degree,1.507
+esu_top,cell_area_um2,2942.08
+esu_top,core_area_um2,85014.2
+esu_top,die_area_um2,86400
+esu_top,excepted_endpoints,386
+esu_top,exceptions,22
+esu_top,hold_slack_ns,0.010771
+esu_top,max_delays_ns,15.9375
+esu_top,period_ns,0.9375
+esu_top,power_mw,166.315
+esu_top,setup_slack_ns,0.077402
+esu_top,synth_cells,10885
+esu_top,timed_endpoints,15538
+esu_top,wire_length_um,334425
