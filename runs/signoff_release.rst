@@ -6,9 +6,9 @@ repository, with the locked limits beside it and an empty build folder. It
 synthesizes and lays out the lane and the memory partition side by side,
 writes their views, signs both off while the top is built, then signs off
 the top and runs the own checks (flat timing, scan shift simulation,
-four-state reset simulation, floorplan targets and SLVT share). Four runs
-were needed. Each found faults that the levels' earlier runs, which signed
-off their own builds, had not shown.
+four-state reset simulation, floorplan targets and SLVT share). The sixth
+run passed. Each of the five before it found faults that the levels' earlier
+runs, which signed off their own builds, had not shown.
 
 Run 1, commit 4f8fd16
 ---------------------
@@ -23,7 +23,8 @@ earlier top run were gone. The memory partition failed three checks::
     fail rule/M4.AUX.3: 36 of 'M4 may not bend' at (146.48, 131.38) in esu_mem ...
 
 The M4 pads that had cleared the M4 width rule at the top changed the global
-placement, and with it the clock tree. The three faults follow from that:
+placement, and with it the clock tree. The first two faults follow from
+that, and the third from the pads themselves:
 
 - The write input register's clock gate takes wr_valid straight from the
   port with 590 ps of input delay, and its latch needs about 60 ps of setup
