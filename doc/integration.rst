@@ -109,5 +109,9 @@ There is no at-speed capture mode.
 State of the views
 ------------------
 
-The block is not signed off yet, and its views may still change. The state of
-each level and the figures of its last run are in the README and in runs/.
+Every level is signed off, and the views are those of the run recorded in
+runs/signoff_release.rst. ``make handoff`` collects them in build/handoff, a
+folder for each level with its GDS, LEF, Liberty at SS, TT and FF, netlist,
+parasitics and the constraints of both modes. The SRAMs inside the memory
+partition have typical timing views only, so paths through them are
+estimates with a 10% derate at the slow and fast corners.
