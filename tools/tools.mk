@@ -18,11 +18,17 @@ build/%/synth.v: build/%/synth.sum
 	@grep -h "FLOW-040" $(@D)/logs/synth.log
 
 # equivalence of the placed netlist with the RTL
-build/%/equiv.sum: build/%/place.v tools/eqcheck.sh FORCE
+# The top is proved with the partitions as boxes, read from their timing views, and each partition at
+# its own level.
+build/%/equiv.sum: build/%/place.v tools/eqcheck.sh tools/merge_gate_copies.py FORCE
 	$(inputs_sum)
+build/esu_top/equiv.sum: build/esu_lane/esu_lane_slow.lib build/esu_mem/esu_mem_slow.lib
 build/%/equiv.pass: build/%/equiv.sum
+	@rm -f $@
 	$($*_ENV) tools/eqcheck.sh $($*_TOP) build/$* "$($*_RTL)" build/$*/place.v "$($*_CLOCKS)"
 	@touch $@
+equiv: esu_lane-equiv esu_mem-equiv esu_top-equiv
+.PHONY: equiv
 
 # simulation of a bench from a file list
 SIM_FLAGS := sim --threads 4
