@@ -61,7 +61,7 @@ vt-share-selftest:
 # every level from RTL to GDS, then sign-off and the own checks
 # The partitions are signed off while the top is built. The top's whole run takes most of the memory
 # and runs alone. Every step runs, and any failure fails the target at the end.
-OWN_CHECKS := flat-timing scan-sim reset-sim floorplan-check vt-share
+OWN_CHECKS := equiv flat-timing scan-sim reset-sim floorplan-check vt-share
 SIGNOFF_FLAGS :=
 signoff:
 	$(MAKE) -j2 esu_mem-final esu_lane-final
