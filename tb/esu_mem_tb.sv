@@ -434,6 +434,7 @@ module esu_mem_tb;
     int latency_max = 0;
     int launched;
     int latency;
+    int table_latency[LANES][BANKS];
     for (int b = 0; b < BANKS; b++) begin
       for (int k = 0; k < LANES; k++) begin
         for (int p = 0; p < 2; p++) begin
@@ -458,10 +459,16 @@ module esu_mem_tb;
             latency_min = latency;
           if (latency > latency_max)
             latency_max = latency;
+          if (p == 0 || latency > table_latency[k][b])
+            table_latency[k][b] = latency;
           idle(2);
         end
       end
     end
+    for (int k = 0; k < LANES; k++)
+      $display("LATENCY lane %0d banks 0-7: %0d %0d %0d %0d %0d %0d %0d %0d", k,
+               table_latency[k][0], table_latency[k][1], table_latency[k][2], table_latency[k][3],
+               table_latency[k][4], table_latency[k][5], table_latency[k][6], table_latency[k][7]);
     $display("FIGURE gather_latency_max %0d", latency_max);
     $display("FIGURE gather_latency_min %0d", latency_min);
   endtask
