@@ -97,3 +97,19 @@ min = 1.5
 [[goal]]
 figure = "bench_min_dest_latency_slack"
 min = 0
+
+# outline at RTL freeze: 360 by 240 um, 1.5:1 wide east-west, from the starting utilizations
+[[goal]]
+figure = "die_area_um2"
+min = 86399.5
+max = 86400.5
+
+[[goal]]
+figure = "die_width_um"
+min = 359.999
+max = 360.001
+
+[[goal]]
+figure = "die_height_um"
+min = 239.999
+max = 240.001
