@@ -64,6 +64,7 @@ FORCE:
 inputs_sum = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
+STAGE_SETUP = $(FLOW_LIB) flow/%/setup.tcl constraints/%.func.sdc constraints/%.shift.sdc
 stage = @mkdir -p build/$(1)/logs; \
     LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) PNR_HOOK=$($(1)_PNR_HOOK) $(4) $($(1)_ENV) \
     $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log 2>&1 || { tail -30 build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log; exit 1; }
@@ -71,25 +72,25 @@ stage_log = $(or $(3),$(1)$(if $(2),_$(2)))
 
 build/%/floorplan.sum: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
 	$(inputs_sum)
-build/%/scan.sum: build/%/floorplan.odb flow/lib/scan.tcl FORCE
+build/%/scan.sum: build/%/floorplan.odb flow/lib/scan.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/gplace.sum: build/%/scan.odb flow/lib/gplace.tcl FORCE
+build/%/gplace.sum: build/%/scan.odb flow/lib/gplace.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/stitch.sum: build/%/gplace.odb flow/lib/stitch.tcl FORCE
+build/%/stitch.sum: build/%/gplace.odb flow/lib/stitch.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl FORCE
+build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/groute.sum: build/%/place.odb flow/lib/groute.tcl FORCE
+build/%/groute.sum: build/%/place.odb flow/lib/groute.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/cts.sum: build/%/groute.odb flow/lib/cts.tcl FORCE
+build/%/cts.sum: build/%/groute.odb flow/lib/cts.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 $(foreach level,$(LEVELS),$(eval build/$(level)/cts.sum: $(wildcard flow/$(level)/clock.tcl)))
-build/%/route.sum: build/%/cts.odb flow/lib/route.tcl FORCE
+build/%/route.sum: build/%/cts.odb flow/lib/route.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/eco.sum: build/%/route.odb build/%/route.spef flow/lib/eco.tcl FORCE
+build/%/eco.sum: build/%/route.odb build/%/route.spef flow/lib/eco.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 $(foreach level,$(LEVELS),$(eval build/$(level)/eco.sum: $(wildcard flow/$(level)/eco.tcl)))
-build/%/final.sum: build/%/eco.odb flow/lib/final.tcl FORCE
+build/%/final.sum: build/%/eco.odb flow/lib/final.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 
 build/%/floorplan.odb: build/%/floorplan.sum
