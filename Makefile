@@ -13,6 +13,7 @@ help:
 	@echo "make early       constraints of every level before routing"
 	@echo "make signoff     every level from RTL to GDS, then sign-off and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
+	@echo "make release     make signoff with the release bars from an empty build, then make handoff"
 	@echo "make model       protocol models"
 
 # function checks
@@ -78,22 +79,35 @@ signoff-%:
 	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS)
 
 # hand-off views
-HANDOFF := build/handoff
-handoff_level = mkdir -p $(HANDOFF)/$(1) && cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef $(HANDOFF)/$(1)/ && \
-    cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 # The abstracts are made in a second make, which finds the final databases and takes its views from them.
+# A missing or empty view stops the target, and MANIFEST lists every file with its size and checksum.
+HANDOFF := build/handoff
+handoff_views = final.gds final.v final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
 handoff:
 	$(MAKE) -j2 esu_mem-final esu_lane-final
 	$(MAKE) esu_mem-abstract esu_lane-abstract
 	$(MAKE) esu_top-final $(foreach level,$(LEVELS_ALL),build/$(level)/final.spef)
 	$(MAKE) esu_top-abstract
-	$(call handoff_level,esu_lane)
-	$(call handoff_level,esu_mem)
-	$(call handoff_level,esu_top)
-	cp build/esu_lane/esu_lane.lef build/esu_lane/esu_lane_*.lib $(HANDOFF)/esu_lane/
-	cp build/esu_mem/esu_mem.lef build/esu_mem/esu_mem_*.lib $(HANDOFF)/esu_mem/
-	cp build/esu_top/esu_top.lef build/esu_top/esu_top_*.lib $(HANDOFF)/esu_top/
+	rm -rf $(HANDOFF)
+	@for level in $(LEVELS_ALL); do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    for view in $(call handoff_views,$${level}) constraints/$$level.func.sdc constraints/$$level.shift.sdc; do \
+	        file=$$( [[ $$view == */* ]] && echo $$view || echo build/$$level/$$view ); \
+	        [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	        cp $$file $(HANDOFF)/$$level/; \
+	    done; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | while read file; do \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1)"; \
+	done > MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+# release: sign-off with the release bars from an empty build folder, then the views of the same build
+release:
+	@[ -z "$$(ls -A build/ 2> /dev/null)" ] || { echo "release: the build folder must start empty"; exit 1; }
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 $(eval $(call abstract_rules,esu_top))
 
-.PHONY: vt-share vt-share-selftest signoff handoff
+.PHONY: vt-share vt-share-selftest signoff handoff release
