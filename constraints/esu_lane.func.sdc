@@ -3,6 +3,10 @@ create_clock -name clk -period 937.5 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# data transition
+# Data pins are held to 150 ps at every corner (specification, Clocks and modes, Transitions).
+set_max_transition -data_path 150 [all_clocks]
+
 # Scan enable is held low so that only the functional D inputs are timed.
 set_case_analysis 0 [get_ports scan_en]
 

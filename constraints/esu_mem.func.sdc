@@ -4,6 +4,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# data transition
+# Data pins are held to 150 ps at every corner (specification, Clocks and modes, Transitions).
+set_max_transition -data_path 150 [all_clocks]
+
 # Scan enable is held low in functional mode, so the flops' scan inputs are not timed here.
 set_case_analysis 0 [get_ports scan_en]
 

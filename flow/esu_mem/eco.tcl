@@ -87,32 +87,3 @@ set reports $build/reports
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_placement -verbose
 check_antennas -report_file $reports/eco_antennas.rpt
-
-# SRAM supply pads
-# The straps over the SRAM supply pins kept the routes off the pins' whole length. Sign-off of the
-# top judges metal inside the SRAMs, where a strap's end stands 24 nm from the routes into the signal
-# pins beside it. Each strap is cut back to a pad 520 nm wide at the pin's own height over each M4 to
-# M5 via, as the width rule spares pieces over 481 nm. The pads lie inside the pins, so that where
-# sign-off draws the pins the metal stays straight.
-set m4 [[[ord::get_db] getTech] findLayer M4]
-set least [$m4 getWidth]
-set pad_width 520
-set pads 0
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m4} { odb::dbSBox_destroy $box }
-        }
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [$box getBlockVia] eq "NULL"} { continue }
-            foreach piece [[$box getBlockVia] getBoxes] {
-                if {[$piece getTechLayer] ne $m4 || ([$piece yMax] - [$piece yMin]) % (2 * $least) != 0} { continue }
-                lassign [$box getViaXY] x y
-                odb::dbSBox_create $swire $m4 [expr {$x - $pad_width / 2}] [expr {$y + [$piece yMin]}] \
-                    [expr {$x + $pad_width / 2}] [expr {$y + [$piece yMax]}] STRIPE
-                incr pads
-            }
-        }
-    }
-}
-puts "SRAM supply pads: $pads"

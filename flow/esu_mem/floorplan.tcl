@@ -238,26 +238,24 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 pdngen
 
-# The SRAMs' M4 supply pins are 96 nm tall, four times the least width, and the M4 to M5 vias take
-# that height. The kit has no SRAM layout, so in the GDS each via's M4 would stand alone at a height
-# that the M4 width rule forbids on pieces under 481 nm wide. An M4 strap 12 nm taller at each side
-# covers each pin while the partition is placed and routed, and the ECO stage cuts it back to pads.
+# The SRAMs' M4 supply pins are 96 nm tall, four times the least width, and the M4 to M5 vias take that
+# height. The M4 width rule forbids such a height only on pieces narrower than 481 nm, and the kit has
+# no SRAM layout, so in the GDS each via's 120 nm of M4 stands alone against it. Each via gets an M4
+# pad 520 nm wide at the pin's height. It lies inside the pin, so that where sign-off draws the pins
+# the metal stays straight. A pad taller than the pin bent the metal there, and a strap along the
+# whole pin came 24 nm from the routes into the signal pins beside its end.
 set m4 [[[ord::get_db] getTech] findLayer M4]
 set least [$m4 getWidth]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set transform [$inst getTransform]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND}} { continue }
-        set swire [lindex [[$iterm getNet] getSWires] 0]
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] {
-                if {[$shape getTechLayer] ne $m4 || ([$shape yMax] - [$shape yMin]) % (2 * $least) != 0} { continue }
-                set pin [odb::Rect]
-                $pin init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-                $transform apply $pin
-                odb::dbSBox_create $swire $m4 [$pin xMin] [expr {[$pin yMin] - $least / 2}] \
-                    [$pin xMax] [expr {[$pin yMax] + $least / 2}] STRIPE
+set pad_width 520
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} { continue }
+            foreach piece [[$box getBlockVia] getBoxes] {
+                if {[$piece getTechLayer] ne $m4 || ([$piece yMax] - [$piece yMin]) % (2 * $least) != 0} { continue }
+                lassign [$box getViaXY] x y
+                odb::dbSBox_create $swire $m4 [expr {$x - $pad_width / 2}] [expr {$y + [$piece yMin]}] \
+                    [expr {$x + $pad_width / 2}] [expr {$y + [$piece yMax]}] STRIPE
             }
         }
     }

@@ -16,10 +16,12 @@ set lane_pitch 87.0
 set scan_chains {clk {0 1 2 3 4}}
 
 # placement
-# The crossing words run up to 250 um east-west. Repeaters every 80 um keep their slew and the detours
-# of the global route within what repair at placement saw.
+# The crossing words run up to 250 um east-west, from channel to channel 83.46 um apart. Repeaters at
+# most 90 um apart fall into the channels: a word to the next channel needs none, and a longer one gets
+# its repeaters in the channels between. At 80 um each word took one in the 7.7 um gaps between pairs,
+# which crowded the write registers there.
 set place_density 0.6
-set max_wire_length 80
+set max_wire_length 90
 
 # global route
 # The usual 25% reduction stands for tracks lost to pin access and to vias from the layers below. Over the
@@ -36,7 +38,9 @@ set clock_leaf_size 16
 set clock_leaf_diameter 15
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set sram_clock_buffer BUFx12f_ASAP7_75t_R
+# Each bank's SRAM clock buffer drives two pins of 25 fF up to 80 um apart, which sign-off holds to the
+# data limit of 150 ps. A BUFx12f left them at up to 147 ps at SS.
+set sram_clock_buffer BUFx24_ASAP7_75t_R
 set sram_clock_lead 40
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_window 40
