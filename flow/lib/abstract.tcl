@@ -36,22 +36,31 @@ write_timing_model -library_name ${top}_$corner $build/${top}_$corner.lib
 
 # abstract
 # Layers up to the top signal layer are blocked whole, so that the level above never routes into the
-# partition. Above it only the supply straps remain, as pins, and the tracks between them stay free.
+# partition. Above it the layer of the supply pins keeps only its straps, as pins, and the tracks
+# between them stay free. A supply layer between the two (the top's M8) stays blocked whole.
 write_abstract_lef -bloat_occupied_layers $build/abstract_blocked.lef
 set top_index [string range $top_layer 1 end]
 set file [open $build/abstract_blocked.lef]
+set lines [split [read $file] \n]
+close $file
+set pin_layers {}
+set supply 0
+foreach line $lines {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line]} { set supply 1 }
+    if {$supply && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} { set supply 0 }
+    if {$supply && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { lappend pin_layers $layer }
+}
 set kept {}
 set obstruction 0
 set skip 0
-foreach line [split [read $file] \n] {
+foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
     if {$obstruction && [regexp {^\s*END\s*$} $line]} { set obstruction 0; set skip 0 }
     if {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set skip [expr {[regexp {^M(\d+)$} $layer -> index] && $index > $top_index}]
+        set skip [expr {[regexp {^M(\d+)$} $layer -> index] && $index > $top_index && $layer in $pin_layers}]
     }
     if {!$skip} { lappend kept $line }
 }
-close $file
 set file [open $build/$top.lef w]
 puts -nonewline $file [join $kept \n]
 close $file
