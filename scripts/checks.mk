@@ -89,3 +89,15 @@ scan-sim-selftest:
 	@echo "caught: $$(grep -m1 '^SCAN_SIM FAIL' $(SCAN_SIM_DIR)/gate_off.log)"
 
 .PHONY: flat-timing flat-timing-selftest scan-sim scan-sim-selftest
+
+# pin, supply, clock and scan figures of the top for the integration notes, read from a finished build
+# The views are only read, so a missing one fails the script instead of starting a layout run.
+INTEGRATION_BUILD := build
+INTEGRATION_FIGURES_RUN := $(PNR_RUN)
+integration-figures:
+	@mkdir -p $(CHECKS_DIR)
+	VIEWS=$(INTEGRATION_BUILD) OUTPUT=$(CHECKS_DIR)/integration_figures.txt $(INTEGRATION_FIGURES_RUN) scripts/integration_figures.tcl \
+	    > $(CHECKS_DIR)/integration_figures.log 2>&1; status=$$?; \
+	    grep -E "^INTEGRATION_FIGURES" $(CHECKS_DIR)/integration_figures.log || tail -5 $(CHECKS_DIR)/integration_figures.log; exit $$status
+
+.PHONY: integration-figures
