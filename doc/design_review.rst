@@ -6,7 +6,8 @@ writing it and who worked from the requirements and the plan alone. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. Findings R1 to R9 come from
 that review. Findings S1 to S4 were found in a second reading of the plan
-after the first fixes.
+after the first fixes. Findings C1 to C3 were found in a reading of the
+signed-off design and its run records.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
 by section. The state column gives the result of the named test or run as
@@ -197,6 +198,45 @@ the layout runs are recorded in runs/.
      - Top bench, resets run from a random start state followed by both
        resets, and the four-state reset simulation.
      - passes
+   * - C1
+     - With the SRAM supply pads drawn at the floorplan, the memory
+       partition lost 104 ps of setup and 67 ps of hold in sign-off (run 5
+       of the first release run). Repair, hold and clock buffers belong to
+       no placement region, and the legalizer keeps such cells out of the
+       regions that hold the pin channels, so they crowded into the 7.7 um
+       gaps between pairs. Legalization moved cells up to 155 um, and
+       chains of small cells drove 120 to 180 um wires at 260 to 280 ps.
+       No level's constraints limited the data transition below the
+       library's 320 ps.
+     - high
+     - The regions steer global placement only and are removed after it.
+       Data pins are held to 150 ps at every level, crossbar repeaters
+       stand in the channels at most 90 um apart, and the SRAM clock buffer
+       is a BUFx24 (specification, Memory partition and Transitions). The
+       pads stand from the floorplan on.
+     - Memory partition sign-off with the pads drawn at the floorplan,
+       and the run record of the fix (runs, memory partition closure).
+     - see the run record
+   * - C2
+     - The equivalence proof of the top's placed netlist ended undecided
+       after 1,209 s. The layout copies clock gates by slice column, and
+       the proof found no partner for the 51 copies.
+     - medium
+     - The top is proved with the lanes and the memory partition as boxes,
+       each partition at its own level, and each copy is merged into its
+       source where cell and input functions are shown equal. An undecided
+       proof fails the check.
+     - make equiv, run by make signoff at every level.
+     - see the run record
+   * - C3
+     - The Levels section argued that LANE_MACS = 8 would bring the total
+       nearer 125,000 cells, while the first synthesis at 16 already gave
+       115,514, below the estimate.
+     - low
+     - The section says that 16 is the setting nearest the estimate and
+       names the rate and latency targets as the specification's.
+     - Reading of the specification, Levels.
+     - fixed
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the
