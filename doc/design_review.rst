@@ -216,7 +216,8 @@ the layout runs are recorded in runs/.
        pads stand from the floorplan on.
      - Memory partition sign-off with the pads drawn at the floorplan,
        and the run record of the fix (runs, memory partition closure).
-     - see the run record
+     - passes, +18.9 ps setup and +12.3 ps hold (runs, sign-off of the
+       closure changes)
    * - C2
      - The equivalence proof of the top's placed netlist ended undecided
        after 1,209 s. The layout copies clock gates by slice column, and
@@ -227,7 +228,7 @@ the layout runs are recorded in runs/.
        source where cell and input functions are shown equal. An undecided
        proof fails the check.
      - make equiv, run by make signoff at every level.
-     - see the run record
+     - passes at every level (runs, sign-off of the closure changes)
    * - C3
      - The Levels section argued that LANE_MACS = 8 would bring the total
        nearer 125,000 cells, while the first synthesis at 16 already gave

@@ -52,3 +52,8 @@ esu_mem_signoff_clean_checkout_6,esu_mem,signoff,13.8,0,6.1,,0,19817,ce74352
 esu_top_signoff_clean_checkout_6,esu_top,signoff,77.4,0,10.8,,0,77344,ce74352
 esu_top_flat_func_clean_checkout_6,esu_top,flat,20.5,0,9.9,,,,ce74352
 esu_top_flat_shift_clean_checkout_6,esu_top,flat,7358.1,0,9.9,,,,ce74352
+esu_lane_signoff_closure,esu_lane,signoff,24.1,0,11.0,,0,4517,64c033c
+esu_mem_signoff_closure,esu_mem,signoff,18.9,0,12.3,,0,19658,64c033c
+esu_top_signoff_closure,esu_top,signoff,78.9,0,12.6,,0,,64c033c
+esu_top_flat_func_closure,esu_top,flat,18.1,0,11.3,,,,64c033c
+esu_top_flat_shift_closure,esu_top,flat,7415.2,0,11.3,,,,64c033c
