@@ -860,8 +860,9 @@ State of the views
 ------------------
 
 Every level is signed off, and the views are those of the run recorded in
-runs/signoff_closure.rst, whose layouts the release run rebuilds. ``make
-handoff`` collects them in build/handoff, a folder for each level with its
+runs/signoff_closure.rst. The release run (runs/release.rst) rebuilt its
+layouts byte for byte and lists the views' checksums. ``make handoff``
+collects them in build/handoff, a folder for each level with its
 GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
 of both modes, and a MANIFEST. The top's views come from its final,
 signed-off database. The top's data pins are held to the library's 320 ps
