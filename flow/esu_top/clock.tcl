@@ -13,6 +13,11 @@ repair_design -max_wire_length $max_wire_length -slew_margin 20
 # The partitions' clock pins are sinks with the insertion delay of their own trees, from their timing
 # views, so the tree reaches each pin early by that delay.
 clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# scan chains by clock leaf
+# The stitch follows placement, so that in the egress slices most hops crossed between the leaves of
+# the entry gates, which took about 1,900 hold buffers in shift, most of them in the channels.
+source flow/lib/scan_reorder.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
