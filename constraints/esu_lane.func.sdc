@@ -23,6 +23,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The result bus and the credit drive the top's wires to the egress slices and the ingress, up to
+# about 130 um, which read 25 fF in the top's extraction.
+set_load 30 [get_ports {out_* dsp_credit}]
 
 # port budgets against the mean register clock arrival
 # Every port gives 590 ps of the 907.5 ps left after uncertainty to the other level and the route, and

@@ -23,6 +23,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The result bus and the credit drive the top's wires to the egress slices and the ingress, up to
+# about 130 um, which read 25 fF in the top's extraction.
+set_load 30 [get_ports {out_* dsp_credit}]
 
 # every port but scan_en, which is constant
 # The 4 ns hold the top's own 2 ns port budget and 2 ns for the route from the top port.

@@ -33,6 +33,13 @@ output_ns = [0.0, 0.590]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The result port and the credit drive the top's wires (specification, Partition port budgets).
+[[timing.port]]
+name = ["out_*", "dsp_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.590]
+load_ff = 30
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -40,3 +47,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = ["out_*", "dsp_credit"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 30
