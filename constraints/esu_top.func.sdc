@@ -9,6 +9,10 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# data transition
+# Data pins are held to 150 ps at every corner (specification, Clocks and modes, Transitions).
+set_max_transition -data_path 150 [all_clocks]
+
 # Scan enable is held low so that only the functional D inputs are timed.
 set_case_analysis 0 [get_ports scan_en]
 

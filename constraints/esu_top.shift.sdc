@@ -6,6 +6,10 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# data transition
+# The same limit on data pins as in the functional mode, since both modes time one layout.
+set_max_transition -data_path 150 [all_clocks]
+
 # Scan enable is held high, which also opens every clock gate through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -84,6 +84,7 @@ build/%/groute.sum: build/%/place.odb flow/lib/groute.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 build/%/cts.sum: build/%/groute.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
+$(foreach level,$(LEVELS),$(eval build/$(level)/gplace.sum: $(wildcard flow/$(level)/repeaters.tcl)))
 $(foreach level,$(LEVELS),$(eval build/$(level)/cts.sum: $(wildcard flow/$(level)/clock.tcl)))
 build/%/route.sum: build/%/cts.odb flow/lib/route.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)

@@ -107,7 +107,6 @@ set lane_boxes [lmap inst $lanes { $inst getBBox }]
 set north_bottom [expr {round($lane_top * $dbu)}]
 block_between_taps [expr {[[lindex $lane_boxes 0] xMin] - $halo}] $north_bottom \
     [expr {[[lindex $lane_boxes end] xMax] + $halo}] [expr {round(($die_height - $core_margin) * $dbu)}]
-set channel_head 6.0
 foreach west [lrange $lane_boxes 0 end-1] east [lrange $lane_boxes 1 end] {
     block_between_taps [expr {[$west xMax] + $halo}] [expr {round(($lane_top - $channel_head) * $dbu)}] \
         [expr {[$east xMin] - $halo}] $north_bottom

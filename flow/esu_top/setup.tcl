@@ -6,6 +6,7 @@ set aspect_ratio 1.5
 set column_width 12.0
 set channel_width 12.0
 set north_channel 5.4
+set channel_head 6.0
 set core_margin 1.08
 set macro_halo 1.08
 
@@ -13,7 +14,11 @@ set macro_halo 1.08
 set scan_chains {clk {29 30 31 32 33} reg_clk {34}}
 
 # placement
+# The long wires cross the lanes on M6 and M7, at about a third of the resistance of the platform's
+# average wire, and the short ones in the channels are dominated by their drivers.
+set signal_wire_layer M6
 set place_density 0.5
+set repeater_cell BUFx6f_ASAP7_75t_L
 
 # clock tree
 # The partitions' trees are built from the same buffer cells, so that the insertion delays scale alike

@@ -2,6 +2,9 @@ source flow/lib/setup.tcl
 
 load_stage scan
 
+# repeaters that a level plans before its placement
+if {[file exists flow/$level/repeaters.tcl]} { source flow/$level/repeaters.tcl }
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # cells held at the floorplan are legalized with the rest

@@ -12,6 +12,7 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] { read_liber
 
 # defaults that a level may change
 set max_wire_length 0
+set signal_wire_layer ""
 set layer_adjustments {}
 set max_skew 30
 set hold_margin 0
@@ -27,9 +28,10 @@ proc read_physical {} {
 }
 
 proc read_constraints {} {
-    global platform top_layer
+    global platform top_layer signal_wire_layer
     check_sdc_names $::env(SDC_FILE)
     source $platform/setRC.tcl
+    if {$signal_wire_layer ne ""} { set_wire_rc -signal -layer $signal_wire_layer }
     set_dont_use $::env(DONT_USE_CELLS)
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
