@@ -266,6 +266,74 @@ check pins {
     }
 }
 
+# pin spans along an edge, and the scan pins of each partition's chains over that partition's own
+if {[dict exists $target pin_spans]} {
+    check pin_spans {
+        set wrong {}
+        set counted 0
+        foreach {patterns span} [dict get $target pin_spans] {
+            switch [lindex $span 0] {
+                die {
+                    set low [expr {[$die xMin] + [lindex $span 1] * [$die dx]}]
+                    set high [expr {[$die xMin] + [lindex $span 2] * [$die dx]}]
+                }
+                between {
+                    set low [[[$block findInst [lindex $span 1]] getBBox] xMax]
+                    set high [[[$block findInst [lindex $span 2]] getBBox] xMin]
+                }
+                default { error "unknown span $span" }
+            }
+            set matched 0
+            foreach bterm [$block getBTerms] {
+                set name [$bterm getName]
+                if {![llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+                incr matched
+                set box [$bterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$x < $low || $x > $high} { lappend wrong "$name at [um $x] um, not within [um $low] to [um $high]" }
+            }
+            if {!$matched} { lappend wrong "no port matches $patterns" }
+            incr counted $matched
+        }
+
+        # A port's partition pin is found through buffers and inverters on its net.
+        set reach [expr {round([dict get $target scan_pin_reach] * $dbu)}]
+        set near 0
+        foreach bterm [$block getBTerms] {
+            if {![regexp {^scan_(in|out)\[\d+\]$} [$bterm getName]]} continue
+            set queue [list [$bterm getNet]]
+            set found {}
+            for {set index 0} {$index < [llength $queue] && $index < 20} {incr index} {
+                foreach iterm [[lindex $queue $index] getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$inst isBlock]} {
+                        lappend found $iterm
+                    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                        foreach other [$inst getITerms] {
+                            if {$other ne $iterm && ([$other isInputSignal] || [$other isOutputSignal]) && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
+                        }
+                    }
+                }
+            }
+            if {![llength $found]} continue
+            set box [$bterm getBBox]
+            set pin_box [[lindex $found 0] getBBox]
+            set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+            if {$gap > $reach} {
+                lappend wrong "[$bterm getName] [um $gap] um from [[[lindex $found 0] getInst] getName]/[[[lindex $found 0] getMTerm] getName]"
+            }
+            incr near
+        }
+        if {!$near} { lappend wrong "no scan port reaches a partition" }
+        set figure "$counted ports in their spans, $near partition scan ports within [dict get $target scan_pin_reach] um of their partition's pins"
+        if {[llength $wrong]} {
+            report FAIL pin_spans "[llength $wrong] off: [first $wrong]"
+        } else {
+            report PASS pin_spans $figure
+        }
+    }
+}
+
 # macro orientation
 # The side that a macro's pins face is taken from where its signal pins lie after placement.
 proc pin_side {inst} {

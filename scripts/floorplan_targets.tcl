@@ -28,6 +28,8 @@ dict set targets esu_top channel 12.0
 dict set targets esu_top pins west {edge_* load_*}
 dict set targets esu_top pins east {result_*}
 dict set targets esu_top pins north {reg_* clk rst_n scan_*}
+dict set targets esu_top pin_spans {{reg_* rst_n} {die 0 0.3334} clk {between u_lane1 u_lane2}}
+dict set targets esu_top scan_pin_reach 6.0
 dict set targets esu_top macro_pins R0
 dict set targets esu_top halo 1.08
 dict set targets esu_top chains clk {29 30 31 32 33}

@@ -50,6 +50,19 @@ def move_pin(text, die):
     sys.exit("no pin on the north edge")
 
 
+# a partition's scan pin moves along the north edge to its east end
+def move_scan_pin(text, die):
+    start, end = section(text, "PINS")
+    pins = text[start:end]
+    pattern = re.compile(r"(    - scan_in\[0\] \+ NET [^;]*?\+ PLACED \( )(-?\d+)( -?\d+ \) \S+ ;)")
+    match = pattern.search(pins)
+    if not match:
+        sys.exit("no placed pin scan_in[0]")
+    x = die[2] - 10000
+    moved = match.group(1) + str(x) + match.group(3)
+    return text[:start] + pins[:match.start()] + moved + pins[match.end():] + text[end:], f"pin scan_in[0] moved along the north edge to x {x}"
+
+
 def components(text):
     start, end = section(text, "COMPONENTS")
     pattern = re.compile(r"^    - (\S+) (\S+) (.*?)\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$", re.M)
@@ -222,6 +235,9 @@ def main():
         crowded, note = double_instances(floorplan.read_text())
         write_case(root, "utilization", "utilization", note, {"place.def": place, "floorplan.def": crowded, "setup.tcl": arguments.setup})
         return
+
+    moved, note = move_scan_pin(text, die)
+    write_case(root, "scan_pin_span", "pin_spans", note, {"place.def": moved, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
 
     for name, item, change in (("outline", "outline", widen_die), ("channel", "channels", move_lane),
                                ("partition_chain", "partitions", cut_partition_chain),
