@@ -243,9 +243,10 @@ pdngen
 # pins
 # Edge stream and results level with the lane row, the load port level with the memory partition. On the
 # north edge the register port and the resets take the west third, beside the register front end, and
-# clk stands over the channel between lanes 1 and 2. The scan ports of a partition's chains stand over
-# that partition's own scan pins, because in func their paths have only 375 ps. scan_en and the top's
-# own chains are left to the pin placer.
+# clk stands over the channel between lanes 1 and 2. The scan ports are left to the pin placer, which
+# puts those of a partition's chains beside that partition's own scan pins, because in func their paths
+# have only 375 ps. Held to a span there by region, they moved the placement enough to overflow the
+# global route by one track.
 set edge_stream [lmap port [get_ports edge_*] { get_name $port }]
 set load_port [lmap port [get_ports load_*] { get_name $port }]
 set results [lmap port [get_ports result_*] { get_name $port }]
@@ -258,25 +259,5 @@ set_io_pin_constraint -pin_names $load_port -region left:$core_margin-$memory_to
 set_io_pin_constraint -pin_names $results -region right:$lane_y-$lane_top
 set_io_pin_constraint -pin_names $register_port -region top:$core_margin-$third
 set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
-set partition_scan {}
-set own_scan {}
-foreach name $scan {
-    set pins {}
-    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-        if {[[$iterm getInst] isBlock]} { lappend pins $iterm }
-    }
-    if {![llength $pins]} {
-        lappend own_scan $name
-        continue
-    }
-    set box [[lindex $pins 0] getBBox]
-    dict lappend partition_scan [[[lindex $pins 0] getInst] getName] [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
-}
-dict for {partition items} $partition_scan {
-    set xs [lmap item $items { lindex $item 1 }]
-    set from [expr {[tcl::mathfunc::min {*}$xs] - $scan_pin_reach}]
-    set to [expr {[tcl::mathfunc::max {*}$xs] + $scan_pin_reach}]
-    set_io_pin_constraint -pin_names [lmap item $items { lindex $item 0 }] -region top:$from-$to
-}
-set_io_pin_constraint -pin_names $own_scan -region top:*
+set_io_pin_constraint -pin_names $scan -region top:*
 place_pins -hor_layers M4 -ver_layers M5

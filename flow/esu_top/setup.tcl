@@ -9,7 +9,6 @@ set north_channel 5.4
 set channel_head 6.0
 set core_margin 1.08
 set macro_halo 1.08
-set scan_pin_reach 4.0
 
 # scan, chains by clock, bits of scan_in and scan_out
 set scan_chains {clk {29 30 31 32 33} reg_clk {34}}
