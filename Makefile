@@ -13,6 +13,7 @@ help:
 	@echo "make early       constraints of every level before routing"
 	@echo "make signoff     every level from RTL to GDS, then sign-off and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
+	@echo "make handoff-sdc self-contained constraints of every level, mode and corner, proved against the flow's"
 	@echo "make release     make signoff with the release bars from an empty build, then make handoff"
 	@echo "make model       protocol models"
 
@@ -81,6 +82,8 @@ signoff-%:
 # hand-off views
 # The abstracts are made in a second make, which finds the final databases and takes its views from them.
 # A missing or empty view stops the target, and MANIFEST lists every file with its size and checksum.
+# The constraints are generated from each level's final layout, one file a mode and corner, and each
+# must match the flow's own in slack and read on its own in the open timer.
 HANDOFF := build/handoff
 handoff_views = final.gds final.v final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
 handoff:
@@ -88,15 +91,20 @@ handoff:
 	$(MAKE) esu_mem-abstract esu_lane-abstract
 	$(MAKE) esu_top-final $(foreach level,$(LEVELS_ALL),build/$(level)/final.spef)
 	$(MAKE) esu_top-abstract
+	$(MAKE) handoff-collect
+
+handoff-collect:
+	$(MAKE) handoff-sdc
 	rm -rf $(HANDOFF)
 	@for level in $(LEVELS_ALL); do \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    for view in $(call handoff_views,$${level}) constraints/$$level.func.sdc constraints/$$level.shift.sdc; do \
-	        file=$$( [[ $$view == */* ]] && echo $$view || echo build/$$level/$$view ); \
+	    for view in $(call handoff_views,$${level}) $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$${level}.$(mode).$(corner).sdc)); do \
+	        file=$$( [[ $$view == *.sdc ]] && echo $(HANDOFF_SDC_DIR)/$$view || echo $(HANDOFF_VIEWS)/$$level/$$view ); \
 	        [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	        cp $$file $(HANDOFF)/$$level/; \
 	    done; \
 	done
+	$(MAKE) handoff-sdc-check
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | while read file; do \
 	    echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1)"; \
 	done > MANIFEST
@@ -110,4 +118,4 @@ release:
 
 $(eval $(call abstract_rules,esu_top))
 
-.PHONY: vt-share vt-share-selftest signoff handoff release
+.PHONY: vt-share vt-share-selftest signoff handoff handoff-collect release

@@ -101,3 +101,56 @@ integration-figures:
 	    grep -E "^INTEGRATION_FIGURES" $(CHECKS_DIR)/integration_figures.log || tail -5 $(CHECKS_DIR)/integration_figures.log; exit $$status
 
 .PHONY: integration-figures
+
+# self-contained hand-off constraints for every level, mode and corner, each proved against the flow's own
+# on the signed-off layout: per-port and overall worst setup and hold slack within 0.1 ps
+HANDOFF_VIEWS := build
+HANDOFF_SDC_DIR := $(CHECKS_DIR)/handoff_sdc
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC_RUN := $(PNR_RUN)
+HANDOFF_SDC_STEMS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+stem_part = $(word $(1),$(subst ., ,$(2)))
+port_slacks = SHAPE=$(1) LEVEL=$(2) CORNER=$(3) SDC=$(4) VIEWS=$(HANDOFF_VIEWS) OUTPUT=$(5) $(6) $(HANDOFF_SDC_RUN) scripts/port_slacks.tcl \
+    > $(5).log 2>&1 || { grep -h "FAIL" $(5).log || tail -5 $(5).log; exit 1; }
+
+handoff-sdc:
+	@rm -rf $(HANDOFF_SDC_DIR)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@$(MAKE) --no-print-directory -k -j4 $(addprefix $(HANDOFF_SDC_DIR)/,$(addsuffix .proof,$(HANDOFF_SDC_STEMS)))
+	@sort -t ' ' -k 6 -g $(HANDOFF_SDC_DIR)/*.proof | tail -1 | sed 's/^/largest: /'
+
+$(HANDOFF_SDC_DIR)/%.proof:
+	@LEVEL=$(call stem_part,1,$*) MODE=$(call stem_part,2,$*) CORNER=$(call stem_part,3,$*) VIEWS=$(HANDOFF_VIEWS) OUTPUT=$(@D)/$*.sdc \
+	    $(HANDOFF_SDC_RUN) scripts/handoff_sdc.tcl > $(@D)/$*.log 2>&1 || { grep -h "FAIL" $(@D)/$*.log || tail -5 $(@D)/$*.log; exit 1; }
+	@$(call port_slacks,level,$(call stem_part,1,$*),$(call stem_part,3,$*),constraints/$(call stem_part,1,$*).$(call stem_part,2,$*).sdc,$(@D)/$*.flow.slacks)
+	@$(call port_slacks,level,$(call stem_part,1,$*),$(call stem_part,3,$*),$(@D)/$*.sdc,$(@D)/$*.sdc.slacks)
+	@python3 scripts/compare_slacks.py equal $(@D)/$*.flow.slacks $(@D)/$*.sdc.slacks --label "HANDOFF_SDC $*" > $@.new; \
+	    status=$$?; cat $@.new; [ $$status = 0 ] && mv $@.new $@
+
+# Each hand-off file is read in a fresh session of the open timer with only the hand-off netlist and Liberty.
+HANDOFF_CHECK_DIR = $(HANDOFF)
+handoff_sdc_check = LEVEL=$(1) CORNER=$(2) HANDOFF=$(HANDOFF_CHECK_DIR) SDC=$(3) sta -no_init -exit scripts/handoff_sdc_check.tcl > $(4) 2>&1
+handoff-sdc-check:
+	@mkdir -p $(CHECKS_DIR)/handoff_sdc_check
+	@status=0; for level in $(CHECK_LEVELS); do for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	    sdc=$(HANDOFF_CHECK_DIR)/$$level/$$level.$$mode.$$corner.sdc; log=$(CHECKS_DIR)/handoff_sdc_check/$$level.$$mode.$$corner.log; \
+	    $(call handoff_sdc_check,$$level,$$corner,$$sdc,$$log) || status=1; grep -h "^HANDOFF_SDC_CHECK" $$log || { tail -3 $$log; status=1; }; \
+	done; done; done; exit $$status
+
+# Each case edits a good hand-off file, and the check must stop on it with its own reason.
+HANDOFF_SDC_CASES := $(wildcard tests/cases/handoff_sdc_*.sed)
+handoff-sdc-selftest:
+	@test -n "$(HANDOFF_SDC_CASES)" || { echo "no hand-off constraint cases"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/handoff_sdc_selftest
+	@good=$(HANDOFF_CHECK_DIR)/esu_top/esu_top.func.slow.sdc; [ -s $$good ] || { echo "no $$good"; exit 1; }; \
+	for case in $(HANDOFF_SDC_CASES); do \
+	    name=$$(basename $$case .sed); bad=$(CHECKS_DIR)/handoff_sdc_selftest/$$name.sdc; \
+	    sed -f $$case $$good > $$bad; ! cmp -s $$good $$bad || { echo "$$case changes nothing"; exit 1; }; \
+	    if $(call handoff_sdc_check,esu_top,slow,$$bad,$$bad.log); then echo "MISSED $$case"; exit 1; fi; \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    grep -q "^HANDOFF_SDC_CHECK FAIL: .*$$expected" $$bad.log || { tail -3 $$bad.log; echo "MISSED $$case: no verdict with '$$expected'"; exit 1; }; \
+	    echo "caught $$name: $$(grep -m1 '^HANDOFF_SDC_CHECK FAIL' $$bad.log)"; \
+	done
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-selftest
+

@@ -1,0 +1,139 @@
+proc fail {message} {
+    puts "PORT_SLACKS FAIL: $message"
+    exit 1
+}
+
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+    return $::env($name)
+}
+
+proc read_or_fail {what args} {
+    if {[catch {uplevel #0 $args} message]} { fail "$what: $message" }
+}
+
+# level: one level's final netlist and parasitics, partitions by their views
+# flat: every level's final netlist and parasitics
+# view: one instance of the level's timing view in a netlist of its own
+set shape [need SHAPE]
+set level [need LEVEL]
+set corner [need CORNER]
+set views [need VIEWS]
+set sdc [need SDC]
+set output [need OUTPUT]
+set partitions {u_lane0 esu_lane u_lane1 esu_lane u_lane2 esu_lane u_lane3 esu_lane u_mem esu_mem}
+file delete -force $output
+if {$shape ni {level flat view}} { fail "unknown shape $shape" }
+
+set view_dir [expr {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" ? $::env(VIEW_DIR) : "$views/$level"}]
+set view_lib $view_dir/${level}_$corner.lib
+set underated [expr {[info exists ::env(VIEW_UNDERATED)] && $::env(VIEW_UNDERATED) eq "1"}]
+set files [list $sdc $views/$level/final.v]
+switch $shape {
+    level { lappend files $views/$level/final.spef }
+    flat { foreach name {esu_top esu_lane esu_mem} { lappend files $views/$name/final.v $views/$name/final.spef } }
+    view { lappend files $view_lib }
+}
+foreach file $files {
+    if {![file readable $file] || [file size $file] == 0} { fail "cannot read $file" }
+}
+
+set libs [concat [need [string toupper $corner]_LIB_FILES] [need MACRO_LIB_FILES]]
+if {$shape eq "level" && $level eq "esu_top"} {
+    foreach name {esu_lane esu_mem} { lappend libs $views/$name/${name}_$corner.lib }
+}
+if {$shape eq "view"} { lappend libs $view_lib }
+foreach lib $libs { read_or_fail "Liberty $lib" read_liberty $lib }
+
+switch $shape {
+    level {
+        read_or_fail "netlist" read_verilog $views/$level/final.v
+        read_or_fail "link" link_design $level
+        read_or_fail "parasitics" read_spef $views/$level/final.spef
+    }
+    flat {
+        foreach name {esu_lane esu_mem esu_top} { read_or_fail "netlist of $name" read_verilog $views/$name/final.v }
+        read_or_fail "link" link_design esu_top
+        foreach {instance name} $partitions {
+            if {[get_property [get_cells $instance] ref_name] ne $name} { fail "$instance is not linked to the netlist of $name" }
+        }
+        read_or_fail "top parasitics" read_spef $views/esu_top/final.spef
+        foreach {instance name} $partitions {
+            read_or_fail "parasitics of $instance" read_spef -path $instance $views/$name/final.spef
+        }
+        # Drivers whose nets have no load, such as a full adder's unused carry, have no parasitics to read.
+        tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+        if {![regexp {Found (\d+) unannotated drivers} $annotation]} { fail "no parasitic annotation summary" }
+        foreach name [regexp -all -inline -line {^ \S+$} $annotation] {
+            set pin [get_pins -quiet [string trim $name]]
+            if {$pin eq ""} { fail "unannotated driver [string trim $name] is not a pin" }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+                fail "the loaded driver [string trim $name] has no parasitics"
+            }
+        }
+    }
+    view {
+        # wrapper with the level's own port names
+        set handle [open $views/$level/final.v]
+        set netlist [read $handle]
+        close $handle
+        if {![regexp "module $level\\s*\\((.*?)\\);(.*?)endmodule" $netlist -> header body]} { fail "no module $level in its netlist" }
+        set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\w+)\s*;} $body]
+        if {![llength $declarations]} { fail "no port declarations in module $level" }
+        set names {}
+        set lines {}
+        foreach {line direction range name} $declarations {
+            lappend lines "  $direction [string trim $range] $name;"
+            lappend names $name
+        }
+        set connections [join [lmap name $names { string cat "." $name "(" $name ")" }] ",\n    "]
+        set wrapper [file rootname $output].v
+        set handle [open $wrapper w]
+        puts $handle "module ${level}_view ([join $names {, }]);\n[join $lines \n]\n  $level u_view (\n    $connections\n  );\nendmodule"
+        close $handle
+        read_or_fail "wrapper" read_verilog $wrapper
+        read_or_fail "link" link_design ${level}_view
+        if {[get_property [get_cells u_view] ref_name] ne $level} { fail "u_view is not the view of $level" }
+    }
+}
+
+# The view has no inner pins or cells, so the exceptions on them are left out there. Without the
+# derates, the view's arcs are timed as they were written.
+if {$shape eq "view"} {
+    set handle [open $sdc]
+    set kept {}
+    set dropped 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {\[get_(pins|cells) } $line]} { incr dropped; continue }
+        if {$underated && [regexp {^set_timing_derate } $line]} continue
+        lappend kept $line
+    }
+    close $handle
+    set sdc [file rootname $output].sdc
+    set handle [open $sdc w]
+    puts $handle [join $kept \n]
+    close $handle
+    puts "left out $dropped commands on inner pins and cells"
+}
+
+# constraints, with the built tree
+set ::clock_tree_built 1
+tee -variable log -quiet [list read_sdc $sdc]
+puts -nonewline $log
+if {[regexp -line {^.*(?:Warning|Error|not found|does nothing).*$} $log line]} { fail "$sdc does not read cleanly: $line" }
+set_propagated_clock [all_clocks]
+
+# worst slack through each port that is no clock source, and over the whole design
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set handle [open $output w]
+set count 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    puts $handle "port $name [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
+    incr count
+}
+puts $handle "overall - - [worst_slack -max] [worst_slack -min]"
+close $handle
+puts "PORT_SLACKS $shape $level $corner: $count ports from $sdc in $output"

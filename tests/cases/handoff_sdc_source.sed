@@ -1,0 +1,3 @@
+# expect: reads a file
+3a\
+source /opt/signoff/sdc.tcl
