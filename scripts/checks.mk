@@ -154,3 +154,49 @@ handoff-sdc-selftest:
 
 .PHONY: handoff-sdc handoff-sdc-check handoff-sdc-selftest
 
+# the top's timing view against flat timing of the same layout, per port, with the hand-off constraints
+# One instance of the view in a netlist of its own is timed against every level's final netlist and
+# parasitics. With the constraints' derates on the view's arcs, a view slack above the flat one by more
+# than 2% of the period (18.75 ps) fails. The view is also timed without them, for the record.
+VIEW_CHECK_DIR := $(CHECKS_DIR)/view_check
+VIEW_CHECK_CORNERS := slow fast
+VIEW_CHECK_BAR := 18.75
+corner_name = $(if $(filter slow,$(1)),SS,FF)
+view_check_sessions = $(foreach corner,$(VIEW_CHECK_CORNERS), \
+    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/view_$(corner).slacks,$(3))) & \
+    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/underated_$(corner).slacks,$(3) VIEW_UNDERATED=1)) & \
+    ($(call port_slacks,flat,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/flat_$(corner).slacks)) & ) wait; \
+    for corner in $(VIEW_CHECK_CORNERS); do for shape in view underated flat; do \
+        grep -q "^PORT_SLACKS" $(1)/$${shape}_$$corner.slacks.log || { grep -h FAIL $(1)/$${shape}_$$corner.slacks.log || tail -3 $(1)/$${shape}_$$corner.slacks.log; exit 1; }; \
+    done; done
+compare_view = python3 scripts/compare_slacks.py view $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(call corner_name,$(corner)) \
+    $(1)/$(2)_$(corner).slacks $(1)/flat_$(corner).slacks) --bar $(VIEW_CHECK_BAR) --output $(1)/$(2).txt
+
+view-check:
+	@test -s $(HANDOFF_SDC_DIR)/esu_top.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top.func.fast.sdc || { echo "no hand-off constraints: make handoff-sdc"; exit 1; }
+	@rm -rf $(VIEW_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@$(call view_check_sessions,$(VIEW_CHECK_DIR),$(HANDOFF_SDC_DIR))
+	@$(call compare_view,$(VIEW_CHECK_DIR),underated) --record-only --label "as written, " \
+	    --title "Timing view of esu_top as written against flat timing, view slack less flat slack, ps"
+	@$(call compare_view,$(VIEW_CHECK_DIR),view) \
+	    --title "Timing view of esu_top with the derates of its constraints against flat timing, view slack less flat slack, ps"
+
+# A copy of the view whose clock-to-output arcs are 5% short must fail.
+view-check-selftest:
+	@test -s $(HANDOFF_SDC_DIR)/esu_top.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top.func.fast.sdc || { echo "no hand-off constraints: make handoff-sdc"; exit 1; }
+	@rm -rf $(VIEW_CHECK_DIR)/short
+	@mkdir -p $(VIEW_CHECK_DIR)/short/views
+	@for corner in $(VIEW_CHECK_CORNERS); do \
+	    perl -0pe 's/(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^)]*)/$$1 . join("", map { m{^-?[\d.]+$$} ? sprintf("%.2f", $$_ * 0.95) : $$_ } split(m{(-?[\d.]+)}, $$2))/ge' \
+	        $(HANDOFF_VIEWS)/esu_top/esu_top_$$corner.lib > $(VIEW_CHECK_DIR)/short/views/esu_top_$$corner.lib; \
+	    ! cmp -s $(HANDOFF_VIEWS)/esu_top/esu_top_$$corner.lib $(VIEW_CHECK_DIR)/short/views/esu_top_$$corner.lib || { echo "no arc to shorten"; exit 1; }; \
+	done
+	@$(call view_check_sessions,$(VIEW_CHECK_DIR)/short,$(HANDOFF_SDC_DIR),VIEW_DIR=$(VIEW_CHECK_DIR)/short/views)
+	@if $(call compare_view,$(VIEW_CHECK_DIR)/short,view) --title "shortened view" > $(VIEW_CHECK_DIR)/short/verdict.log; then \
+	    cat $(VIEW_CHECK_DIR)/short/verdict.log; echo "MISSED: the shortened view passed"; exit 1; fi
+	@grep -q "^VIEW_CHECK optimistic: .* clock to output, late" $(VIEW_CHECK_DIR)/short/verdict.log || { tail -5 $(VIEW_CHECK_DIR)/short/verdict.log; echo "MISSED: no late clock to output caught"; exit 1; }
+	@echo "caught: $$(grep -m1 '^VIEW_CHECK optimistic: .* clock to output, late' $(VIEW_CHECK_DIR)/short/verdict.log)"
+	@grep "^VIEW_CHECK FAIL" $(VIEW_CHECK_DIR)/short/verdict.log
+
+.PHONY: view-check view-check-selftest
