@@ -35,7 +35,9 @@ build/handoff/MANIFEST. A missing or empty view stops the target.
    * - timing
      - LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typical.lib
      - one corner a file, each written in a session of its own from the
-       functional constraints without their driving cells
+       functional constraints without their driving cells. The
+       clock-to-output arcs need the sign-off derates (Timing view against
+       flat timing)
    * - netlist
      - final.v
      - the final netlist with scan stitched
@@ -44,8 +46,62 @@ build/handoff/MANIFEST. A missing or empty view stops the target.
      - the level's own nets. A flat analysis reads each partition's file
        with the path of its instance (u_lane0 to u_lane3, u_mem)
    * - constraints
-     - LEVEL.func.sdc, LEVEL.shift.sdc
-     - one file a mode, in ps and fF
+     - LEVEL.MODE.CORNER.sdc
+     - one file a mode (func, shift) and corner (slow, typical, fast), in
+       ps and fF, generated from the final layout (Constraints)
+
+Constraints
+-----------
+
+The hand-off constraints are written by ``make handoff-sdc`` from each
+level's final netlist and parasitics, one file for each mode and corner, and
+``make handoff`` ships them. A file holds plain SDC commands on named ports,
+pins, cells and clocks. It reads no other file and uses no variable or
+procedure, and its first line names the level, mode and corner it was
+generated for.
+
+Each file holds the clocks with their uncertainty, propagated clocks, the
+derates, the case analysis, the driving cells and loads, the port delays and
+every exception, with the reason for each exception as a comment above it.
+The design's own constraints count each port budget from the mean register
+clock arrival of the built tree. In the hand-off files the port delays count
+from the clock edge at the port instead. An input's delay is its budget plus
+the clock arrival at a reference register near the mean (the late arrival for
+-max, the early one for -min). An output's delay is its budget less that
+arrival (early for -max, late for -min) and less the common clock path that
+sign-off credits between the port's register and the reference register, so
+output delays differ from port to port. The arrival differs between corners,
+so each corner has a file of its own, and the files only hold with propagated
+clocks, which they set.
+
+Every file is proved against the design's own constraints on the same layout
+and corner. The worst setup and hold slack of every port, and of the whole
+level, must agree within 0.1 ps. A fresh session of the open timer (sta) must
+then read the file with only the hand-off netlist, the partitions' hand-off
+Liberty at that corner and the kit's cell and SRAM Liberty, without a warning
+or an error. A file that fails either check stops ``make handoff``. ``make
+handoff-sdc-selftest`` shows the read check stopping on a copy that sources a
+file, one that names a missing pin and one that uses a variable.
+
+.. list-table:: Largest slack difference between the hand-off and the design's constraints, make handoff-sdc on the release build of commit e233a7e
+   :header-rows: 1
+
+   * - Level
+     - Files
+     - Largest difference, ps
+     - Where
+   * - esu_lane
+     - 6
+     - 0.0010
+     - out_data[67] setup, shift, slow
+   * - esu_mem
+     - 6
+     - 0.0010
+     - gather_rsp_data[575] setup, shift, slow
+   * - esu_top
+     - 6
+     - 0.0015
+     - scan_out[32] setup, shift, fast
 
 Placement and pins
 ------------------
@@ -433,11 +489,9 @@ it serves. The largest distance from the mean is clk 25.4 ps at SS, clk 6.8 ps a
 The block's Liberty views carry the insertion delay in their arcs. The
 clock-to-output arcs on result_* count from the clk pin and include it, and
 the setup and hold arcs on the inputs are taken at the registers, so that
-setup is negative and hold large by about the insertion delay. The views'
-late clock-to-output on one result pin (result_data[136] at SS) read about
-30 ps below the flat arrival, in one check by hand on the layout of commit
-ce74352. The cause was not found, so the flat figures (make flat-timing)
-are the ones to trust. Generated:
+setup is negative and hold large by about the insertion delay. The
+clock-to-output arcs are written at nominal delay, and the integrator must put
+the sign-off derates on them (Timing view against flat timing). Generated:
 
 .. list-table:: Timing view of esu_top (esu_top_slow.lib, esu_top_fast.lib), ps
    :header-rows: 1
@@ -557,6 +611,200 @@ the same clk pin, and the edge registers' mean insertion delay is 451.3 ps at SS
 
 Each port is timed with a BUFx4 driver and a load of 5 fF (10 fF on
 load_ready).
+
+Timing view against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views' clock-to-output arcs are written at nominal delay, without the 5%
+on-chip variation derates of sign-off, while their setup and hold arcs
+already hold them. A view read as written therefore gives late
+clock-to-output arrivals about 5% short and early ones about 5% long. This
+is the cause of the 30 ps that one check by hand had found on
+result_data[136] at SS on the layout of commit ce74352. The top's own
+sign-off reads the partitions' views in the same way and puts its derates on
+their arcs.
+
+The integrator must put the sign-off derates on the delay arcs of the
+block's instance, and no derate on its timing checks::
+
+    set_timing_derate -late -cell_delay 1.05 [get_cells INSTANCE]
+    set_timing_derate -early -cell_delay 0.95 [get_cells INSTANCE]
+
+The hand-off constraints set the same derates on the whole design, so they
+cover the view's instance too where they are read around it.
+
+``make view-check`` times one instance of esu_top_slow.lib and
+esu_top_fast.lib in a netlist of its own against flat timing of every level's
+final netlist and parasitics. Both read the hand-off constraints of the
+functional mode at that corner, less the exceptions on inner pins and cells
+for the view, and the worst slack of every port is compared. A view slack
+above the flat one is optimistic. The check fails where a port reads more
+than 18.75 ps (2% of the period) optimistic with the derates on the view's
+arcs, and ``make view-check-selftest`` shows it failing on a copy of the
+views whose clock-to-output arcs are 5% short.
+
+Read as written, the views were up to 39.4 ps optimistic on late clock to
+output at SS (result_data[14]) and 20.8 ps at FF (result_data[23]), and up to
+39.8 ps and 21.2 ps on early clock to output (scan_out[25]). With the derates
+on their arcs, the synchronous ports agree with flat timing within 2.7 ps.
+The table is generated by ``make view-check`` on the release build of commit
+e233a7e, whose layouts are byte for byte those of the signed-off run.
+Generated:
+
+.. list-table:: Timing view of esu_top with the derates of its constraints against flat timing, view slack less flat slack, ps
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS largest, ps
+     - SS port
+     - FF largest, ps
+     - FF port
+   * - resets
+     - hold
+     - timed in the view only
+     - -
+     - timed in the view only
+     - -
+   * - resets
+     - setup
+     - +130.9
+     - reg_rst_n
+     - +57.4
+     - reg_rst_n
+   * - edge_*
+     - clock to output, early
+     - -0.1
+     - edge_ready
+     - +0.1
+     - edge_ready
+   * - edge_*
+     - clock to output, late
+     - -1.3
+     - edge_ready
+     - -1.0
+     - edge_ready
+   * - edge_*
+     - hold
+     - -0.7
+     - edge_data[71]
+     - -0.6
+     - edge_data[95]
+   * - edge_*
+     - setup
+     - +0.5
+     - edge_data[33]
+     - +0.4
+     - edge_data[51]
+   * - load_*
+     - clock to output, early
+     - +0.2
+     - load_ready
+     - +0.2
+     - load_ready
+   * - load_*
+     - clock to output, late
+     - -1.2
+     - load_ready
+     - -0.9
+     - load_ready
+   * - load_*
+     - hold
+     - -0.7
+     - load_data[3]
+     - -0.6
+     - load_data[3]
+   * - load_*
+     - setup
+     - +0.5
+     - load_data[70]
+     - +0.4
+     - load_data[129]
+   * - result_*
+     - clock to output, early
+     - +0.3
+     - result_data[90]
+     - +0.3
+     - result_data[67]
+   * - result_*
+     - clock to output, late
+     - -1.0
+     - result_data[70]
+     - -0.8
+     - result_data[52]
+   * - result_*
+     - hold
+     - -0.5
+     - result_ready
+     - -0.5
+     - result_ready
+   * - result_*
+     - setup
+     - +0.3
+     - result_ready
+     - +0.3
+     - result_ready
+   * - reg_*
+     - clock to output, early
+     - +0.5
+     - reg_rdata[11]
+     - +0.3
+     - reg_rdata[11]
+   * - reg_*
+     - clock to output, late
+     - -0.5
+     - reg_rdata[15]
+     - -0.4
+     - reg_rdata[7]
+   * - reg_*
+     - hold
+     - +2.4
+     - reg_req
+     - +2.3
+     - reg_req
+   * - reg_*
+     - setup
+     - +0.5
+     - reg_wdata[0]
+     - +0.3
+     - reg_wdata[0]
+   * - scan_*
+     - clock to output, early
+     - +2.6
+     - scan_out[25]
+     - +0.9
+     - scan_out[25]
+   * - scan_*
+     - clock to output, late
+     - -0.9
+     - scan_out[30]
+     - -0.7
+     - scan_out[34]
+   * - scan_*
+     - hold
+     - +1.7
+     - scan_in[32]
+     - +2.2
+     - scan_in[28]
+   * - scan_*
+     - setup
+     - +2.7
+     - scan_in[24]
+     - +1.6
+     - scan_in[24]
+
+The resets are the exception, and the check fails on them. Sign-off bounds
+rst_n and reg_rst_n to their synchronizers by a maximum delay from the pin
+that ignores clock latency, one clk period and one reg_clk period. A Liberty
+view can only hold a setup arc against its clock pin, which includes the
+tree's insertion delay, so the view reads reg_rst_n 130.9 ps optimistic at SS
+and 57.4 ps at FF. Its arcs on rst_n and its hold arcs on both resets show
+violations that flat timing does not have, since sign-off has no hold check
+on them. The chip must time both reset pins by a maximum delay to the pin
+with no hold check, and leave the view's reset arcs out. With the budgets of
+the constraints (375 ps on rst_n from the clk edge, 2 ns on reg_rst_n from
+the reg_clk edge), flat timing leaves 360.2 ps on rst_n and 2,853.0 ps on
+reg_rst_n at SS, and 454.4 ps and 2,928.5 ps at FF.
 
 Modes
 -----
@@ -863,7 +1111,7 @@ Every level is signed off, and the views are those of the run recorded in
 runs/signoff_closure.rst. The release run (runs/release.rst) rebuilt its
 layouts byte for byte and lists the views' checksums. ``make handoff``
 collects them in build/handoff, a folder for each level with its
-GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the constraints
-of both modes, and a MANIFEST. The top's views come from its final,
+GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the generated
+constraints of both modes at each corner, and a MANIFEST. The top's views come from its final,
 signed-off database. The top's data pins are held to the library's 320 ps
 only, while the partitions' are held to 150 ps.
