@@ -162,12 +162,13 @@ VIEW_CHECK_DIR := $(CHECKS_DIR)/view_check
 VIEW_CHECK_CORNERS := slow fast
 VIEW_CHECK_BAR := 18.75
 corner_name = $(if $(filter slow,$(1)),SS,FF)
+# One corner at a time keeps the sessions to three threads.
 view_check_sessions = $(foreach corner,$(VIEW_CHECK_CORNERS), \
     ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/view_$(corner).slacks,$(3))) & \
     ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/underated_$(corner).slacks,$(3) VIEW_UNDERATED=1)) & \
-    ($(call port_slacks,flat,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/flat_$(corner).slacks)) & ) wait; \
+    ($(call port_slacks,flat,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/flat_$(corner).slacks)) & wait; ) \
     for corner in $(VIEW_CHECK_CORNERS); do for shape in view underated flat; do \
-        grep -q "^PORT_SLACKS" $(1)/$${shape}_$$corner.slacks.log || { grep -h FAIL $(1)/$${shape}_$$corner.slacks.log || tail -3 $(1)/$${shape}_$$corner.slacks.log; exit 1; }; \
+        grep -q -E "^PORT_SLACKS (view|flat) " $(1)/$${shape}_$$corner.slacks.log || { grep -h FAIL $(1)/$${shape}_$$corner.slacks.log || tail -3 $(1)/$${shape}_$$corner.slacks.log; exit 1; }; \
     done; done
 compare_view = python3 scripts/compare_slacks.py view $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(call corner_name,$(corner)) \
     $(1)/$(2)_$(corner).slacks $(1)/flat_$(corner).slacks) --bar $(VIEW_CHECK_BAR) --output $(1)/$(2).txt
