@@ -144,7 +144,7 @@ build/%/final.gds: build/%/gds.sum
 abstract_stage = $(if $(wildcard build/$(1)/final.odb),final,place)
 define abstract_rules
 build/$(1)/abstract.sum: build/$(1)/$(call abstract_stage,$(1)).odb $(if $(filter final,$(call abstract_stage,$(1))),build/$(1)/final.spef) \
-    flow/lib/abstract.tcl FORCE
+    flow/lib/abstract.tcl $(wildcard flow/$(1)/abstract.tcl) FORCE
 	$$(inputs_sum)
 build/$(1)/$(1).lef: build/$(1)/abstract.sum
 	$$(call stage,$(1),abstract,slow,ABSTRACT_STAGE=$(call abstract_stage,$(1)))

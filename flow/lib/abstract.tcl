@@ -32,6 +32,10 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
+
+# level's own view settings
+if {[file exists flow/$level/abstract.tcl]} { source flow/$level/abstract.tcl }
+
 write_timing_model -library_name ${top}_$corner $build/${top}_$corner.lib
 
 # abstract
