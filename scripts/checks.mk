@@ -156,48 +156,69 @@ handoff-sdc-selftest:
 
 # the top's timing view against flat timing of the same layout, per port, with the hand-off constraints
 # One instance of the view in a netlist of its own is timed against every level's final netlist and
-# parasitics. With the constraints' derates on the view's arcs, a view slack above the flat one by more
-# than 2% of the period (18.75 ps) fails. The view is also timed without them, for the record.
+# parasitics, in both modes. With the constraints' derates on the view's arcs, a view slack above the flat
+# one by more than 2% of the period (18.75 ps) fails. The view is also timed without them, for the record.
+# The resets are asynchronous. The view must have no arc on them, and in the functional mode flat timing
+# must meet the maximum delay from each to its synchronizers. The shift constraints have no such bound and
+# time them as ordinary inputs, which is only recorded.
 VIEW_CHECK_DIR := $(CHECKS_DIR)/view_check
+VIEW_CHECK_MODES := func shift
 VIEW_CHECK_CORNERS := slow fast
 VIEW_CHECK_BAR := 18.75
+VIEW_CHECK_ASYNCHRONOUS := rst_n reg_rst_n
 corner_name = $(if $(filter slow,$(1)),SS,FF)
-# One corner at a time keeps the sessions to three threads.
-view_check_sessions = $(foreach corner,$(VIEW_CHECK_CORNERS), \
-    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/view_$(corner).slacks,$(3))) & \
-    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/underated_$(corner).slacks,$(3) VIEW_UNDERATED=1)) & \
-    ($(call port_slacks,flat,esu_top,$(corner),$(2)/esu_top.func.$(corner).sdc,$(1)/flat_$(corner).slacks)) & wait; ) \
-    for corner in $(VIEW_CHECK_CORNERS); do for shape in view underated flat; do \
-        grep -q -E "^PORT_SLACKS (view|flat) " $(1)/$${shape}_$$corner.slacks.log || { grep -h FAIL $(1)/$${shape}_$$corner.slacks.log || tail -3 $(1)/$${shape}_$$corner.slacks.log; exit 1; }; \
-    done; done
-compare_view = python3 scripts/compare_slacks.py view $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(call corner_name,$(corner)) \
-    $(1)/$(2)_$(corner).slacks $(1)/flat_$(corner).slacks) --bar $(VIEW_CHECK_BAR) --output $(1)/$(2).txt
+
+# One mode and corner at a time keeps the sessions to three threads.
+view_check_sessions = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS), \
+    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.$(mode).$(corner).sdc,$(1)/view_$(mode)_$(corner).slacks,$(3) \
+        ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)")) & \
+    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.$(mode).$(corner).sdc,$(1)/underated_$(mode)_$(corner).slacks,$(3) \
+        VIEW_UNDERATED=1 ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)")) & \
+    ($(call port_slacks,flat,esu_top,$(corner),$(2)/esu_top.$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks, \
+        $(if $(filter func,$(mode)),ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)"))) & wait; )) \
+    for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do for shape in view underated flat; do \
+        log=$(1)/$${shape}_$${mode}_$$corner.slacks.log; \
+        grep -q -E "^PORT_SLACKS (view|flat) " $$log || { grep -h FAIL $$log || tail -3 $$log; exit 1; }; \
+    done; done; done
+compare_view = python3 scripts/compare_slacks.py view --mode $(2) $(if $(filter func,$(2)),--bounds) \
+    $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(call corner_name,$(corner)) \
+        $(1)/$(3)_$(2)_$(corner).slacks $(1)/flat_$(2)_$(corner).slacks $(4)/esu_top_$(corner).lib) \
+    --asynchronous $(VIEW_CHECK_ASYNCHRONOUS) --bar $(VIEW_CHECK_BAR) --output $(1)/$(3)_$(2).txt
+view_check_ready = test -s $(HANDOFF_SDC_DIR)/esu_top.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top.shift.fast.sdc \
+    || { echo "no hand-off constraints: make handoff-sdc"; exit 1; }
 
 view-check:
-	@test -s $(HANDOFF_SDC_DIR)/esu_top.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top.func.fast.sdc || { echo "no hand-off constraints: make handoff-sdc"; exit 1; }
+	@$(view_check_ready)
 	@rm -rf $(VIEW_CHECK_DIR)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@$(call view_check_sessions,$(VIEW_CHECK_DIR),$(HANDOFF_SDC_DIR))
-	@$(call compare_view,$(VIEW_CHECK_DIR),underated) --record-only --label "as written, " \
-	    --title "Timing view of esu_top as written against flat timing, view slack less flat slack, ps"
-	@$(call compare_view,$(VIEW_CHECK_DIR),view) \
-	    --title "Timing view of esu_top with the derates of its constraints against flat timing, view slack less flat slack, ps"
+	@status=0; $(foreach mode,$(VIEW_CHECK_MODES), \
+	    $(call compare_view,$(VIEW_CHECK_DIR),$(mode),underated,$(HANDOFF_VIEWS)/esu_top) --record-only --label "as written, $(mode), " \
+	        --title "Timing view of esu_top as written against flat timing, $(mode) mode, view slack less flat slack, ps" || status=1; \
+	    $(call compare_view,$(VIEW_CHECK_DIR),$(mode),view,$(HANDOFF_VIEWS)/esu_top) --label "$(mode), " \
+	        --title "Timing view of esu_top with the derates of its constraints against flat timing, $(mode) mode, view slack less flat slack, ps" \
+	        || status=1;) exit $$status
 
-# A copy of the view whose clock-to-output arcs are 5% short must fail.
+# Each bad copy of the views must fail with its own reason: clock-to-output arcs 5% short, and a setup
+# arc put back on rst_n.
+view_check_case = $(call view_check_sessions,$(VIEW_CHECK_DIR)/$(1),$(HANDOFF_SDC_DIR),VIEW_DIR=$(VIEW_CHECK_DIR)/$(1)/views); \
+    if $(call compare_view,$(VIEW_CHECK_DIR)/$(1),func,view,$(VIEW_CHECK_DIR)/$(1)/views) --title "$(1)" > $(VIEW_CHECK_DIR)/$(1)/verdict.log; then \
+        cat $(VIEW_CHECK_DIR)/$(1)/verdict.log; echo "MISSED: the $(1) view passed"; exit 1; fi; \
+    grep -q "^VIEW_CHECK FAIL" $(VIEW_CHECK_DIR)/$(1)/verdict.log || { tail -5 $(VIEW_CHECK_DIR)/$(1)/verdict.log; echo "MISSED: no verdict"; exit 1; }; \
+    grep -q "$(2)" $(VIEW_CHECK_DIR)/$(1)/verdict.log || { tail -5 $(VIEW_CHECK_DIR)/$(1)/verdict.log; echo "MISSED: $(1) not caught for its own reason"; exit 1; }; \
+    echo "caught $(1): $$(grep -m1 "$(2)" $(VIEW_CHECK_DIR)/$(1)/verdict.log)"
+view_check_copy = for corner in $(VIEW_CHECK_CORNERS); do \
+        $(2) $(HANDOFF_VIEWS)/esu_top/esu_top_$$corner.lib > $(VIEW_CHECK_DIR)/$(1)/views/esu_top_$$corner.lib; \
+        ! cmp -s $(HANDOFF_VIEWS)/esu_top/esu_top_$$corner.lib $(VIEW_CHECK_DIR)/$(1)/views/esu_top_$$corner.lib || { echo "$(1): the copy is unchanged"; exit 1; }; \
+    done
+
 view-check-selftest:
-	@test -s $(HANDOFF_SDC_DIR)/esu_top.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top.func.fast.sdc || { echo "no hand-off constraints: make handoff-sdc"; exit 1; }
-	@rm -rf $(VIEW_CHECK_DIR)/short
-	@mkdir -p $(VIEW_CHECK_DIR)/short/views
-	@for corner in $(VIEW_CHECK_CORNERS); do \
-	    perl -0pe 's/(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^)]*)/$$1 . join("", map { m{^-?[\d.]+$$} ? sprintf("%.2f", $$_ * 0.95) : $$_ } split(m{(-?[\d.]+)}, $$2))/ge' \
-	        $(HANDOFF_VIEWS)/esu_top/esu_top_$$corner.lib > $(VIEW_CHECK_DIR)/short/views/esu_top_$$corner.lib; \
-	    ! cmp -s $(HANDOFF_VIEWS)/esu_top/esu_top_$$corner.lib $(VIEW_CHECK_DIR)/short/views/esu_top_$$corner.lib || { echo "no arc to shorten"; exit 1; }; \
-	done
-	@$(call view_check_sessions,$(VIEW_CHECK_DIR)/short,$(HANDOFF_SDC_DIR),VIEW_DIR=$(VIEW_CHECK_DIR)/short/views)
-	@if $(call compare_view,$(VIEW_CHECK_DIR)/short,view) --title "shortened view" > $(VIEW_CHECK_DIR)/short/verdict.log; then \
-	    cat $(VIEW_CHECK_DIR)/short/verdict.log; echo "MISSED: the shortened view passed"; exit 1; fi
-	@grep -q "^VIEW_CHECK optimistic: .* clock to output, late" $(VIEW_CHECK_DIR)/short/verdict.log || { tail -5 $(VIEW_CHECK_DIR)/short/verdict.log; echo "MISSED: no late clock to output caught"; exit 1; }
-	@echo "caught: $$(grep -m1 '^VIEW_CHECK optimistic: .* clock to output, late' $(VIEW_CHECK_DIR)/short/verdict.log)"
-	@grep "^VIEW_CHECK FAIL" $(VIEW_CHECK_DIR)/short/verdict.log
+	@$(view_check_ready)
+	@rm -rf $(VIEW_CHECK_DIR)/short $(VIEW_CHECK_DIR)/reset_arc
+	@mkdir -p $(VIEW_CHECK_DIR)/short/views $(VIEW_CHECK_DIR)/reset_arc/views
+	@$(call view_check_copy,short,perl -0pe 's/(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^)]*)/$$1 . join("", map { m{^-?[\d.]+$$} ? sprintf("%.2f", $$_ * 0.95) : $$_ } split(m{(-?[\d.]+)}, $$2))/ge')
+	@$(call view_check_case,short,^VIEW_CHECK optimistic: .* clock to output. late)
+	@$(call view_check_copy,reset_arc,sed -f tests/cases/view_check_reset_arc.sed)
+	@$(call view_check_case,reset_arc,^VIEW_CHECK asynchronous: .* rst_n: the view has [0-9]* timing arcs)
 
 .PHONY: view-check view-check-selftest

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import re
 import sys
 
 GROUPS = [
@@ -19,8 +20,9 @@ class Unmeasured(Exception):
     pass
 
 
-def read_table(path):
+def read_table(path, with_bounds=False):
     table = {}
+    bounds = {}
     try:
         handle = open(path)
     except OSError as error:
@@ -28,6 +30,12 @@ def read_table(path):
     with handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
+            if len(words) == 6 and words[0] == "bound":
+                try:
+                    bounds[words[1]] = (int(words[2]), float(words[3]), words[4], float(words[5]))
+                except ValueError:
+                    raise Unmeasured(f"{path} line {number} has no margin: {line.strip()}")
+                continue
             if len(words) != 5 or words[0] not in ("port", "overall"):
                 raise Unmeasured(f"{path} line {number} is not a slack row: {line.strip()}")
             slacks = []
@@ -42,7 +50,29 @@ def read_table(path):
             table[words[1]] = (words[2], slacks[0], slacks[1])
     if "-" not in table or len(table) < 2:
         raise Unmeasured(f"{path} has no port rows or no overall row")
+    if with_bounds:
+        return table, bounds
+    if bounds:
+        raise Unmeasured(f"{path} has bound rows where none were asked for")
     return table
+
+
+def view_arcs(path, port):
+    """Timing groups on the port's pin and arcs elsewhere that start at it."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unmeasured(f"cannot read {path}: {error.strerror}")
+    found = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(port), text)
+    if not found:
+        raise Unmeasured(f"{path} has no pin {port}")
+    depth, end = 1, found.end()
+    while depth and end < len(text):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+    own = len(re.findall(r"\btiming\s*\(", text[found.end():end]))
+    related = len(re.findall(r'\brelated_pin\s*:\s*"?%s"?\s*;' % re.escape(port), text))
+    return own + related
 
 
 def group_of(port):
@@ -76,13 +106,35 @@ def view(args):
     bar = args.bar
     rows = {}
     failed = []
-    for corner, view_file, flat_file in args.corner:
+    unbounded = []
+    bounds = {}
+    ordinary = {}
+    for corner, view_file, flat_file, library in args.corner:
         view_table = read_table(view_file)
-        flat_table = read_table(flat_file)
+        flat_table, flat_bounds = read_table(flat_file, with_bounds=True)
         ports = [port for port in flat_table if port != "-"]
         if set(ports) != set(port for port in view_table if port != "-"):
             raise Unmeasured(f"{corner}: view and flat list other ports")
+        for port in args.asynchronous:
+            if port not in flat_table:
+                raise Unmeasured(f"{corner}: no asynchronous port {port}")
+            arcs = view_arcs(library, port)
+            if arcs:
+                unbounded.append(f"{corner} {port}: the view has {arcs} timing arcs on the asynchronous pin")
+            if not all(math.isinf(slack) for slack in view_table[port][1:]):
+                unbounded.append(f"{corner} {port}: the view times the asynchronous pin")
+            if port in flat_bounds:
+                bounds[(port, corner)] = flat_bounds[port]
+                if flat_bounds[port][1] < 0:
+                    unbounded.append(f"{corner} {port}: flat timing misses the maximum delay by {-flat_bounds[port][1]:.1f} ps")
+            elif args.bounds:
+                raise Unmeasured(f"{corner}: flat timing has no maximum delay from {port}")
+            else:
+                # a mode without the bound times the pin as an ordinary input, from the tester's budget
+                ordinary[(port, corner)] = flat_table[port][1]
         for port in ports:
+            if port in args.asynchronous:
+                continue
             direction = flat_table[port][0]
             group = group_of(port)
             if group is None:
@@ -110,7 +162,7 @@ def view(args):
                 if difference > bar:
                     failed.append(f"{corner} {port} {check}: view {seen:.1f} ps against flat {flat:.1f} ps")
 
-    corners = [corner for corner, _, _ in args.corner]
+    corners = [corner for corner, _, _, _ in args.corner]
     order = [name for name, _ in GROUPS]
     lines = [f".. list-table:: {args.title}", "   :header-rows: 1", ""]
     header = ["Ports", "Check"]
@@ -135,16 +187,48 @@ def view(args):
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {cell}" for cell in row[1:]]
     lines.append("")
+    if args.asynchronous:
+        mode = f", {args.mode} mode" if args.mode else ""
+        lines += [f".. list-table:: Maximum delay from each asynchronous pin to its synchronizers in flat timing{mode}, ps",
+                  "   :header-rows: 1", ""]
+        header = ["Pin", "Synchronizers"]
+        for corner in corners:
+            header += [f"{corner} margin, ps", f"{corner} from the pin, ps"]
+        body = []
+        for port in args.asynchronous:
+            row = [port, "-"]
+            summary = []
+            for corner in corners:
+                bound = bounds.get((port, corner))
+                if bound is None:
+                    slack = ordinary[(port, corner)]
+                    text = "not timed" if math.isinf(slack) else f"{slack:+.1f}"
+                    row += [f"{text} as an ordinary input", "-"]
+                    summary.append(f"{corner} {text} ps as an ordinary input")
+                    continue
+                row[1] = str(bound[0])
+                row += [f"{bound[1]:+.1f}", f"{bound[3]:.1f}"]
+                summary.append(f"{corner} {bound[1]:+.1f} ps ({bound[3]:.1f} ps from the pin to {bound[2]})")
+            body.append(row)
+            print(f"VIEW_CHECK {args.label}asynchronous {port}: {' '.join(summary)}")
+        for row in [header] + body:
+            lines.append(f"   * - {row[0]}")
+            lines += [f"     - {cell}" for cell in row[1:]]
+        lines.append("")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines))
     for line in failed[:10] if not args.record_only else []:
         print(f"VIEW_CHECK optimistic: {line}")
     if args.record_only:
         return True
-    if failed:
-        print(f"VIEW_CHECK FAIL: {len(failed)} checks read more than {bar} ps optimistic in the view")
+    for line in unbounded:
+        print(f"VIEW_CHECK asynchronous: {line}")
+    if failed or unbounded:
+        print(f"VIEW_CHECK FAIL: {len(failed)} checks read more than {bar} ps optimistic in the view, "
+              f"{len(unbounded)} faults on the asynchronous pins")
         return False
-    print(f"VIEW_CHECK PASS: no check reads more than {bar} ps optimistic in the view")
+    print(f"VIEW_CHECK PASS: no check reads more than {bar} ps optimistic in the view, "
+          f"and the view has no arc on {', '.join(args.asynchronous) or 'no asynchronous pin'}")
     return True
 
 
@@ -157,7 +241,10 @@ def main():
     same.add_argument("--label", required=True)
     same.add_argument("--tolerance", type=float, default=0.1)
     against = commands.add_parser("view", help="a timing view against flat timing, per port group")
-    against.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "VIEW", "FLAT"))
+    against.add_argument("--corner", nargs=4, action="append", required=True, metavar=("NAME", "VIEW", "FLAT", "LIBERTY"))
+    against.add_argument("--asynchronous", nargs="*", default=[], help="pins that the view must not time")
+    against.add_argument("--bounds", action="store_true", help="flat timing must bound every asynchronous pin")
+    against.add_argument("--mode", default="")
     against.add_argument("--bar", type=float, required=True)
     against.add_argument("--title", required=True)
     against.add_argument("--output", required=True)

@@ -135,5 +135,32 @@ foreach port [get_ports *] {
     incr count
 }
 puts $handle "overall - - [worst_slack -max] [worst_slack -min]"
+
+# asynchronous inputs
+# Every path from such a pin must end at a maximum delay. The worst margin is kept with its endpoint and
+# the delay from the pin. A view has no inner pins to bound, and its arcs are judged by the comparison.
+set asynchronous [expr {[info exists ::env(ASYNCHRONOUS_PORTS)] ? $::env(ASYNCHRONOUS_PORTS) : ""}]
+foreach name $asynchronous {
+    if {[get_ports -quiet $name] eq ""} { fail "no asynchronous port $name" }
+    if {$shape eq "view"} continue
+    set command [list report_checks -from [get_ports $name] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -format full -digits 3]
+    if {[catch {tee -variable report -quiet $command} message]} { fail "paths from $name: $message" }
+    set worst {}
+    set paths 0
+    foreach block [lrange [split [string map [list "\nStartpoint: " \x01] "\n$report"] \x01] 1 end] {
+        incr paths
+        if {![regexp -line {^Endpoint: (\S+)} $block -> endpoint]
+            || ![regexp -line {^\s*\S+\s+(-?[\d.]+) [v^] (\S+) \(in\)$} $block -> at_pin start] || $start ne $name
+            || ![regexp -line {^\s*(-?[\d.]+)\s+data arrival time} $block -> arrival]
+            || ![regexp -line {^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)} $block -> slack]} {
+            fail "unparsed path from $name: [string range $block 0 80]"
+        }
+        if {![regexp -line {^\s*-?[\d.]+\s+-?[\d.]+\s+max_delay\s*$} $block]} { fail "the path from $name to $endpoint has no maximum delay" }
+        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $endpoint [format %.3f [expr {$arrival - $at_pin}]]] }
+    }
+    if {!$paths} { fail "no timed path from the asynchronous port $name" }
+    puts $handle "bound $name $paths [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]"
+}
 close $handle
 puts "PORT_SLACKS $shape $level $corner: $count ports from $sdc in $output"
