@@ -15,7 +15,7 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
 	@echo "make handoff-sdc self-contained constraints of every level, mode and corner, proved against the flow's"
 	@echo "make view-check  the top's timing view against flat timing, per port group, in both modes at SS and FF"
-	@echo "make release     make signoff with the release bars from an empty build, then make handoff"
+	@echo "make release     make signoff with the release bars from an empty build, then make handoff and make view-check"
 	@echo "make model       protocol models"
 
 # function checks
@@ -112,10 +112,12 @@ handoff-collect:
 	@cat $(HANDOFF)/MANIFEST
 
 # release: sign-off with the release bars from an empty build folder, then the views of the same build
+# and the top's timing view against flat timing
 release:
 	@[ -z "$$(ls -A build/ 2> /dev/null)" ] || { echo "release: the build folder must start empty"; exit 1; }
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
+	$(MAKE) view-check
 
 $(eval $(call abstract_rules,esu_top))
 
