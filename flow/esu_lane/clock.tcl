@@ -70,7 +70,11 @@ set leaf_driver [driver_of $nearest]
 set upper [[$leaf_driver findITerm A] getNet]
 foreach iterm $sram_clocks { $iterm connect $upper }
 set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] \
+
+# Sign-off holds the SRAM clock pins to the 150 ps data limit. A buffer of the leaf driver's own cell was
+# a BUFx4 once, which drove the two pins at 200 ps.
+set replay_clock_buffer BUFx12f_ASAP7_75t_R
+insert_buffer -buffer_cell $replay_clock_buffer \
     -load_pins [lmap iterm $sram_clocks { get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }] \
     -location [list [expr {($pin_x / double($dbu)) + 3.0}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name replay_clock -net_name replay_clock
