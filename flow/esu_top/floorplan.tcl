@@ -168,6 +168,32 @@ dict for {bit flops} $slices {
 }
 puts "egress: [dict size $slices] bit slices of [llength [lindex [dict values $slices] 0]] registers held, $slice_rows rows apart"
 
+# egress control
+# The head pointer, the entry valid bits and the result handshake drive the selects of all four slice
+# columns and the result port. They are held through global placement in the east column, just below
+# the lane row and beside the result pins. Left free, they were spread over all five bays in one build,
+# and the head's path to the valid bits missed by 298 ps at placement.
+set control {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_egress\.(head|entry_valid|result_valid|result_taken)\M} [$inst getName]]} { lappend control $inst }
+}
+if {[llength $control] != 22} { fail "expected 22 egress control registers, found [llength $control]" }
+set left [expr {$lane_x + 3 * $lane_pitch + $lane_width + $macro_halo + 0.5}]
+set right [expr {$die_width - $core_margin - 0.5}]
+set per_row [expr {int(($right - $left) / $flop_pitch)}]
+set top_row [expr {int(floor(($lane_y - $core_margin) / $row_height)) - 1}]
+set index 0
+foreach inst [lsort -dictionary $control] {
+    set row [expr {$top_row - $index / $per_row}]
+    set x [expr {$core_margin + round(($left + ($index % $per_row) * $flop_pitch - $core_margin) / $site_width) * $site_width}]
+    set y [expr {round(($core_margin + $row * $row_height) * $dbu)}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation [expr {round($x * $dbu)}] $y
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts "egress: [llength $control] control registers held below the lane row in the east column"
+
 # clock gates by column
 # A reorder entry's clock gate, and the result register's, clock registers in all four slice columns.
 # Each gets a copy in every further column, so that its tree stays in one column. Whole, a gate stood

@@ -84,6 +84,9 @@ foreach inst [$block getInsts] {
 # A net gets a repeater in every bay that lies strictly between its driver and its farthest load on
 # each side, so that no wire crosses more than one lane. Every load is then driven by the nearest of
 # the driver and the repeaters on its side.
+# A bus whose loads on a side are all partition pins, which is the dispatch bus, has the ingress's
+# translation logic ahead of its route and is the top's longest path. It gets larger repeaters up to
+# two lanes apart, which took two of its five stages to lane 3 away.
 set plans {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} continue
@@ -107,11 +110,24 @@ foreach net [$block getNets] {
         set group [set $side]
         if {![llength $group]} continue
         set far [tcl::mathfunc::[expr {$step > 0 ? "max" : "min"}] {*}[lmap item $group { lindex $item 0 }]]
+        set partition_only [expr {[llength [lmap item $group {
+            set load [lindex $item 2]
+            if {![string match *dbBTerm* $load] && [[[$load getInst] getMaster] isBlock]} continue
+            set load
+        }]] == 0}]
+        set reach [expr {$partition_only ? $bus_repeater_reach : 1}]
         set stops {}
+        set from $origin
         for {set bay [expr {$step > 0 ? int(floor($origin)) + 1 : int(ceil($origin)) - 1}]} \
-            {$step > 0 ? $bay < $far : $bay > $far} {incr bay $step} { lappend stops $bay }
+            {$step > 0 ? $bay < $far : $bay > $far} {incr bay $step} {
+            set next [expr {$step > 0 ? min($bay + $step, $far) : max($bay + $step, $far)}]
+            if {abs($next - $from) > $reach} {
+                lappend stops $bay
+                set from $bay
+            }
+        }
         if {![llength $stops]} continue
-        dict lappend plans [$net getName] [list $origin $stops $group]
+        dict lappend plans [$net getName] [list $origin $stops $group $partition_only]
     }
 }
 
@@ -170,9 +186,12 @@ proc site_near {bay_index y_target width} {
     return {}
 }
 
-set master [[ord::get_db] findMaster $repeater_cell]
-if {$master eq "NULL"} { fail "no repeater cell $repeater_cell" }
-set width [$master getWidth]
+set masters {}
+foreach cell [list $repeater_cell $bus_repeater_cell] {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { fail "no repeater cell $cell" }
+    lappend masters $master
+}
 set count 0
 set by_bay {}
 set row_orient {}
@@ -181,7 +200,9 @@ foreach row [$block getRows] { dict set row_orient [[$row getBBox] yMin] [$row g
 dict for {name sides} $plans {
     set net [$block findNet $name]
     foreach side $sides {
-        lassign $side origin stops group
+        lassign $side origin stops group partition_only
+        set master [lindex $masters $partition_only]
+        set width [$master getWidth]
         set points [concat [list $origin] $stops]
         set assigned [lrepeat [llength $points] {}]
         foreach item $group {
@@ -211,6 +232,14 @@ dict for {name sides} $plans {
                 set load [lindex $item 2]
                 $load disconnect
                 $load connect $output
+
+                # A port's net keeps the port's name, or the netlist would give the port's name to two
+                # nets, the repeater's and the one that drives it.
+                if {[string match *dbBTerm* $load]} {
+                    set port_net [$block findNet [$load getName]]
+                    if {$port_net ne "NULL"} { $port_net rename "[$load getName]_unrepeated" }
+                    $output rename [$load getName]
+                }
             }
             $inst setDoNotTouch 1
             dict incr by_bay $stop

@@ -19,6 +19,8 @@ set scan_chains {clk {29 30 31 32 33} reg_clk {34}}
 set signal_wire_layer M6
 set place_density 0.5
 set repeater_cell BUFx6f_ASAP7_75t_L
+set bus_repeater_cell BUFx12f_ASAP7_75t_L
+set bus_repeater_reach 2
 
 # clock tree
 # The partitions' trees are built from the same buffer cells, so that the insertion delays scale alike
