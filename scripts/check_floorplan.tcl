@@ -296,22 +296,23 @@ if {[dict exists $target pin_spans]} {
             incr counted $matched
         }
 
-        # A port's partition pin is found through buffers and inverters on its net.
+        # A port's partition pin is found through buffers and inverters, downstream from scan_in and
+        # upstream from scan_out, so that other loads of the net are not followed.
         set reach [expr {round([dict get $target scan_pin_reach] * $dbu)}]
         set near 0
         foreach bterm [$block getBTerms] {
-            if {![regexp {^scan_(in|out)\[\d+\]$} [$bterm getName]]} continue
+            if {![regexp {^scan_(in|out)\[\d+\]$} [$bterm getName] -> direction]} continue
             set queue [list [$bterm getNet]]
             set found {}
             for {set index 0} {$index < [llength $queue] && $index < 20} {incr index} {
                 foreach iterm [[lindex $queue $index] getITerms] {
+                    if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
                     set inst [$iterm getInst]
                     if {[$inst isBlock]} {
                         lappend found $iterm
                     } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                        foreach other [$inst getITerms] {
-                            if {$other ne $iterm && ([$other isInputSignal] || [$other isOutputSignal]) && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
-                        }
+                        set next [expr {$direction eq "in" ? [$inst findITerm Y] : [$inst findITerm A]}]
+                        if {[$next getNet] ne "NULL"} { lappend queue [$next getNet] }
                     }
                 }
             }
