@@ -3,18 +3,18 @@ esu_lane,bench_cycles,40696
 esu_lane,bench_dest_latency_slack,5
 esu_lane,bench_edges_per_cycle,1.629
 esu_lane,bench_edges_per_cycle_low_degree,1.507
-esu_lane,cell_area_um2,4235.61
+esu_lane,cell_area_um2,4357.09
 esu_lane,core_area_um2,6760.92
 esu_lane,die_area_um2,7128
 esu_lane,excepted_endpoints,0
 esu_lane,exceptions,2
-esu_lane,hold_slack_ns,0.011
+esu_lane,hold_slack_ns,0.009898
 esu_lane,period_ns,0.9375
-esu_lane,power_mw,14.9789
-esu_lane,setup_slack_ns,0.024056
-esu_lane,synth_cells,23411
+esu_lane,power_mw,14.9848
+esu_lane,setup_slack_ns,0.024609
+esu_lane,synth_cells,23359
 esu_lane,timed_endpoints,19706
-esu_lane,wire_length_um,127485
+esu_lane,wire_length_um,128459
 esu_mem,bench_gather_latency_max,6
 esu_mem,bench_gather_latency_min,6
 esu_mem,cell_area_um2,2804.4
@@ -34,16 +34,16 @@ esu_top,bench_cycles,40696
 esu_top,bench_dest_latency_slack,5
 esu_top,bench_edges_per_cycle,1.629
 esu_top,bench_edges_per_cycle_low_degree,1.507
-esu_top,cell_area_um2,2839.95
+esu_top,cell_area_um2,2968.84
 esu_top,core_area_um2,85014.2
 esu_top,die_area_um2,86400
 esu_top,excepted_endpoints,386
 esu_top,exceptions,22
-esu_top,hold_slack_ns,0.012585
+esu_top,hold_slack_ns,0.014684
 esu_top,max_delays_ns,15.9375
 esu_top,period_ns,0.9375
-esu_top,power_mw,164.696
-esu_top,setup_slack_ns,0.078889
-esu_top,synth_cells,10920
+esu_top,power_mw,164.822
+esu_top,setup_slack_ns,0.014911
+esu_top,synth_cells,11136
 esu_top,timed_endpoints,15538
-esu_top,wire_length_um,334325
+esu_top,wire_length_um,387407
