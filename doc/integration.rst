@@ -285,9 +285,11 @@ x on the north and south sides and y on the east and west sides, from the die's 
 cover the pin shapes. Signal pins by side: north 146, east 146, south 0, west 292.
 
 Signals of the block use M1 to M7, and the abstract blocks M1 to M8 over the
-whole block. The scan pins spread along the whole north edge between the
-register port's pins, not only over its east part as the specification's pin
-table plans.
+whole block. The scan pins of each partition's chains stand within 6 um of
+that partition's own scan pins, over lane k for chains 6k to 6k + 5 and over
+the channel between lanes 1 and 2 for the memory partition's chains 24 to
+28, as the specification's pin table gives. scan_en and the pins of the
+top's own chains 29 to 34 stand where the pin placer put them.
 
 Power
 -----
