@@ -7,7 +7,8 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. Findings R1 to R9 come from
 that review. Findings S1 to S4 were found in a second reading of the plan
 after the first fixes. Findings C1 to C3 were found in a reading of the
-signed-off design and its run records.
+signed-off design and its run records, and C4 to C7 in a reading of release
+1.0 as the block that chip integration receives.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
 by section. The state column gives the result of the named test or run as
@@ -238,6 +239,60 @@ the layout runs are recorded in runs/.
        names the rate and latency targets as the specification's.
      - Reading of the specification, Levels.
      - fixed
+   * - C4
+     - The specification derives a 150 ps data transition for the 0.9375 ns
+       clock and both partitions hold it, but the top's constraints set
+       none. The layout of 64c033c read up to 236.9 ps at SS against the
+       library's 320 ps. Repair buffers meant for a spot over a lane were
+       legalized to a channel's edge, so five repair-based ways of adding
+       the limit lost timing or left pins over.
+     - medium
+     - Repeaters planned before global placement in every channel that a
+       net crosses, placement estimates at M6, the lane's result and credit
+       ports loaded with 30 fF, and the top's scan chains reordered by
+       clock leaf (specification, Repeaters at the top and Partition port
+       budgets). Both of the top's constraint files hold the limit.
+     - Top sign-off electrical check in both modes, flat timing in both
+       modes (runs, top level against the 150 ps limit).
+     - passes, worst 125.2 ps at SS, top setup +14.9 ps and
+       hold +14.7 ps, flat +19.6 ps and +10.9 ps in func (runs, release
+       1.1)
+   * - C5
+     - make handoff copied the top's design constraints, which source the
+       sign-off installation's Tcl by an absolute path and compute each port
+       delay from the clock arrival of the netlist they are read with. An
+       integrator's timer without that file stops at the line.
+     - high
+     - The hand-off constraints are generated from the final layout for
+       each level, mode and corner, with port delays as numbers and every
+       exception with its reason, and each is proved against the design's
+       own (integration notes, Constraints).
+     - make handoff, which stops on a file that names a file or does not
+       read alone, and make handoff-sdc-selftest.
+     - passes, 18 files read alone, largest
+       difference 0.0010 ps (runs, release 1.1)
+   * - C6
+     - The top's slow timing view read about 30 ps below flat timing on
+       result_data[136]'s late clock to output, and the cause was not
+       found. An integrator has only the view.
+     - medium
+     - The views' arcs are written without the 5% derates, which the
+       integration notes tell the integrator to apply. The asynchronous
+       resets carry no arc, and the level bounds them itself (integration
+       notes, Timing view against flat timing).
+     - make view-check at SS and FF in both modes, against a bar of 18.75
+       ps, run by make release, and make view-check-selftest.
+     - passes, at most 2.2 ps optimistic
+       (runs, release 1.1)
+   * - C7
+     - The top's scan pins spread along the north edge, where the pin table
+       planned them over its east part.
+     - low
+     - The pin table puts the scan pins of each partition's chains within 6
+       um of that partition's own scan pins, where the pin placer puts
+       them, because in func a scan port has 375 ps (specification, Pins).
+     - make floorplan-check, item pin_spans, and its bad copy scan_pin_span.
+     - passes (runs, release 1.1)
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the

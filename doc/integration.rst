@@ -8,8 +8,10 @@ inside it and are not seen by the level above. The ports, formats, registers
 and reset rules are those of the Cambrai-ESU interface.
 
 The tables marked as generated are the output of ``make
-integration-figures``, copied here unchanged. It was run on a build of
-commit 64c033c (runs/signoff_closure.rst), whose layouts are byte for byte those of the signed-off run.
+integration-figures`` and ``make view-check``, copied here unchanged. Both
+were run on the build of the release run at commit 109d3f7, whose layouts
+are byte for byte those of the recorded sign-off run at commit 65151b4
+(runs/release_1_1.rst).
 
 Views
 -----
@@ -83,7 +85,7 @@ or an error. A file that fails either check stops ``make handoff``. ``make
 handoff-sdc-selftest`` shows the read check stopping on a copy that sources a
 file, one that names a missing pin and one that uses a variable.
 
-.. list-table:: Largest slack difference between the hand-off and the design's constraints, make handoff-sdc on the release build of commit e233a7e
+.. list-table:: Largest slack difference between the hand-off and the design's constraints, make handoff-sdc in the release run at commit 109d3f7
    :header-rows: 1
 
    * - Level
@@ -93,15 +95,15 @@ file, one that names a missing pin and one that uses a variable.
    * - esu_lane
      - 6
      - 0.0010
-     - out_data[67] setup, shift, slow
+     - out_data[138] setup, shift, typical, among others
    * - esu_mem
      - 6
      - 0.0010
-     - gather_rsp_data[575] setup, shift, slow
+     - gather_rsp_data[575] setup, shift, slow, among others
    * - esu_top
      - 6
-     - 0.0015
-     - scan_out[32] setup, shift, fast
+     - 0.0010
+     - reg_rdata[21] setup, shift, typical, among others
 
 Placement and pins
 ------------------
@@ -140,75 +142,68 @@ Generated:
      - 119.928
      - 32
    * - north
-     - scan_en
+     - reg_write
      - input
      - M5
-     - 11.424
-     - 11.448
+     - 7.008
+     - 7.032
      - 1
    * - north
      - reg_addr[3:0]
      - input
      - M5
-     - 18.432
-     - 63.864
+     - 7.104
+     - 7.416
      - 4
-   * - north
-     - reg_write
-     - input
-     - M5
-     - 18.528
-     - 18.552
-     - 1
-   * - north
-     - scan_out[34:0]
-     - output
-     - M5
-     - 38.304
-     - 300.408
-     - 35
    * - north
      - reg_rdata[31:0]
      - output
      - M5
-     - 48.672
-     - 101.208
+     - 9.120
+     - 97.464
      - 32
-   * - north
-     - reg_ack
-     - output
-     - M5
-     - 91.200
-     - 91.224
-     - 1
-   * - north
-     - reg_rst_n
-     - input
-     - M5
-     - 91.872
-     - 91.896
-     - 1
    * - north
      - reg_clk
      - input
      - M5
-     - 93.216
-     - 93.240
+     - 24.576
+     - 24.600
      - 1
    * - north
      - reg_req
      - input
      - M5
-     - 93.888
-     - 93.912
+     - 28.512
+     - 28.536
+     - 1
+   * - north
+     - reg_ack
+     - output
+     - M5
+     - 29.952
+     - 29.976
+     - 1
+   * - north
+     - reg_rst_n
+     - input
+     - M5
+     - 32.832
+     - 32.856
      - 1
    * - north
      - rst_n
      - input
      - M5
-     - 94.848
-     - 94.872
+     - 36.000
+     - 36.024
      - 1
+   * - north
+     - scan_out[34:0]
+     - output
+     - M5
+     - 38.496
+     - 300.408
+     - 35
    * - north
      - clk
      - input
@@ -216,47 +211,54 @@ Generated:
      - 178.080
      - 178.104
      - 1
-   * - east
-     - result_data[143:0]
-     - output
-     - M4
-     - 140.832
-     - 226.296
-     - 144
+   * - north
+     - scan_en
+     - input
+     - M5
+     - 194.304
+     - 194.328
+     - 1
    * - east
      - result_ready
      - input
      - M4
-     - 218.496
-     - 218.520
+     - 138.528
+     - 138.552
      - 1
    * - east
      - result_valid
      - output
      - M4
-     - 218.592
-     - 218.616
+     - 138.624
+     - 138.648
      - 1
+   * - east
+     - result_data[143:0]
+     - output
+     - M4
+     - 140.928
+     - 226.296
+     - 144
    * - west
      - load_data[191:0]
      - input
      - M4
-     - 44.544
-     - 127.896
+     - 44.640
+     - 127.800
      - 192
    * - west
      - load_valid
      - input
      - M4
-     - 133.632
-     - 133.656
+     - 134.784
+     - 134.808
      - 1
    * - west
      - load_ready
      - output
      - M4
-     - 133.728
-     - 133.752
+     - 134.880
+     - 134.904
      - 1
    * - west
      - edge_data[95:0]
@@ -269,15 +271,15 @@ Generated:
      - edge_ready
      - output
      - M4
-     - 214.560
-     - 214.584
+     - 208.896
+     - 208.920
      - 1
    * - west
      - edge_valid
      - input
      - M4
-     - 214.752
-     - 214.776
+     - 208.992
+     - 209.016
      - 1
 
 The die is 360.000 by 240.000 um. Spans run along the edge,
@@ -366,120 +368,120 @@ with it. Generated:
    * - edge_*
      - clk
      - 97
-     - 451.3
-     - 439.0
-     - 452.8
-     - 246.9
-     - 239.9
-     - 247.9
+     - 407.6
+     - 404.2
+     - 408.3
+     - 223.4
+     - 216.9
+     - 224.8
    * - load_*
      - clk
      - 194
-     - 432.6
-     - 431.2
-     - 441.7
-     - 240.1
-     - 239.0
-     - 243.5
+     - 396.2
+     - 394.6
+     - 405.8
+     - 213.6
+     - 211.3
+     - 217.7
    * - result_*
      - clk
      - 166
-     - 447.9
-     - 433.6
-     - 467.6
-     - 243.2
-     - 237.0
-     - 249.5
+     - 416.6
+     - 401.1
+     - 433.2
+     - 228.5
+     - 218.8
+     - 238.7
    * - reg_rst_n
      - reg_clk
      - 1
-     - 179.3
-     - 179.3
-     - 179.3
-     - 98.3
-     - 98.3
-     - 98.3
+     - 99.7
+     - 99.7
+     - 99.7
+     - 52.8
+     - 52.8
+     - 52.8
    * - reg_*
      - reg_clk
      - 59
-     - 177.4
-     - 174.0
-     - 180.1
-     - 99.5
-     - 97.4
-     - 103.0
+     - 98.8
+     - 97.6
+     - 100.2
+     - 52.9
+     - 51.9
+     - 53.8
    * - rst_n
      - reg_clk
      - 1
-     - 180.0
-     - 180.0
-     - 180.0
-     - 98.9
-     - 98.9
-     - 98.9
+     - 100.2
+     - 100.2
+     - 100.2
+     - 53.3
+     - 53.3
+     - 53.3
    * - rst_n
      - clk
      - 1
-     - 442.6
-     - 442.6
-     - 442.6
-     - 241.5
-     - 241.5
-     - 241.5
+     - 412.4
+     - 412.4
+     - 412.4
+     - 223.6
+     - 223.6
+     - 223.6
    * - scan_*
      - clk
      - 10
-     - 446.1
-     - 432.6
-     - 457.0
-     - 244.1
-     - 239.1
-     - 247.6
+     - 417.8
+     - 396.4
+     - 432.7
+     - 227.8
+     - 214.6
+     - 237.3
    * - scan_*
      - reg_clk
      - 2
-     - 175.6
-     - 174.1
-     - 177.0
-     - 100.2
-     - 97.5
-     - 102.9
+     - 99.2
+     - 98.7
+     - 99.6
+     - 52.7
+     - 52.6
+     - 52.7
    * - all port registers
      - clk
      - 466
-     - 442.2
-     - 431.2
-     - 467.6
-     - 242.7
-     - 237.0
-     - 249.5
+     - 406.3
+     - 394.6
+     - 433.2
+     - 221.2
+     - 211.3
+     - 238.7
    * - all port registers
      - reg_clk
-     - 61
-     - 177.5
-     - 174.0
-     - 180.1
-     - 99.4
-     - 97.4
-     - 103.0
+     - 62
+     - 98.8
+     - 97.6
+     - 100.2
+     - 52.9
+     - 51.9
+     - 53.8
    * - driver and wire of the pin
      - clk
      - -
-     - 11.2
-     - 11.2
-     - 11.2
-     - 6.0
-     - 6.0
-     - 6.0
+     - 12.5
+     - 12.5
+     - 12.5
+     - 6.7
+     - 6.7
+     - 6.7
    * - driver and wire of the pin
      - reg_clk
      - -
-     - 7.8
-     - 7.8
-     - 7.8
-     - 4.3
-     - 4.3
-     - 4.3
+     - 15.3
+     - 15.3
+     - 15.3
+     - 8.2
+     - 8.2
+     - 8.2
 
 Arrivals are timed as in sign-off, with the propagated tree, the top's extracted parasitics, the
 partitions' timing views and the functional constraints, derates included. They count from the
@@ -508,80 +510,80 @@ the sign-off derates on them (Timing view against flat timing). Generated:
    * - clock tree, shortest
      - clk
      - clk
-     - 294.2
-     - 303.6
-     - 177.0
-     - 182.1
+     - 264.4
+     - 273.7
+     - 164.4
+     - 169.5
    * - clock tree, longest
      - clk
      - clk
-     - 471.8
-     - 509.6
-     - 268.7
-     - 276.6
+     - 434.9
+     - 456.3
+     - 246.5
+     - 255.6
    * - clock tree, shortest
      - reg_clk
      - reg_clk
-     - 161.7
-     - 165.9
-     - 93.9
-     - 96.4
+     - 76.4
+     - 80.5
+     - 45.1
+     - 46.2
    * - clock tree, longest
      - reg_clk
      - reg_clk
-     - 177.6
-     - 189.8
-     - 104.4
-     - 108.7
+     - 86.9
+     - 93.2
+     - 51.3
+     - 52.5
    * - clock to output
      - result_valid, result_data[*]
      - clk
-     - 584.9
-     - 801.8
-     - 313.2
-     - 432.3
+     - 565.6
+     - 803.4
+     - 298.4
+     - 440.2
    * - clock to output
      - reg_ack, reg_rdata[*]
      - reg_clk
-     - 325.0
-     - 516.8
-     - 169.1
-     - 253.0
+     - 228.4
+     - 376.6
+     - 117.8
+     - 192.2
    * - setup
      - edge_valid, edge_data[*]
      - clk
-     - -195.3
-     - -82.5
-     - -118.2
-     - -69.7
+     - -211.3
+     - -38.0
+     - -124.6
+     - -36.9
    * - hold
      - edge_valid, edge_data[*]
      - clk
-     - 246.9
-     - 300.5
-     - 153.4
-     - 177.4
+     - 254.4
+     - 303.0
+     - 151.9
+     - 178.2
    * - setup
      - reg_req, reg_write, reg_addr[*], reg_wdata[*]
      - reg_clk
-     - -24.9
-     - 342.9
-     - -24.6
-     - 146.4
+     - 43.2
+     - 300.6
+     - 14.7
+     - 142.3
    * - hold
      - reg_req, reg_write, reg_addr[*], reg_wdata[*]
      - reg_clk
-     - 54.4
-     - 118.5
-     - 39.2
-     - 65.3
+     - -16.9
+     - 10.7
+     - -3.0
+     - 12.8
    * - arrival at the port in the layout
      - result_valid, result_data[*]
      - clk
-     - 567.2
-     - 855.7
-     - 300.3
-     - 456.5
+     - 551.8
+     - 858.8
+     - 286.7
+     - 465.9
 
 Tables are read at 20.0 ps on clock and data pins and 5.0 fF on outputs, and each range covers
 rise and fall and every group of the arc. The clock-to-output arcs include the clock insertion delay: the
@@ -646,14 +648,11 @@ period) optimistic with the derates on the view's arcs.
 clock-to-output arcs are 5% short, and on a copy with a setup arc put back on
 rst_n.
 
-Read as written, the views were up to 39.4 ps optimistic on late clock to
-output at SS (result_data[14]) and 20.8 ps at FF (result_data[23]), and up to
-39.8 ps and 21.2 ps on early clock to output (scan_out[25]). With the derates
-on their arcs, every port except the resets agrees with flat timing within
-2.7 ps. The shift mode gives the same largest difference in every port group.
-The tables are generated by ``make view-check`` on the release layouts of
-commit e233a7e, whose views were written again by the abstract stage of
-commit 46d3e24. Generated:
+Read as written, the views were up to 39.7 ps optimistic on late clock to
+output at SS and 21.3 ps at FF (result_data[107]), and up to 38.8 ps and
+21.5 ps on early clock to output (result_data[107] and scan_out[27]). With
+the derates on their arcs, no port reads more than 2.2 ps optimistic in
+either mode. Generated, func mode:
 
 .. list-table:: Timing view of esu_top with the derates of its constraints against flat timing, func mode, view slack less flat slack, ps
    :header-rows: 1
@@ -666,124 +665,124 @@ commit 46d3e24. Generated:
      - FF port
    * - edge_*
      - clock to output, early
-     - -0.1
-     - edge_ready
      - +0.1
      - edge_ready
+     - +0.4
+     - edge_ready
    * - edge_*
      - clock to output, late
-     - -1.3
+     - -1.6
      - edge_ready
      - -1.0
      - edge_ready
    * - edge_*
      - hold
-     - -0.7
-     - edge_data[71]
-     - -0.6
-     - edge_data[95]
+     - -0.2
+     - edge_data[54]
+     - -0.0
+     - edge_data[54]
    * - edge_*
      - setup
-     - +0.5
-     - edge_data[33]
-     - +0.4
-     - edge_data[51]
+     - +0.6
+     - edge_data[32]
+     - +0.6
+     - edge_data[62]
    * - load_*
      - clock to output, early
-     - +0.2
+     - +0.3
      - load_ready
-     - +0.2
+     - +0.5
      - load_ready
    * - load_*
+     - clock to output, late
+     - -1.6
+     - load_ready
+     - -1.0
+     - load_ready
+   * - load_*
+     - hold
+     - -0.9
+     - load_data[28]
+     - -0.6
+     - load_data[5]
+   * - load_*
+     - setup
+     - +0.6
+     - load_data[59]
+     - +0.6
+     - load_data[122]
+   * - result_*
+     - clock to output, early
+     - +0.4
+     - result_data[5]
+     - +0.4
+     - result_data[5]
+   * - result_*
      - clock to output, late
      - -1.2
-     - load_ready
-     - -0.9
-     - load_ready
-   * - load_*
-     - hold
-     - -0.7
-     - load_data[3]
-     - -0.6
-     - load_data[3]
-   * - load_*
-     - setup
-     - +0.5
-     - load_data[70]
-     - +0.4
-     - load_data[129]
-   * - result_*
-     - clock to output, early
-     - +0.3
-     - result_data[90]
-     - +0.3
-     - result_data[67]
-   * - result_*
-     - clock to output, late
-     - -1.0
-     - result_data[70]
+     - result_data[111]
      - -0.8
-     - result_data[52]
+     - result_data[111]
    * - result_*
      - hold
-     - -0.5
+     - -0.9
      - result_ready
-     - -0.5
+     - -0.6
      - result_ready
    * - result_*
      - setup
-     - +0.3
+     - +0.5
      - result_ready
-     - +0.3
+     - +0.5
      - result_ready
    * - reg_*
      - clock to output, early
-     - +0.5
-     - reg_rdata[11]
-     - +0.3
-     - reg_rdata[11]
-   * - reg_*
-     - clock to output, late
-     - -0.5
-     - reg_rdata[15]
-     - -0.4
+     - +0.9
+     - reg_rdata[12]
+     - +0.7
      - reg_rdata[7]
    * - reg_*
+     - clock to output, late
+     - -1.2
+     - reg_rdata[17]
+     - -0.9
+     - reg_rdata[27]
+   * - reg_*
      - hold
-     - +2.4
-     - reg_req
-     - +2.3
-     - reg_req
+     - -0.4
+     - reg_wdata[4]
+     - -0.3
+     - reg_wdata[4]
    * - reg_*
      - setup
-     - +0.5
-     - reg_wdata[0]
-     - +0.3
-     - reg_wdata[0]
+     - +0.9
+     - reg_wdata[14]
+     - +0.7
+     - reg_wdata[1]
    * - scan_*
      - clock to output, early
-     - +2.6
+     - +2.0
      - scan_out[25]
-     - +0.9
+     - +1.5
      - scan_out[25]
    * - scan_*
      - clock to output, late
-     - -0.9
-     - scan_out[30]
-     - -0.7
-     - scan_out[34]
+     - -1.2
+     - scan_out[29]
+     - -0.6
+     - scan_out[17]
    * - scan_*
      - hold
-     - +1.7
-     - scan_in[32]
-     - +2.2
-     - scan_in[28]
+     - +1.2
+     - scan_in[16]
+     - +2.1
+     - scan_in[17]
    * - scan_*
      - setup
-     - +2.7
-     - scan_in[24]
-     - +1.6
-     - scan_in[24]
+     - +2.2
+     - scan_in[27]
+     - +1.7
+     - scan_in[27]
 
 The resets are asynchronous, and the view carries no timing arc on rst_n or
 reg_rst_n. Each pin enters only its two-flop synchronizers, and sign-off
@@ -813,20 +812,20 @@ path. Generated on the same build:
      - FF from the pin, ps
    * - rst_n
      - 2
-     - +360.2
-     - 172.0
-     - +454.4
-     - 87.6
+     - +386.3
+     - 139.9
+     - +476.6
+     - 62.8
    * - reg_rst_n
      - 1
-     - +2853.0
-     - 80.5
-     - +2928.5
-     - 42.8
+     - +2886.7
+     - 71.4
+     - +2944.6
+     - 34.9
 
 The shift constraints have no such bound and time both pins as ordinary
 inputs from the tester's budget. Flat timing meets them there with at least
-7,490.8 ps of setup and 24.6 ps of hold margin.
+7,527.5 ps of setup and 15.5 ps of hold margin.
 
 Modes
 -----
@@ -875,169 +874,169 @@ high. Generated:
      - clk
      - lane 0, chain 0 of the partition
      - 802
-     - 48
-     - 850
+     - 22
+     - 824
      - scan_in[k]
    * - 1
      - clk
      - lane 0, chain 1 of the partition
      - 802
-     - 38
-     - 840
+     - 8
+     - 810
      - scan_in[k]
    * - 2
      - clk
      - lane 0, chain 2 of the partition
      - 802
-     - 16
-     - 818
+     - 18
+     - 820
      - scan_in[k]
    * - 3
      - clk
      - lane 0, chain 3 of the partition
      - 802
-     - 46
-     - 848
+     - 40
+     - 842
      - scan_in[k]
    * - 4
      - clk
      - lane 0, chain 4 of the partition
      - 802
-     - 68
-     - 870
+     - 50
+     - 852
      - scan_in[k]
    * - 5
      - clk
      - lane 0, chain 5 of the partition
      - 803
-     - 62
-     - 865
+     - 34
+     - 837
      - complement of scan_in[k]
    * - 6
      - clk
      - lane 1, chain 0 of the partition
      - 802
-     - 48
-     - 850
+     - 22
+     - 824
      - scan_in[k]
    * - 7
      - clk
      - lane 1, chain 1 of the partition
      - 802
-     - 38
-     - 840
+     - 8
+     - 810
      - scan_in[k]
    * - 8
      - clk
      - lane 1, chain 2 of the partition
      - 802
-     - 16
-     - 818
+     - 18
+     - 820
      - scan_in[k]
    * - 9
      - clk
      - lane 1, chain 3 of the partition
      - 802
-     - 46
-     - 848
+     - 40
+     - 842
      - scan_in[k]
    * - 10
      - clk
      - lane 1, chain 4 of the partition
      - 802
-     - 68
-     - 870
+     - 50
+     - 852
      - scan_in[k]
    * - 11
      - clk
      - lane 1, chain 5 of the partition
      - 803
-     - 62
-     - 865
+     - 34
+     - 837
      - complement of scan_in[k]
    * - 12
      - clk
      - lane 2, chain 0 of the partition
      - 802
-     - 48
-     - 850
+     - 22
+     - 824
      - scan_in[k]
    * - 13
      - clk
      - lane 2, chain 1 of the partition
      - 802
-     - 38
-     - 840
+     - 8
+     - 810
      - scan_in[k]
    * - 14
      - clk
      - lane 2, chain 2 of the partition
      - 802
-     - 16
-     - 818
+     - 18
+     - 820
      - scan_in[k]
    * - 15
      - clk
      - lane 2, chain 3 of the partition
      - 802
-     - 46
-     - 848
+     - 40
+     - 842
      - scan_in[k]
    * - 16
      - clk
      - lane 2, chain 4 of the partition
      - 802
-     - 68
-     - 870
+     - 50
+     - 852
      - scan_in[k]
    * - 17
      - clk
      - lane 2, chain 5 of the partition
      - 803
-     - 62
-     - 865
+     - 34
+     - 837
      - complement of scan_in[k]
    * - 18
      - clk
      - lane 3, chain 0 of the partition
      - 802
-     - 48
-     - 850
+     - 22
+     - 824
      - scan_in[k]
    * - 19
      - clk
      - lane 3, chain 1 of the partition
      - 802
-     - 38
-     - 840
+     - 8
+     - 810
      - scan_in[k]
    * - 20
      - clk
      - lane 3, chain 2 of the partition
      - 802
-     - 16
-     - 818
+     - 18
+     - 820
      - scan_in[k]
    * - 21
      - clk
      - lane 3, chain 3 of the partition
      - 802
-     - 46
-     - 848
+     - 40
+     - 842
      - scan_in[k]
    * - 22
      - clk
      - lane 3, chain 4 of the partition
      - 802
-     - 68
-     - 870
+     - 50
+     - 852
      - scan_in[k]
    * - 23
      - clk
      - lane 3, chain 5 of the partition
      - 803
-     - 62
-     - 865
+     - 34
+     - 837
      - complement of scan_in[k]
    * - 24
      - clk
@@ -1050,8 +1049,8 @@ high. Generated:
      - clk
      - memory partition, chain 1 of the partition
      - 615
-     - 6
-     - 621
+     - 8
+     - 623
      - complement of scan_in[k]
    * - 26
      - clk
@@ -1078,36 +1077,36 @@ high. Generated:
      - clk
      - top
      - 589
-     - 74
-     - 663
+     - 66
+     - 655
      - complement of scan_in[k]
    * - 30
-     - clk
-     - top
-     - 587
-     - 18
-     - 605
-     - complement of scan_in[k]
-   * - 31
-     - clk
-     - top
-     - 587
-     - 16
-     - 603
-     - complement of scan_in[k]
-   * - 32
      - clk
      - top
      - 587
      - 2
      - 589
      - complement of scan_in[k]
+   * - 31
+     - clk
+     - top
+     - 587
+     - 4
+     - 591
+     - complement of scan_in[k]
+   * - 32
+     - clk
+     - top
+     - 587
+     - 4
+     - 591
+     - complement of scan_in[k]
    * - 33
      - clk
      - top
      - 587
-     - 6
-     - 593
+     - 18
+     - 605
      - complement of scan_in[k]
    * - 34
      - reg_clk
@@ -1132,17 +1131,11 @@ once views of the real memories at every corner are in.
 State of the views
 ------------------
 
-Every level is signed off, and the views are those of the run recorded in
-runs/signoff_closure.rst. The release run (runs/release.rst) rebuilt its
-layouts byte for byte and lists the views' checksums. ``make handoff``
-collects them in build/handoff, a folder for each level with its
-GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the generated
-constraints of both modes at each corner, and a MANIFEST. The top's views come from its final,
-signed-off database. The top's data pins are held to the library's 320 ps
-only, while the partitions' are held to 150 ps.
-
-After the release, the top's Liberty views were written again from the same
-database with no arc on the resets (Timing view against flat timing), so
-their checksums differ from those of the release record. Every other arc of
-them is unchanged, as are the top's LEF and all views of the partitions,
-byte for byte.
+Every level is signed off, and the views are those of release 1.1: the
+release run at commit 109d3f7 rebuilt the layouts of the recorded run at
+commit 65151b4 byte for byte (runs/release_1_1.rst), and its MANIFEST gives
+the checksum of every view. ``make handoff`` collects them in
+build/handoff, a folder for each level with its GDS, LEF, Liberty at SS, TT
+and FF, netlist, parasitics and the generated constraints of both modes at
+each corner, and a MANIFEST. The top's views come from its final, signed-off
+database. Every level's data pins are held to 150 ps.

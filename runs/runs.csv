@@ -57,3 +57,8 @@ esu_mem_signoff_closure,esu_mem,signoff,18.9,0,12.3,,0,19658,64c033c
 esu_top_signoff_closure,esu_top,signoff,78.9,0,12.6,,0,,64c033c
 esu_top_flat_func_closure,esu_top,flat,18.1,0,11.3,,,,64c033c
 esu_top_flat_shift_closure,esu_top,flat,7415.2,0,11.3,,,,64c033c
+esu_lane_signoff_release_1_1,esu_lane,signoff,24.6,0,9.9,,0,4638,65151b4
+esu_mem_signoff_release_1_1,esu_mem,signoff,18.9,0,12.3,,0,19658,65151b4
+esu_top_signoff_release_1_1,esu_top,signoff,14.9,0,14.7,,0,,65151b4
+esu_top_flat_func_release_1_1,esu_top,flat,19.6,0,10.9,,,,65151b4
+esu_top_flat_shift_release_1_1,esu_top,flat,7499.6,0,10.9,,,,65151b4
