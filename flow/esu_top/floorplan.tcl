@@ -149,15 +149,15 @@ foreach inst [$block getInsts] {
     }
 }
 if {[dict size $slices] != 144} { fail "expected 144 egress bit slices, found [dict size $slices]" }
-dict for {bit flops} $slices {
-    set strip [dict get $strip_of $bit]
-    set left [expr {$lane_x + $strip * $lane_pitch + $lane_width + $macro_halo + 0.5}]
-    set right [expr {min($left + $channel_width - 2 * $macro_halo - 1.0, $die_width - $core_margin - 0.5)}]
+
+# registers packed from a column's west edge at the scan twin's pitch, a row at a time from the first
+# row up (step 1) or down (step -1)
+proc hold_registers {insts left right first_row step} {
+    global core_margin row_height site_width flop_pitch dbu row_orient
     set per_row [expr {int(($right - $left) / $flop_pitch)}]
-    set first_row [expr {round(($strip_bottom - $core_margin) / $row_height + ([dict get $place_in_strip $bit] + 0.5) * $slice_rows) - 1}]
     set index 0
-    foreach inst $flops {
-        set row [expr {$first_row + $index / $per_row}]
+    foreach inst $insts {
+        set row [expr {$first_row + $step * ($index / $per_row)}]
         set x [expr {$core_margin + round(($left + ($index % $per_row) * $flop_pitch - $core_margin) / $site_width) * $site_width}]
         set y [expr {round(($core_margin + $row * $row_height) * $dbu)}]
         $inst setOrient [dict get $row_orient $y]
@@ -165,6 +165,14 @@ dict for {bit flops} $slices {
         $inst setPlacementStatus FIRM
         incr index
     }
+}
+
+dict for {bit flops} $slices {
+    set strip [dict get $strip_of $bit]
+    set left [expr {$lane_x + $strip * $lane_pitch + $lane_width + $macro_halo + 0.5}]
+    set right [expr {min($left + $channel_width - 2 * $macro_halo - 1.0, $die_width - $core_margin - 0.5)}]
+    set first_row [expr {round(($strip_bottom - $core_margin) / $row_height + ([dict get $place_in_strip $bit] + 0.5) * $slice_rows) - 1}]
+    hold_registers $flops $left $right $first_row 1
 }
 puts "egress: [dict size $slices] bit slices of [llength [lindex [dict values $slices] 0]] registers held, $slice_rows rows apart"
 
@@ -180,18 +188,8 @@ foreach inst [$block getInsts] {
 if {[llength $control] != 22} { fail "expected 22 egress control registers, found [llength $control]" }
 set left [expr {$lane_x + 3 * $lane_pitch + $lane_width + $macro_halo + 0.5}]
 set right [expr {$die_width - $core_margin - 0.5}]
-set per_row [expr {int(($right - $left) / $flop_pitch)}]
 set top_row [expr {int(floor(($lane_y - $core_margin) / $row_height)) - 1}]
-set index 0
-foreach inst [lsort -dictionary $control] {
-    set row [expr {$top_row - $index / $per_row}]
-    set x [expr {$core_margin + round(($left + ($index % $per_row) * $flop_pitch - $core_margin) / $site_width) * $site_width}]
-    set y [expr {round(($core_margin + $row * $row_height) * $dbu)}]
-    $inst setOrient [dict get $row_orient $y]
-    $inst setLocation [expr {round($x * $dbu)}] $y
-    $inst setPlacementStatus FIRM
-    incr index
-}
+hold_registers [lsort -dictionary $control] $left $right $top_row -1
 puts "egress: [llength $control] control registers held below the lane row in the east column"
 
 # clock gates by column
