@@ -8,7 +8,10 @@ faults that they could show with a failing case. Findings R1 to R9 come from
 that review. Findings S1 to S4 were found in a second reading of the plan
 after the first fixes. Findings C1 to C3 were found in a reading of the
 signed-off design and its run records, and C4 to C7 in a reading of release
-1.0 as the block that chip integration receives.
+1.0 as the block that chip integration receives. Findings G1 to G6 come from
+a review of the SRAM clock gates of release 1.2 by a
+reviewer who had no part in them and worked from the requirements, the
+specification and the interface alone.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
 by section. The state column gives the result of the named test or run as
@@ -293,6 +296,76 @@ the layout runs are recorded in runs/.
        them, because in func a scan port has 375 ps (specification, Pins).
      - make floorplan-check, item pin_spans, and its bad copy scan_pin_span.
      - passes (runs, release 1.1)
+   * - G1
+     - The gate adds 31 to 38 ps at FF between the tree and the SRAM clock
+       pin. With the branch point chosen for a 40 ps lead at the gate's own
+       clock pin, the SRAM pin is only about 5 ps ahead of the bank request
+       registers, and each of the 1,696 SRAM inputs misses hold by about 23
+       ps before repair.
+     - medium
+     - The lead is taken at the SRAM pin behind the gate. The branch point
+       is chosen among the ungated nets to the request registers by the
+       hold that each gives into the SRAMs and out of them, as the flow
+       prints for every net that it tries (specification, Clock
+       distribution).
+     - Hold at FF after the tree and in sign-off, with the hold buffers on
+       SRAM inputs counted by class (make hold-buffers). Sign-off's port
+       skew check after the tap.
+     - see runs, release 1.2
+   * - G2
+     - In the lane the gate's delay either makes the replay SRAM's pins
+       later than the leaf's flops (about 30 ps short of hold on up to 144
+       inputs a lane) or, with the tap moved up, takes about 100 ps from the
+       combinational read and write enables, which the gate's latch needs
+       59 to 80 ps ahead of its clock at SS.
+     - medium
+     - The lane's tap is chosen for a 20 ps lead at the SRAM pin, and the
+       two enables are timed as clock-gating checks (specification, Clock
+       distribution).
+     - Sign-off of the lane, gating checks at SS and hold at FF, and the
+       hold buffers on the replay SRAM's inputs.
+     - see runs, release 1.2
+   * - G3
+     - The specification's Transitions section still had each bank's two
+       SRAM pins on a BUFx24, and gave ICGx1 about 210 ps at the SRAM pin
+       where the library gives about 370 ps.
+     - low
+     - The text names one ICGx5 for each SRAM pin and corrects the figures
+       (specification, Transitions, Clock distribution).
+     - Sign-off's electrical check of the SRAM clock pins.
+     - corrected
+   * - G4
+     - A gate whose enable is tied high, or whose test enable stays high in
+       func, passes every functional test and the equivalence proof, and
+       only the power shows it.
+     - medium
+     - Each SRAM wrapper asserts that every edge at the macro's clock pin in
+       func comes with that macro's enable, from the values sampled ahead of
+       the edge.
+     - Every bench run of both benches with the assertions. A copy of the
+       term SRAM wrapper with its gate enabled always fails the memory
+       bench's random and reset runs on the assertion (runs, release 1.2).
+     - passes
+   * - G5
+     - The saving can only show where the power run reads the activity of
+       the gated clock nets themselves.
+     - low
+     - Sign-off's power check simulates the final netlist and reads the
+       activity of every pin, clock pins included. The figures are an
+       estimate on the SRAMs' typical views.
+     - Sign-off power at every level, with the SRAM instances' power
+       tabled by make power-table.
+     - see runs, release 1.2
+   * - G6
+     - The interface did not say what the source window holds after rst_n,
+       so a bench written from it cannot check gathers that follow a reset
+       without a reload.
+     - low
+     - The interface gives the window's contents after rst_n (Errors,
+       resets and mode changes).
+     - None. Whether the locked top bench gathers after a reset without a
+       reload was not read.
+     - open
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the

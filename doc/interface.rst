@@ -318,6 +318,8 @@ rises, edge_ready and load_ready rise within eight clk cycles.
        still high its reg_ack rises once the reset is over. This includes
        every access whose reg_ack rose before rst_n fell. Every other access
        is performed once after the reset ends.
+       The source window keeps its contents, except that a load accepted in
+       the eight clk cycles before rst_n falls may or may not be written.
    * - reg_rst_n alone
      - reg_ack is low. A pending access takes effect once or not at all. The
        core runs on and keeps its registers. The front end first waits for
