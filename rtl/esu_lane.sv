@@ -178,6 +178,7 @@ module esu_lane (
 
   esu_sram_replay u_replay (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_now),
     .write_address ({open_slot, word_count[open_slot][5:0]}),
     .write_data    (word_data),

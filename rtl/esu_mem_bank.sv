@@ -78,6 +78,7 @@ module esu_mem_bank (
   // sram
   esu_sram_term u_term (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (term_enable),
     .write_enable (write_enable),
     .address      (row),
@@ -87,6 +88,7 @@ module esu_mem_bank (
 
   esu_sram_feature u_feature (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (feature_enable),
     .write_enable (write_enable),
     .address      (row),
