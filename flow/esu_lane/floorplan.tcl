@@ -1,16 +1,21 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from utilization
+# outline
+# The outline stays as built, since the top's floorplan fits the lane row to it. A netlist that needs a
+# row more at the starting utilization stops here.
 set instance_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set instance_area [expr {$instance_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {ceil($instance_area / $utilization / $core_width / 2.16) * 2.16}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: instances %.0f um2, core %.2f x %.2f um" $instance_area $core_width $core_height]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: instances %.0f um2, core %.2f x %.2f um, utilization %.1f%%" $instance_area $core_width $core_height \
+    [expr {100 * $instance_area / $core_width / $core_height}]]
+if {$instance_area / $core_width / $core_height > $utilization + 0.005} {
+    fail "the netlist needs more than the outline at [expr {100 * $utilization}]% utilization"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

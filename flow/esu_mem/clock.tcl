@@ -1,15 +1,23 @@
 set block [ord::get_db_block]
 
-# SRAM clock pins
-# The tree builder would balance the SRAMs on a macro tree of their own, clocked well ahead of the
-# registers. They are taken off the clock net before the tree is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    regexp {^bank\\\[(\d+)\\\]\.} [$inst getName] -> bank
-    [$inst findITerm clk] disconnect
-    dict lappend sram_clocks $bank [$inst findITerm clk]
+# SRAM clock gates
+# Each SRAM is clocked through its own gate, which the tree builder would balance with the macros on
+# a tree of their own, clocked well ahead of the registers. The gates are taken off the clock net
+# before the tree is built, and sized to drive their SRAM's 25 fF pin within the 150 ps data limit.
+proc gated_loads {gate} {
+    lmap pin [[[$gate findITerm GCLK] getNet] getITerms] { if {[$pin isInputSignal]} { $pin getInst } else continue }
 }
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [gated_loads $inst]
+    if {[llength $loads] != 1 || ![[[lindex $loads 0] getMaster] isBlock]} continue
+    regexp {^bank\\\[(\d+)\\\]\.} [$inst getName] -> bank
+    [$inst findITerm CLK] disconnect
+    replace_cell $inst $sram_clock_gate
+    dict lappend sram_gates $bank [$inst findITerm CLK]
+}
+if {[llength [concat {*}[dict values $sram_gates]]] != 16} { fail "found [llength [concat {*}[dict values $sram_gates]]] SRAM clock gates, not 16" }
 
 # Leaves hold at most 16 registers within 15 um. The bit slices spread each response register group
 # over the whole channel, and larger leaves left 74 ps of slew at their far registers on wire alone.
@@ -98,11 +106,14 @@ proc balance_leaves {} {
 }
 balance_leaves
 
-# Each bank's two SRAMs get a clock buffer of their own, as 25 fF a pin would slow the branch that
-# they hung on. Its input is the net on the path to the bank's request registers whose early arrival
-# at the SRAMs comes closest to 40 ps ahead of those registers. Most SRAM inputs then meet their 50 ps
-# of hold without hold buffers. The buffer stands beside that net's driver, so that the branch gains
-# one pin and no wire.
+# Each bank's two SRAM gates get a clock buffer of their own, which drives the wires to them away from
+# the branch that they hang on. Its input is a net on the path to the bank's request registers. An
+# early SRAM clock gives the SRAM inputs their 50 ps of hold, and a late one gives the bank data
+# registers theirs behind the SRAM's read. The net with the most hold into the SRAMs is taken among
+# those that leave the data registers $sram_read_hold ps of hold by the placement's estimate. The
+# estimate had put 30 ps on a tap at the root net, and the routed wires then took 238 hold buffers
+# into those registers. The buffer stands beside that net's driver, so that the branch gains one pin
+# and no wire.
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 # Each of these buffers draws 60 uA into the 18 nm rails, which join the grid only under the M7
 # straps, so it is put under the nearest strap. Four um along the rails from one cost 15 mV of drop.
@@ -155,8 +166,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
     set times [lmap pin $registers { get_property $pin arrival_min_rise }]
     set sram_aim [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_clock_lead}]
 
-    set pins [dict get $sram_clocks $bank]
-    set macro [[lindex $pins 0] getInst]
+    set pins [dict get $sram_gates $bank]
+    set macro [gated_loads [[lindex $pins 0] getInst]]
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_$bank]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block sram_clock_$bank]
@@ -170,14 +181,33 @@ for {set bank 0} {$bank < 8} {incr bank} {
         lappend branch $source
         set source [[$driver findITerm A] getNet]
     }
+    set sram_inputs {}
+    foreach gate $pins {
+        set sram [gated_loads [$gate getInst]]
+        foreach iterm [$sram getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+                lappend sram_inputs [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    set data_registers [get_pins [lmap name {term_data feature_data} { string cat "bank\\\[$bank\\\].u_bank.$name*/D" }]]
     set best {}
+    lassign [[[lindex $pins 0] getInst] getLocation] gate_x gate_y
     foreach source $branch {
+        lassign [[clock_driver $source] getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $sram_clock_reach * [$block getDbUnitsPerMicron]} continue
         [$buffer findITerm A] connect $source
         $buffer setLocation {*}[[clock_driver $source] getLocation]
         estimate_parasitics -placement
         set lead [expr {[get_property [get_pins [$macro getName]/clk] arrival_min_rise] - $sram_aim}]
-        if {![llength $best] || abs($lead) < abs([lindex $best 1])} { set best [list $source $lead] }
+        set input_slack [tcl::mathfunc::min {*}[lmap pin $sram_inputs { get_property $pin slack_min }]]
+        set output_slack [tcl::mathfunc::min {*}[lmap pin $data_registers { get_property $pin slack_min }]]
+        puts [format "bank %d tap %s: %.1f ps from the aim, hold %.1f ps into the SRAMs, %.1f ps out of them" \
+            $bank [$source getName] $lead $input_slack $output_slack]
+        if {$output_slack < $sram_read_hold} continue
+        if {![llength $best] || $input_slack > [lindex $best 2]} { set best [list $source $lead $input_slack] }
     }
+    if {![llength $best]} { fail "no branch to the bank $bank request registers within $sram_clock_reach um of its SRAM gates" }
     [$buffer findITerm A] connect [lindex $best 0]
     lassign [[clock_driver [lindex $best 0]] getLocation] x y
     set strap [lindex [lsort -integer -index 1 [lmap strap $straps { list $strap [expr {abs($strap - $x)}] }]] 0 0]
@@ -193,3 +223,8 @@ balance_leaves
 # with them in place the tree builder clustered its leaves on wires that it priced far below the
 # estimate, and the registers came 200 ps apart.
 buffer_ports -inputs -outputs
+
+# scan chains by clock leaf
+# The stitch follows placement, and 578 hold buffers stood on scan hops, 314 of them between the write
+# input and the write data registers.
+source flow/lib/scan_reorder.tcl

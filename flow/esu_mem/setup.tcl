@@ -38,10 +38,16 @@ set clock_leaf_size 16
 set clock_leaf_diameter 15
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-# Each bank's SRAM clock buffer drives two pins of 25 fF up to 80 um apart, which sign-off holds to the
-# data limit of 150 ps. A BUFx12f left them at up to 147 ps at SS.
-set sram_clock_buffer BUFx24_ASAP7_75t_R
+# Each bank's SRAM clock buffer drives the clock gates of its two SRAMs, up to 80 um apart, and each
+# gate drives its SRAM's 25 fF pin, which sign-off holds to the data limit of 150 ps. The library gives
+# an ICGx5 93 ps at SS into 30 fF with a 20 ps input slew.
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_gate ICGx5_ASAP7_75t_R
 set sram_clock_lead 40
+# The buffer taps the branch to the bank's request registers no more than this far from its gates, and
+# leaves the bank data registers this much hold behind the SRAM's read.
+set sram_clock_reach 120
+set sram_read_hold 60
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_window 40
 set balance_rounds 4
