@@ -30,24 +30,29 @@ set_load 30 [get_ports {out_* dsp_credit}]
 # port budgets against the mean register clock arrival
 # Every port gives 590 ps of the 907.5 ps left after uncertainty to the other level and the route, and
 # keeps 317.5 ps inside the lane.
+# Hold budgets: a partition output changes no sooner than 20 ps after the mean arrival, so an input
+# from another level is taken to change no sooner than 20 ps after it (specification, Partition port
+# budgets). Scan ports come from the top's pins and keep 0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set input_hold 20
+set output_hold -20
 
 # gather port, south
 set_input_delay {*}$outside -max 590 [get_ports gather_rsp_*]
-set_input_delay {*}$outside -min 0 [get_ports gather_rsp_*]
+set_input_delay {*}$outside -min $input_hold [get_ports gather_rsp_*]
 set_output_delay {*}$outside -max 590 [get_ports gather_req_*]
-set_output_delay {*}$outside -min 0 [get_ports gather_req_*]
+set_output_delay {*}$outside -min $output_hold [get_ports gather_req_*]
 
 # dispatch bus and reset pipeline, north
 set_input_delay {*}$outside -max 590 [get_ports {dsp_valid dsp_header dsp_last dsp_seq* dsp_data* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {dsp_valid dsp_header dsp_last dsp_seq* dsp_data* rst_n}]
+set_input_delay {*}$outside -min $input_hold [get_ports {dsp_valid dsp_header dsp_last dsp_seq* dsp_data* rst_n}]
 set_output_delay {*}$outside -max 590 [get_ports dsp_credit]
-set_output_delay {*}$outside -min 0 [get_ports dsp_credit]
+set_output_delay {*}$outside -min $output_hold [get_ports dsp_credit]
 
 # result port, north
 set_output_delay {*}$outside -max 590 [get_ports out_*]
-set_output_delay {*}$outside -min 0 [get_ports out_*]
+set_output_delay {*}$outside -min $output_hold [get_ports out_*]
 
 # scan chains
 set_input_delay {*}$outside -max 590 [get_ports scan_in*]

@@ -33,6 +33,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# hold budgets as in the functional mode, and 0 on the scan ports
+set_input_delay {*}$outside -min 20 [get_ports {gather_rsp_* dsp_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -min -20 [get_ports {gather_req_* dsp_credit out_*}]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

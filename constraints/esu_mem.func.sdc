@@ -34,24 +34,30 @@ set outside [at_mean_arrival clk]
 set input_budget 590
 set output_budget 590
 
+# Hold budgets: a partition output changes no sooner than 20 ps after the mean arrival, so an input
+# from another level is taken to change no sooner than 20 ps after it (specification, Partition port
+# budgets). Scan ports come from the top's pins and keep 0.
+set input_hold 20
+set output_hold -20
+
 # gather requests from the lane issue registers, north
 set_input_delay {*}$outside -max $input_budget [get_ports gather_req_*]
-set_input_delay {*}$outside -min 0 [get_ports gather_req_*]
+set_input_delay {*}$outside -min $input_hold [get_ports gather_req_*]
 
 # gather responses to the lane response registers, north
 set_output_delay {*}$outside -max $output_budget [get_ports gather_rsp_*]
-set_output_delay {*}$outside -min 0 [get_ports gather_rsp_*]
+set_output_delay {*}$outside -min $output_hold [get_ports gather_rsp_*]
 
 # load writes from the load stage, west
 # The load stage stands 12 um away, so the partition takes 90 ps of the top's share. wr_valid enables
 # the write input register's clock gate straight from the port.
 set write_budget 500
 set_input_delay {*}$outside -max $write_budget [get_ports wr_*]
-set_input_delay {*}$outside -min 0 [get_ports wr_*]
+set_input_delay {*}$outside -min $input_hold [get_ports wr_*]
 
 # reset pipeline from the top
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_hold [get_ports rst_n]
 
 # scan ports
 set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in*}]

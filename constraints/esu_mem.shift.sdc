@@ -28,6 +28,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# hold budgets as in the functional mode, and 0 on the scan ports
+set_input_delay {*}$outside -min 20 [get_ports {gather_req_* wr_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -min -20 [get_ports gather_rsp_*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -28,28 +28,49 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL ti
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.590]
+input_ns = [0.020, 0.590]
 output_ns = [0.0, 0.590]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Scan inputs come from the top's pins and get no hold budget.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["gather_req_*"]
+modes = ["func"]
+output_ns = [-0.020, 0.590]
 
 # The result port and the credit drive the top's wires (specification, Partition port budgets).
 [[timing.port]]
 name = ["out_*", "dsp_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.590]
+output_ns = [-0.020, 0.590]
 load_ff = 30
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["gather_req_*"]
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
+
+[[timing.port]]
 name = ["out_*", "dsp_credit"]
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [-0.020, 4.0]
 load_ff = 30

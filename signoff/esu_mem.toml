@@ -33,20 +33,41 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL ti
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
 output_ns = [0.0, 0.590]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["gather_req_*", "rst_n", "scan_en", "scan_in*"]
+name = ["gather_req_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.020, 0.590]
+
+# Scan ports come from the top's pins and get no hold budget.
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.590]
 
 [[timing.port]]
+name = ["gather_rsp_*"]
+modes = ["func"]
+output_ns = [-0.020, 0.590]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["gather_rsp_*"]
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
