@@ -30,6 +30,12 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10
 
+# Hold is repaired only on the extracted route. The estimates after the tree and at the global route
+# put 2,084 hold buffers on the port paths, eight on some load bits, where extraction then found up
+# to 93 ps of hold to spare.
+set cts_hold_repair 0
+set route_hold_repair 0
+
 # global route
 # The usual 25% reduction stands for tracks lost to pin access and to vias from below. Over the lanes,
 # which obstruct M1 to M5, the top's M6 and M7 wires only cross and lose neither, so both keep 10%.

@@ -48,7 +48,7 @@ set_propagated_clock [all_clocks]
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 set cells [llength [get_cells *]]
-repair_timing -hold -hold_margin $hold_margin
+if {$cts_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 puts "hold repair: [expr {[llength [get_cells *]] - $cells}] cells"
 detailed_placement
 check_placement -verbose
@@ -72,7 +72,7 @@ if {[file exists [set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC_FI
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set cells [llength [get_cells *]]
-    repair_timing -hold -hold_margin $hold_margin
+    if {$cts_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
     puts "hold repair in shift: [expr {[llength [get_cells *]] - $cells}] cells"
     detailed_placement
     check_placement -verbose

@@ -16,6 +16,7 @@ set signal_wire_layer ""
 set layer_adjustments {}
 set max_skew 30
 set hold_margin 0
+set cts_hold_repair 1
 set route_hold_repair 1
 set fill_cells [concat {*}[lmap flavour {R L} {
     lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour }
