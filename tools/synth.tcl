@@ -23,7 +23,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $out/stages
+# The area goal also builds for balance and keeps that build where it rates better, so the clock is
+# still met by the estimate. It took the lane from 3,721.7 to 3,703.8 um2, which its outline at 55%
+# holds, once the replay SRAM's clock gates had drawn the balanced build 11 um2 over it.
+synthesize -goal area -stages $out/stages
 report_results
 report_cell_usage > $out/synth_cells.rpt
 write_netlist -flat -paths $out/synth.v
