@@ -222,3 +222,17 @@ view-check-selftest:
 	@$(call view_check_case,reset_arc,^VIEW_CHECK asynchronous: .* rst_n: the view has [0-9]* timing arcs)
 
 .PHONY: view-check view-check-selftest
+
+# hold buffers of each level's final netlist, by the class of path that they stand on
+hold-buffers: $(foreach level,$(CHECK_LEVELS),build/$(level)/final.odb)
+	@status=0; for level in $(CHECK_LEVELS); do \
+	    echo "$$level"; \
+	    HOLD_DB=build/$$level/final.odb $(PNR_RUN) scripts/hold_buffers.tcl > build/$$level/logs/hold_buffers.log 2>&1 || status=1; \
+	    grep "^HOLD " build/$$level/logs/hold_buffers.log || { tail -3 build/$$level/logs/hold_buffers.log; status=1; }; \
+	done; exit $$status
+
+# power of each level by class and by unit, from the sign-off runs
+power-table:
+	python3 scripts/power_table.py build/signoff --run "$(or $(POWER_RUN),this build)"
+
+.PHONY: hold-buffers power-table
