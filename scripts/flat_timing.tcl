@@ -1,16 +1,5 @@
-proc fail {message} {
-    puts "FLAT_TIMING FAIL: $message"
-    exit 1
-}
-
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-    return $::env($name)
-}
-
-proc read_or_fail {what args} {
-    if {[catch {uplevel #0 $args} message]} { fail "$what: $message" }
-}
+set check_name FLAT_TIMING
+source scripts/common.tcl
 
 set mode [need MODE]
 set views [need VIEWS]

@@ -1,16 +1,5 @@
-proc fail {message} {
-    puts "PORT_SLACKS FAIL: $message"
-    exit 1
-}
-
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-    return $::env($name)
-}
-
-proc read_or_fail {what args} {
-    if {[catch {uplevel #0 $args} message]} { fail "$what: $message" }
-}
+set check_name PORT_SLACKS
+source scripts/common.tcl
 
 # level: one level's final netlist and parasitics, partitions by their views
 # flat: every level's final netlist and parasitics
