@@ -14,7 +14,7 @@ help:
 	@echo "make signoff     every level from RTL to GDS, then sign-off and the own checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
 	@echo "make handoff-sdc self-contained constraints of every level, mode and corner, proved against the flow's"
-	@echo "make view-check  the top's timing view against flat timing, per port group, in both modes at SS and FF"
+	@echo "make view-check  the timing views of the top and its partitions against flat timing, in both modes at SS and FF"
 	@echo "make release     make signoff with the release bars from an empty build, then make handoff and make view-check"
 	@echo "make model       protocol models"
 

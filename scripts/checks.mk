@@ -187,17 +187,52 @@ compare_view = python3 scripts/compare_slacks.py view --mode $(2) $(if $(filter 
 view_check_ready = test -s $(HANDOFF_SDC_DIR)/esu_top.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top.shift.fast.sdc \
     || { echo "no hand-off constraints: make handoff-sdc"; exit 1; }
 
+# the partitions' views inside the top against flat timing, per pin of each partition instance
+# The top's own netlist and parasitics are timed with the partitions' views and the top's hand-off
+# constraints, whose derates also cover the views' clock-to-output arcs. The same session then sets
+# derates of 1 on the partition instances and times the views as written, which is only recorded. A path
+# between two partitions is seen at a pin of each. The pins that a clock reaches are listed and not
+# compared. A partition's rst_n comes from the top's reset pipeline and is taken in by a register on clk,
+# so its setup and hold arcs are compared as any other pin's.
+PARTITION_CHECK_DIR := $(VIEW_CHECK_DIR)/partitions
+PARTITION_LEVELS := esu_lane esu_mem
+PARTITION_INSTANCES_esu_lane := u_lane0 u_lane1 u_lane2 u_lane3
+PARTITION_INSTANCES_esu_mem := u_mem
+
+# Both corners of a mode run together, four sessions at a time.
+partition_sessions = $(foreach mode,$(2),$(foreach corner,$(3), \
+    ($(call port_slacks,level,esu_top,$(corner),$(HANDOFF_SDC_DIR)/esu_top.$(mode).$(corner).sdc,$(1)/views_$(mode)_$(corner).slacks,$(4) \
+        PARTITION_PINS=$(1)/pins_view_$(mode)_$(corner).slacks PARTITION_PINS_UNDERATED=$(1)/pins_underated_$(mode)_$(corner).slacks)) & \
+    ($(call port_slacks,flat,esu_top,$(corner),$(HANDOFF_SDC_DIR)/esu_top.$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks, \
+        PARTITION_PINS=$(1)/pins_flat_$(mode)_$(corner).slacks)) &) wait; ) \
+    for mode in $(2); do for corner in $(3); do for shape in views flat; do \
+        log=$(1)/$${shape}_$${mode}_$$corner.slacks.log; \
+        grep -q -E "^PORT_SLACKS (level|flat) " $$log || { grep -h FAIL $$log || tail -3 $$log; exit 1; }; \
+    done; done; done
+compare_partition = python3 scripts/compare_slacks.py partition \
+    $(foreach corner,$(5),--corner $(call corner_name,$(corner)) $(1)/pins_$(3)_$(2)_$(corner).slacks $(1)/pins_flat_$(2)_$(corner).slacks) \
+    --instances $(PARTITION_INSTANCES_$(4)) --bar $(VIEW_CHECK_BAR) --output $(1)/$(4)_$(3)_$(2).txt
+
 view-check:
 	@$(view_check_ready)
 	@rm -rf $(VIEW_CHECK_DIR)
-	@mkdir -p $(VIEW_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR) $(PARTITION_CHECK_DIR)
 	@$(call view_check_sessions,$(VIEW_CHECK_DIR),$(HANDOFF_SDC_DIR))
+	@$(call partition_sessions,$(PARTITION_CHECK_DIR),$(VIEW_CHECK_MODES),$(VIEW_CHECK_CORNERS))
 	@status=0; $(foreach mode,$(VIEW_CHECK_MODES), \
 	    $(call compare_view,$(VIEW_CHECK_DIR),$(mode),underated,$(HANDOFF_VIEWS)/esu_top) --record-only --label "as written, $(mode), " \
 	        --title "Timing view of esu_top as written against flat timing, $(mode) mode, view slack less flat slack, ps" || status=1; \
 	    $(call compare_view,$(VIEW_CHECK_DIR),$(mode),view,$(HANDOFF_VIEWS)/esu_top) --label "$(mode), " \
 	        --title "Timing view of esu_top with the derates of its constraints against flat timing, $(mode) mode, view slack less flat slack, ps" \
-	        || status=1;) exit $$status
+	        || status=1;) \
+	$(foreach level,$(PARTITION_LEVELS),$(foreach mode,$(VIEW_CHECK_MODES), \
+	    $(call compare_partition,$(PARTITION_CHECK_DIR),$(mode),underated,$(level),$(VIEW_CHECK_CORNERS)) --record-only \
+	        --label "$(level) as written, $(mode), " \
+	        --title "Timing view of $(level) as written inside the top against flat timing, $(mode) mode, view slack less flat slack, ps" \
+	        || status=1; \
+	    $(call compare_partition,$(PARTITION_CHECK_DIR),$(mode),view,$(level),$(VIEW_CHECK_CORNERS)) --label "$(level), $(mode), " \
+	        --title "Timing view of $(level) inside the top with the derates of its constraints against flat timing, $(mode) mode, view slack less flat slack, ps" \
+	        || status=1;)) exit $$status
 
 # Each bad copy of the views must fail with its own reason: clock-to-output arcs 5% short, and a setup
 # arc put back on rst_n.

@@ -15,6 +15,16 @@ GROUPS = [
     ("scan_*", ("scan_",)),
 ]
 
+PARTITION_GROUPS = [
+    ("rst_n", ("rst_n",)),
+    ("gather_req_*", ("gather_req_",)),
+    ("gather_rsp_*", ("gather_rsp_",)),
+    ("dsp_*", ("dsp_",)),
+    ("out_*", ("out_",)),
+    ("wr_*", ("wr_",)),
+    ("scan_*", ("scan_",)),
+]
+
 
 class Unmeasured(Exception):
     pass
@@ -75,8 +85,8 @@ def view_arcs(path, port):
     return own + related
 
 
-def group_of(port):
-    for name, prefixes in GROUPS:
+def group_of(port, groups=GROUPS):
+    for name, prefixes in groups:
         if port in prefixes or any(port.startswith(prefix) for prefix in prefixes if prefix.endswith("_")):
             return name
     return None
@@ -232,6 +242,130 @@ def view(args):
     return True
 
 
+def read_pins(path, instances):
+    pins = {}
+    clocks = set()
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unmeasured(f"cannot read {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) == 3 and words[0] == "clock":
+                clocks.add(words[1])
+                continue
+            if len(words) != 5 or words[0] != "pin" or words[2] not in ("input", "output"):
+                raise Unmeasured(f"{path} line {number} is not a pin row: {line.strip()}")
+            try:
+                slacks = [math.inf if word == "INF" else float(word) for word in words[3:]]
+            except ValueError:
+                raise Unmeasured(f"{path} line {number} has no slack: {line.strip()}")
+            pins[words[1]] = (words[2], slacks[0], slacks[1])
+    for instance in instances:
+        if not any(pin.startswith(instance + "/") for pin in pins):
+            raise Unmeasured(f"{path} has no pins of {instance}")
+    wanted = tuple(instance + "/" for instance in instances)
+    return ({pin: row for pin, row in pins.items() if pin.startswith(wanted)},
+            {pin for pin in clocks if pin.startswith(wanted)})
+
+
+def list_table(title, header, body):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + body:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    lines.append("")
+    return lines
+
+
+def partition(args):
+    bar = args.bar
+    rows = {}
+    worst = {}
+    failed = []
+    clock_pins = set()
+    for corner, view_file, flat_file in args.corner:
+        view_pins, view_clocks = read_pins(view_file, args.instances)
+        flat_pins, flat_clocks = read_pins(flat_file, args.instances)
+        if view_clocks != flat_clocks:
+            raise Unmeasured(f"{corner}: the clocks reach other pins in the view ({sorted(view_clocks ^ flat_clocks)[:5]})")
+        if set(view_pins) != set(flat_pins):
+            raise Unmeasured(f"{corner}: view and flat list other pins: {sorted(set(view_pins) ^ set(flat_pins))[:5]}")
+        clock_pins |= flat_clocks
+        for pin in sorted(flat_pins):
+            direction = flat_pins[pin][0]
+            if view_pins[pin][0] != direction:
+                raise Unmeasured(f"{corner} {pin} is an {direction} in flat timing and an {view_pins[pin][0]} in the view")
+            group = group_of(pin.split("/", 1)[1], PARTITION_GROUPS)
+            if group is None:
+                raise Unmeasured(f"{pin} belongs to no pin group")
+            checks = ("clock to output, late", "clock to output, early") if direction == "output" else ("setup", "hold")
+            for index, check in zip((1, 2), checks):
+                flat, seen = flat_pins[pin][index], view_pins[pin][index]
+                slot = rows.setdefault((group, check), {}).setdefault(corner, {"largest": None, "pin": "-"})
+                if math.isinf(flat) and math.isinf(seen):
+                    continue
+                if math.isinf(seen):
+                    failed.append(f"{corner} {pin} {check}: the view has no check where flat timing has {flat:.1f} ps")
+                    continue
+                if math.isinf(flat):
+                    slot["view only"] = True
+                    continue
+                difference = seen - flat
+                if slot["largest"] is None or difference > slot["largest"]:
+                    slot["largest"] = difference
+                    slot["pin"] = pin
+                if corner not in worst or difference > worst[corner][0]:
+                    worst[corner] = (difference, pin, check)
+                if difference > bar:
+                    failed.append(f"{corner} {pin} {check}: view {seen:.1f} ps against flat {flat:.1f} ps")
+
+    corners = [corner for corner, _, _ in args.corner]
+    order = [name for name, _ in PARTITION_GROUPS]
+    header = ["Pins", "Check"]
+    for corner in corners:
+        header += [f"{corner} largest, ps", f"{corner} pin"]
+    body = []
+    for key in sorted(rows, key=lambda key: (order.index(key[0]), key[1])):
+        row = [key[0], key[1]]
+        summary = []
+        for corner in corners:
+            slot = rows[key].get(corner)
+            if slot is None or slot["largest"] is None:
+                text = "timed in the view only" if slot and slot.get("view only") else "no timed path"
+                row += [text, "-"]
+                summary.append(f"{corner} {text}")
+            else:
+                row += [f"{slot['largest']:+.1f}", slot["pin"]]
+                summary.append(f"{corner} {slot['largest']:+.1f} ps ({slot['pin']})")
+        body.append(row)
+        print(f"VIEW_CHECK {args.label}{key[0]} {key[1]}: {' '.join(summary)}")
+    row = ["every pin", "worst"]
+    for corner in corners:
+        if corner in worst:
+            row += [f"{worst[corner][0]:+.1f}", f"{worst[corner][1]} {worst[corner][2]}"]
+        else:
+            row += ["no timed path", "-"]
+    body.append(row)
+    print(f"VIEW_CHECK {args.label}worst pin: " + " ".join(
+        f"{corner} {worst[corner][0]:+.1f} ps ({worst[corner][1]} {worst[corner][2]})" if corner in worst else f"{corner} no timed path"
+        for corner in corners))
+    print(f"VIEW_CHECK {args.label}clock pins, listed only: {' '.join(sorted(clock_pins)) or 'none'}")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(list_table(args.title, header, body)))
+    if args.record_only:
+        return True
+    for line in failed[:10]:
+        print(f"VIEW_CHECK optimistic: {line}")
+    if failed:
+        print(f"VIEW_CHECK FAIL: {args.label}{len(failed)} checks on the pins of {' '.join(args.instances)} "
+              f"read more than {bar} ps optimistic or untimed in the view")
+        return False
+    print(f"VIEW_CHECK PASS: {args.label}no check on the pins of {' '.join(args.instances)} reads more than {bar} ps optimistic in the view")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -250,9 +384,17 @@ def main():
     against.add_argument("--output", required=True)
     against.add_argument("--label", default="")
     against.add_argument("--record-only", action="store_true", help="print and write the table without judging")
+    inside = commands.add_parser("partition", help="a partition's view inside the top against flat timing, per pin group")
+    inside.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "VIEW", "FLAT"))
+    inside.add_argument("--instances", nargs="+", required=True)
+    inside.add_argument("--bar", type=float, required=True)
+    inside.add_argument("--title", required=True)
+    inside.add_argument("--output", required=True)
+    inside.add_argument("--label", default="")
+    inside.add_argument("--record-only", action="store_true", help="print and write the table without judging")
     args = parser.parse_args()
     try:
-        passed = equal(args) if args.command == "equal" else view(args)
+        passed = {"equal": equal, "view": view, "partition": partition}[args.command](args)
     except Unmeasured as error:
         prefix = "HANDOFF_SDC" if args.command == "equal" else "VIEW_CHECK"
         print(f"{prefix} FAIL: {error}")

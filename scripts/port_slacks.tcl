@@ -152,4 +152,97 @@ foreach name $asynchronous {
     puts $handle "bound $name $paths [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]"
 }
 close $handle
+
+# partition pins
+# With the views each pin of a partition instance is a leaf pin with its own slack. In flat timing the
+# paths through a pin are those through the partition's loads behind an input and the top's loads
+# behind an output, so its slack is the worst of theirs. Pins that a clock reaches are only listed.
+proc flat_loads {instance port} {
+    set net [get_nets -quiet $instance/$port]
+    if {[llength $net] != 1} { fail "no net below $instance/$port" }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach load $loads {
+        if {[get_property $load is_hierarchical]} { fail "$instance/$port reaches [get_full_name $load] below another level" }
+    }
+    return $loads
+}
+
+proc lowest {slacks} {
+    set timed [lsearch -all -inline -not -exact $slacks INF]
+    if {![llength $timed]} { return INF }
+    return [tcl::mathfunc::min {*}$timed]
+}
+
+proc write_partition_pins {path shape partitions} {
+    set handle [open $path w]
+    set count 0
+    foreach instance [dict keys $partitions] {
+        set pins [get_pins -quiet $instance/*]
+        if {![llength $pins]} { fail "$instance has no pins" }
+        foreach pin $pins {
+            set full [get_full_name $pin]
+            set direction [get_property $pin direction]
+            if {$direction ni {input output}} { fail "$full is $direction" }
+            if {[get_property $pin clocks] ne ""} {
+                puts $handle "clock $full $direction"
+                continue
+            }
+            if {$shape eq "level"} {
+                puts $handle "pin $full $direction [get_property $pin slack_max] [get_property $pin slack_min]"
+                incr count
+                continue
+            }
+            set port [string range $full [string length $instance/] end]
+            set loads {}
+            set ports {}
+            if {$direction eq "input"} {
+                set loads [flat_loads $instance $port]
+            } else {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne ""} {
+                    foreach other [get_pins -quiet -of_objects $net] {
+                        set other_name [get_full_name $other]
+                        if {$other_name eq $full} continue
+                        if {[get_property $other direction] ne "input"} { fail "$full shares its net with the driver $other_name" }
+                        if {[get_property $other is_hierarchical]} {
+                            set other_instance [get_full_name [get_cells -of_objects $other]]
+                            lappend loads {*}[flat_loads $other_instance [string range $other_name [string length $other_instance/] end]]
+                        } else {
+                            lappend loads $other
+                        }
+                    }
+                    set ports [get_ports -quiet -of_objects $net]
+                }
+            }
+            set setup [lowest [concat [lmap load $loads { get_property $load slack_max }] [lmap item $ports { get_property $item slack_max }]]]
+            set hold [lowest [concat [lmap load $loads { get_property $load slack_min }] [lmap item $ports { get_property $item slack_min }]]]
+            puts $handle "pin $full $direction $setup $hold"
+            incr count
+        }
+    }
+    close $handle
+    return $count
+}
+
+set pins_output [expr {[info exists ::env(PARTITION_PINS)] ? $::env(PARTITION_PINS) : ""}]
+set underated_output [expr {[info exists ::env(PARTITION_PINS_UNDERATED)] ? $::env(PARTITION_PINS_UNDERATED) : ""}]
+if {$pins_output ne "" || $underated_output ne ""} {
+    if {$level ne "esu_top" || $shape eq "view"} { fail "partition pins need the top's own or flat netlist" }
+    if {$pins_output eq ""} { fail "PARTITION_PINS is not set" }
+    file delete -force $pins_output $underated_output
+    set pin_count [write_partition_pins $pins_output $shape $partitions]
+    puts "PARTITION_PINS $shape $corner: $pin_count pins in $pins_output"
+}
+
+# The integrator's derates on a partition's instance win over the constraints' own, so derates of 1 time
+# the views' arcs as they were written.
+if {$underated_output ne ""} {
+    if {$shape ne "level"} { fail "only the partitions' views can be timed as written" }
+    set instances [get_cells [dict keys $partitions]]
+    set_timing_derate -early -cell_delay 1.0 $instances
+    set_timing_derate -late -cell_delay 1.0 $instances
+    set pin_count [write_partition_pins $underated_output $shape $partitions]
+    puts "PARTITION_PINS as written $corner: $pin_count pins in $underated_output"
+}
+
 puts "PORT_SLACKS $shape $level $corner: $count ports from $sdc in $output"
