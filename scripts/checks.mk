@@ -235,7 +235,8 @@ view-check:
 	        || status=1;)) exit $$status
 
 # Each bad copy of the views must fail with its own reason: clock-to-output arcs 5% short, and a setup
-# arc put back on rst_n.
+# arc put back on rst_n. The lane's slow view with arcs 5% short must fail on its own pins.
+short_arcs = perl -0pe 's/(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^)]*)/$$1 . join("", map { m{^-?[\d.]+$$} ? sprintf("%.2f", $$_ * 0.95) : $$_ } split(m{(-?[\d.]+)}, $$2))/ge'
 view_check_case = $(call view_check_sessions,$(VIEW_CHECK_DIR)/$(1),$(HANDOFF_SDC_DIR),VIEW_DIR=$(VIEW_CHECK_DIR)/$(1)/views); \
     if $(call compare_view,$(VIEW_CHECK_DIR)/$(1),func,view,$(VIEW_CHECK_DIR)/$(1)/views) --title "$(1)" > $(VIEW_CHECK_DIR)/$(1)/verdict.log; then \
         cat $(VIEW_CHECK_DIR)/$(1)/verdict.log; echo "MISSED: the $(1) view passed"; exit 1; fi; \
@@ -249,12 +250,24 @@ view_check_copy = for corner in $(VIEW_CHECK_CORNERS); do \
 
 view-check-selftest:
 	@$(view_check_ready)
-	@rm -rf $(VIEW_CHECK_DIR)/short $(VIEW_CHECK_DIR)/reset_arc
-	@mkdir -p $(VIEW_CHECK_DIR)/short/views $(VIEW_CHECK_DIR)/reset_arc/views
-	@$(call view_check_copy,short,perl -0pe 's/(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^)]*)/$$1 . join("", map { m{^-?[\d.]+$$} ? sprintf("%.2f", $$_ * 0.95) : $$_ } split(m{(-?[\d.]+)}, $$2))/ge')
+	@rm -rf $(VIEW_CHECK_DIR)/short $(VIEW_CHECK_DIR)/reset_arc $(VIEW_CHECK_DIR)/lane_short
+	@mkdir -p $(VIEW_CHECK_DIR)/short/views $(VIEW_CHECK_DIR)/reset_arc/views $(VIEW_CHECK_DIR)/lane_short/views
+	@$(call view_check_copy,short,$(short_arcs))
 	@$(call view_check_case,short,^VIEW_CHECK optimistic: .* clock to output. late)
 	@$(call view_check_copy,reset_arc,sed -f tests/cases/view_check_reset_arc.sed)
 	@$(call view_check_case,reset_arc,^VIEW_CHECK asynchronous: .* rst_n: the view has [0-9]* timing arcs)
+	@$(short_arcs) $(HANDOFF_VIEWS)/esu_lane/esu_lane_slow.lib > $(VIEW_CHECK_DIR)/lane_short/views/esu_lane_slow.lib
+	@! cmp -s $(HANDOFF_VIEWS)/esu_lane/esu_lane_slow.lib $(VIEW_CHECK_DIR)/lane_short/views/esu_lane_slow.lib || { echo "lane_short: the copy is unchanged"; exit 1; }
+	@cp $(HANDOFF_VIEWS)/esu_mem/esu_mem_slow.lib $(VIEW_CHECK_DIR)/lane_short/views/
+	@$(call partition_sessions,$(VIEW_CHECK_DIR)/lane_short,func,slow,PARTITION_VIEW_DIR=$(VIEW_CHECK_DIR)/lane_short/views)
+	@grep -q "^read $(VIEW_CHECK_DIR)/lane_short/views/esu_lane_slow.lib" $(VIEW_CHECK_DIR)/lane_short/views_func_slow.slacks.log \
+	    || { echo "MISSED: the lane_short view was not read"; exit 1; }
+	@if $(call compare_partition,$(VIEW_CHECK_DIR)/lane_short,func,view,esu_lane,slow) --title lane_short > $(VIEW_CHECK_DIR)/lane_short/verdict.log; then \
+	    cat $(VIEW_CHECK_DIR)/lane_short/verdict.log; echo "MISSED: the lane_short view passed"; exit 1; fi
+	@grep -q "^VIEW_CHECK FAIL" $(VIEW_CHECK_DIR)/lane_short/verdict.log || { tail -5 $(VIEW_CHECK_DIR)/lane_short/verdict.log; echo "MISSED: no verdict"; exit 1; }
+	@grep -q "^VIEW_CHECK optimistic: SS u_lane[0-3]/.* clock to output, late" $(VIEW_CHECK_DIR)/lane_short/verdict.log \
+	    || { tail -5 $(VIEW_CHECK_DIR)/lane_short/verdict.log; echo "MISSED: lane_short not caught for its own reason"; exit 1; }
+	@echo "caught lane_short: $$(grep -m1 "^VIEW_CHECK optimistic: SS u_lane[0-3]/.* clock to output, late" $(VIEW_CHECK_DIR)/lane_short/verdict.log)"
 
 .PHONY: view-check view-check-selftest
 

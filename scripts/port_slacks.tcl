@@ -29,7 +29,10 @@ foreach file $files {
 
 set libs [concat [need [string toupper $corner]_LIB_FILES] [need MACRO_LIB_FILES]]
 if {$shape eq "level" && $level eq "esu_top"} {
-    foreach name {esu_lane esu_mem} { lappend libs $views/$name/${name}_$corner.lib }
+    set partition_views [expr {[info exists ::env(PARTITION_VIEW_DIR)] ? $::env(PARTITION_VIEW_DIR) : ""}]
+    foreach name {esu_lane esu_mem} {
+        lappend libs [expr {$partition_views ne "" ? "$partition_views/${name}_$corner.lib" : "$views/$name/${name}_$corner.lib"}]
+    }
 }
 if {$shape eq "view"} { lappend libs $view_lib }
 foreach lib $libs { read_or_fail "Liberty $lib" read_liberty $lib }
