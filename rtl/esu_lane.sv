@@ -418,11 +418,14 @@ module esu_lane (
   end
 
   // The checks below start once a reset has acted on the lane. From a random start state the top's
-  // reset pipeline can hold reset_n high for some cycles before the core reset reaches the lane.
+  // reset pipeline can hold reset_n high for some cycles before the core reset reaches the lane. Scan
+  // shift leaves the top's ingress in any state until the next reset, so shift stops them again.
   logic checks_armed;
   initial checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (scan_en)
+      checks_armed <= 1'b0;
+    else if (!reset_n)
       checks_armed <= 1'b1;
   end
 
