@@ -36,7 +36,7 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 
 # hold budgets as in the functional mode, and 0 on the scan ports
-set_input_delay {*}$outside -min 20 [get_ports {gather_rsp_* dsp_* rst_n}]
+set_input_delay {*}$outside -min 20 [get_ports {gather_rsp_* dsp_valid dsp_header dsp_last dsp_seq* dsp_data* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -min -20 [get_ports {gather_req_* dsp_credit out_*}]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
