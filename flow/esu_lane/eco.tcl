@@ -40,3 +40,6 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 puts "eco: [drc_count $reports/eco_drc.rpt] violations"
 check_placement -verbose
 check_antennas -report_file $reports/eco_antennas.rpt
+
+# route check
+reroute_marked_nets $reports/eco_check.rpt

@@ -89,3 +89,63 @@ proc drc_count {file} {
     close $handle
     return $count
 }
+
+# Markers that the checker finds on the routed wires, where the router's own count had none. In one lane
+# build a net came down over the replay SRAM on M5 and dropped its via into the SRAM's pin strip, within
+# spacing of the SRAM's M4 obstruction, and routed again it did the same. Each marked signal net, and
+# every net on a pin or cell within 3 um of a marker, is routed again from its guides. Where a marker
+# touches a macro, the layer above the marker's is blocked over that macro while they are routed, so
+# that they reach its pins from beside it, and the blockage is removed again. A marker left after
+# three rounds stops the flow.
+proc reroute_marked_nets {report} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 3} {incr round} {
+        drt::check_drc -output_file $report
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        # the marked nets, and every net on a pin or cell within 3 um of a marker
+        set nets {}
+        foreach name [lsort -unique [regexp -all -inline -line {net:\S+} $text]] {
+            lappend nets [$block findNet [string range $name 4 end]]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+            set window [odb::Rect [expr {round(($x0 - 3) * $dbu)}] [expr {round(($y0 - 3) * $dbu)}] \
+                [expr {round(($x1 + 3) * $dbu)}] [expr {round(($y1 + 3) * $dbu)}]]
+            foreach inst [$block getInsts] {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] eq "NULL" || ![[$iterm getBBox] intersects $window]} continue
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        set nets [lmap net [lsort -unique $nets] {
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set net
+        }]
+        puts "route check round $round: [drc_count $report] markers, [llength $nets] signal nets routed again"
+        if {![drc_count $report]} return
+        if {![llength $nets]} { fail "route check: [drc_count $report] markers on no signal net, see $report" }
+        set blockages {}
+        set tech [[ord::get_db] getTech]
+        foreach {all name layer} [regexp -all -inline {inst:(\S+)[^\n]*\n[^\n]*on Layer (\S+)} $text] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+            set above [[$tech findLayer $layer] getUpperLayer]
+            if {$above eq "NULL"} continue
+            set above [$above getUpperLayer]
+            set box [$inst getBBox]
+            lappend blockages [odb::dbObstruction_create $block $above [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        detailed_route -verbose 1
+        foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    }
+    drt::check_drc -output_file $report
+    if {[drc_count $report]} { fail "route check: [drc_count $report] markers after three rounds, see $report" }
+}
