@@ -23,10 +23,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 repair_timing -setup -match_cell_footprint
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 read_sdc -mode shift [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 # Only the new cells are legalized, so that the routed ones keep their wires.

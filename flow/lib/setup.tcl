@@ -57,3 +57,13 @@ proc set_routing_capacity {} {
     set_global_routing_layer_adjustment M2-$top_layer 0.25
     foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 }
+
+# Hold repair with the kit's delay cells, which the ban on the smallest cells also bars. One delay cell
+# stands for two or three buffers. The top uses it on its port paths, whose 0 ps hold budget is the
+# specification's, where repair had strung up to eight buffers on a load data bit.
+proc repair_hold {args} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold {*}$args
+    set_dont_use $delay_cells
+}
