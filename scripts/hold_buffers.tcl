@@ -57,11 +57,23 @@ proc pin_kind {pin} {
     return logic
 }
 
+# first driver ahead of any buffers and inverters, so that a port or macro behind repair's buffers is
+# still found
+proc origin {driver} {
+    while {$driver ne "" && ![string match *BTerm* [$driver getTypeName]]} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        if {[string match input* [$inst getName]]} break
+        set driver [driver_of [[buffer_input $inst] getNet]]
+    }
+    return $driver
+}
+
 # Each hold buffer goes to the class of the chain it stands in, which is named by its source and loads.
 set counts {}
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} continue
-    set source [chain_source $inst]
+    set source [origin [chain_source $inst]]
     set from [expr {$source eq "" ? "none" : [pin_kind $source]}]
     set kinds [lsort -unique [lmap load [chain_loads $inst] { pin_kind $load }]]
     if {$from eq "port"} {
