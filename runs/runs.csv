@@ -62,3 +62,8 @@ esu_mem_signoff_release_1_1,esu_mem,signoff,18.9,0,12.3,,0,19658,65151b4
 esu_top_signoff_release_1_1,esu_top,signoff,14.9,0,14.7,,0,,65151b4
 esu_top_flat_func_release_1_1,esu_top,flat,19.6,0,10.9,,,,65151b4
 esu_top_flat_shift_release_1_1,esu_top,flat,7499.6,0,10.9,,,,65151b4
+esu_lane_signoff_release_1_2,esu_lane,signoff,25.9,0,9.6,,0,4260,b85c73a
+esu_mem_signoff_release_1_2,esu_mem,signoff,37.9,0,14.3,,0,2720,b85c73a
+esu_top_signoff_release_1_2,esu_top,signoff,28.6,0,13.7,,0,2850,b85c73a
+esu_top_flat_func_release_1_2,esu_top,flat,19.7,0,10.1,,,,b85c73a
+esu_top_flat_shift_release_1_2,esu_top,flat,7312.2,0,10.1,,,,b85c73a
