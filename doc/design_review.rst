@@ -311,7 +311,8 @@ the layout runs are recorded in runs/.
      - Hold at FF after the tree and in sign-off, with the hold buffers on
        SRAM inputs counted by class (make hold-buffers). Sign-off's port
        skew check after the tap.
-     - see runs, release 1.2
+     - passes, 73 hold buffers into the SRAMs against 181 in release 1.1,
+       memory partition hold +14.3 ps (runs, release 1.2)
    * - G2
      - In the lane the gate's delay either makes the replay SRAM's pins
        later than the leaf's flops (about 30 ps short of hold on up to 144
@@ -324,7 +325,8 @@ the layout runs are recorded in runs/.
        distribution).
      - Sign-off of the lane, gating checks at SS and hold at FF, and the
        hold buffers on the replay SRAM's inputs.
-     - see runs, release 1.2
+     - passes, gating checks met and no hold buffer into the replay SRAM,
+       lane setup +25.9 ps (runs, release 1.2)
    * - G3
      - The specification's Transitions section still had each bank's two
        SRAM pins on a BUFx24, and gave ICGx1 about 210 ps at the SRAM pin
@@ -355,7 +357,8 @@ the layout runs are recorded in runs/.
        estimate on the SRAMs' typical views.
      - Sign-off power at every level, with the SRAM instances' power
        tabled by make power-table.
-     - see runs, release 1.2
+     - passes, the SRAM clock pins at 0.46 mW in the memory partition and
+       0.82 mW in each lane, from 45.89 and 5.74 mW (runs, release 1.2)
    * - G6
      - The interface did not say what the source window holds after rst_n,
        so a bench written from it cannot check gathers that follow a reset
