@@ -223,3 +223,29 @@ power that sign-off adds at full activity is unchanged.
 Not checked in this run: the DRC deck runs on a sample of windows at each
 level, as before. The power and IR figures rest on the SRAMs' typical views
 and are estimates.
+
+Release run
+-----------
+
+``make release`` was run on a fresh clone of commit 7949ff3 with an empty
+build folder, in 2,707 s (45 min), and exited 0. It gave SIGNOFF PASS with
+the release bars at every level, the record check included (memory
+partition 29 checks, lane 28, top 30), rebuilt the record run's final DEFs
+byte for byte, passed every own check with the record run's figures, wrote
+the hand-off views with the 18 generated constraint files (largest slack
+difference from the flow's own constraints 0.0010 ps) and their MANIFEST,
+and passed ``make view-check``::
+
+    VIEW_CHECK PASS: no check reads more than 18.75 ps optimistic in the view, and the view has no arc on rst_n, reg_rst_n
+    VIEW_CHECK PASS: esu_lane, func, no check on the pins of u_lane0 u_lane1 u_lane2 u_lane3 reads more than 18.75 ps optimistic in the view
+    VIEW_CHECK PASS: esu_mem, func, no check on the pins of u_mem reads more than 18.75 ps optimistic in the view
+
+With the derates on the views' arcs the top's view reads at most 1.7 ps
+optimistic (scan_out[12], early clock to output at SS) and the partitions'
+3.5 ps (gather_rsp_data between the memory partition and the lanes, at FF).
+As written the top's view reads up to 40.3 ps optimistic (result_data[13],
+late clock to output at SS). The release run's rst_n margin to its
+synchronizer is +304.9 ps at SS and +436.6 ps at FF.
+
+CI's ``.ci/run`` passed on a clean clone of 7949ff3 with an empty HOME and
+the locked files beside it.
