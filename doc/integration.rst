@@ -9,9 +9,9 @@ and reset rules are those of the Cambrai-ESU interface.
 
 The tables marked as generated are the output of ``make
 integration-figures`` and ``make view-check``, copied here unchanged. Both
-were run on the build of the release run at commit 109d3f7, whose layouts
-are byte for byte those of the recorded sign-off run at commit 65151b4
-(runs/release_1_1.rst).
+were run on the build of the release run at commit 7949ff3, whose layouts
+are byte for byte those of the recorded sign-off run at commit b85c73a
+(runs/release_1_2.rst).
 
 Views
 -----
@@ -38,8 +38,9 @@ build/handoff/MANIFEST. A missing or empty view stops the target.
      - LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typical.lib
      - one corner a file, each written in a session of its own from the
        functional constraints without their driving cells. The
-       clock-to-output arcs need the sign-off derates, and the resets have
-       no arc (Timing view against flat timing)
+       clock-to-output arcs need the sign-off derates. The top's resets
+       have no arc, while a partition's rst_n has setup and hold arcs
+       (Timing view against flat timing)
    * - netlist
      - final.v
      - the final netlist with scan stitched
@@ -85,7 +86,7 @@ or an error. A file that fails either check stops ``make handoff``. ``make
 handoff-sdc-selftest`` shows the read check stopping on a copy that sources a
 file, one that names a missing pin and one that uses a variable.
 
-.. list-table:: Largest slack difference between the hand-off and the design's constraints, make handoff-sdc in the release run at commit 109d3f7
+.. list-table:: Largest slack difference between the hand-off and the design's constraints, make handoff-sdc in the release run at commit 7949ff3
    :header-rows: 1
 
    * - Level
@@ -95,15 +96,15 @@ file, one that names a missing pin and one that uses a variable.
    * - esu_lane
      - 6
      - 0.0010
-     - out_data[138] setup, shift, typical, among others
+     - gather_req_valid setup, shift, typical, and dsp_credit setup, shift, fast
    * - esu_mem
      - 6
      - 0.0010
-     - gather_rsp_data[575] setup, shift, slow, among others
+     - gather_rsp_data[243] setup, shift, slow, and gather_rsp_data[610] setup, shift, fast
    * - esu_top
      - 6
      - 0.0010
-     - reg_rdata[21] setup, shift, typical, among others
+     - result_data[124] setup, shift, typical
 
 Placement and pins
 ------------------
@@ -142,68 +143,68 @@ Generated:
      - 119.928
      - 32
    * - north
-     - reg_write
-     - input
+     - scan_out[34:0]
+     - output
      - M5
-     - 7.008
-     - 7.032
-     - 1
+     - 38.784
+     - 300.312
+     - 35
    * - north
      - reg_addr[3:0]
      - input
      - M5
-     - 7.104
-     - 7.416
+     - 40.032
+     - 72.888
      - 4
+   * - north
+     - reg_write
+     - input
+     - M5
+     - 40.224
+     - 40.248
+     - 1
    * - north
      - reg_rdata[31:0]
      - output
      - M5
-     - 9.120
-     - 97.464
+     - 60.288
+     - 109.656
      - 32
-   * - north
-     - reg_clk
-     - input
-     - M5
-     - 24.576
-     - 24.600
-     - 1
-   * - north
-     - reg_req
-     - input
-     - M5
-     - 28.512
-     - 28.536
-     - 1
-   * - north
-     - reg_ack
-     - output
-     - M5
-     - 29.952
-     - 29.976
-     - 1
    * - north
      - reg_rst_n
      - input
      - M5
-     - 32.832
-     - 32.856
+     - 93.120
+     - 93.144
      - 1
    * - north
      - rst_n
      - input
      - M5
-     - 36.000
-     - 36.024
+     - 93.888
+     - 93.912
      - 1
    * - north
-     - scan_out[34:0]
+     - reg_ack
      - output
      - M5
-     - 38.496
-     - 300.408
-     - 35
+     - 94.464
+     - 94.488
+     - 1
+   * - north
+     - reg_clk
+     - input
+     - M5
+     - 94.656
+     - 94.680
+     - 1
+   * - north
+     - reg_req
+     - input
+     - M5
+     - 95.808
+     - 95.832
+     - 1
    * - north
      - clk
      - input
@@ -215,8 +216,8 @@ Generated:
      - scan_en
      - input
      - M5
-     - 194.304
-     - 194.328
+     - 349.440
+     - 349.464
      - 1
    * - east
      - result_ready
@@ -243,22 +244,22 @@ Generated:
      - load_data[191:0]
      - input
      - M4
-     - 44.640
-     - 127.800
+     - 44.736
+     - 127.896
      - 192
    * - west
      - load_valid
      - input
      - M4
-     - 134.784
-     - 134.808
+     - 133.152
+     - 133.176
      - 1
    * - west
      - load_ready
      - output
      - M4
-     - 134.880
-     - 134.904
+     - 133.248
+     - 133.272
      - 1
    * - west
      - edge_data[95:0]
@@ -268,18 +269,18 @@ Generated:
      - 233.496
      - 96
    * - west
-     - edge_ready
-     - output
-     - M4
-     - 208.896
-     - 208.920
-     - 1
-   * - west
      - edge_valid
      - input
      - M4
-     - 208.992
-     - 209.016
+     - 217.344
+     - 217.368
+     - 1
+   * - west
+     - edge_ready
+     - output
+     - M4
+     - 217.632
+     - 217.656
      - 1
 
 The die is 360.000 by 240.000 um. Spans run along the edge,
@@ -336,7 +337,7 @@ obstruction on their layer, so the level above cannot see them.
 
 Static IR drop is limited to 3% of the 0.7 V supply. The block holds 1.5%
 inside each partition and 1.5% at its own level, measured with every M9 pin
-as an ideal source (1.40% at the top, 1.16% in the lane and 1.12% in the memory partition, in the run of runs/signoff_closure.rst). The drop in the chip's grid down to the block's M9
+as an ideal source (1.44% at the top, 0.70% in the lane and 0.94% in the memory partition, in the record run of runs/release_1_2.rst). The drop in the chip's grid down to the block's M9
 straps is outside that budget and must stay within what the chip leaves for
 it.
 
@@ -368,132 +369,132 @@ with it. Generated:
    * - edge_*
      - clk
      - 97
-     - 407.6
-     - 404.2
-     - 408.3
-     - 223.4
-     - 216.9
-     - 224.8
+     - 395.0
+     - 389.2
+     - 396.7
+     - 216.1
+     - 211.7
+     - 217.9
    * - load_*
      - clk
      - 194
-     - 396.2
-     - 394.6
-     - 405.8
-     - 213.6
-     - 211.3
-     - 217.7
+     - 388.2
+     - 387.3
+     - 391.9
+     - 214.3
+     - 212.8
+     - 215.3
    * - result_*
      - clk
      - 166
-     - 416.6
-     - 401.1
-     - 433.2
-     - 228.5
-     - 218.8
-     - 238.7
+     - 410.1
+     - 401.4
+     - 417.3
+     - 217.8
+     - 213.3
+     - 222.7
    * - reg_rst_n
      - reg_clk
      - 1
-     - 99.7
-     - 99.7
-     - 99.7
-     - 52.8
-     - 52.8
-     - 52.8
+     - 175.9
+     - 175.9
+     - 175.9
+     - 96.9
+     - 96.9
+     - 96.9
    * - reg_*
      - reg_clk
      - 59
-     - 98.8
-     - 97.6
-     - 100.2
-     - 52.9
-     - 51.9
-     - 53.8
+     - 173.7
+     - 170.3
+     - 176.1
+     - 95.8
+     - 94.0
+     - 99.1
    * - rst_n
      - reg_clk
      - 1
-     - 100.2
-     - 100.2
-     - 100.2
-     - 53.3
-     - 53.3
-     - 53.3
+     - 177.1
+     - 177.1
+     - 177.1
+     - 98.1
+     - 98.1
+     - 98.1
    * - rst_n
      - clk
      - 1
-     - 412.4
-     - 412.4
-     - 412.4
-     - 223.6
-     - 223.6
-     - 223.6
+     - 407.6
+     - 407.6
+     - 407.6
+     - 219.5
+     - 219.5
+     - 219.5
    * - scan_*
      - clk
      - 10
-     - 417.8
-     - 396.4
-     - 432.7
-     - 227.8
-     - 214.6
-     - 237.3
+     - 409.3
+     - 388.6
+     - 419.6
+     - 218.3
+     - 215.2
+     - 222.5
    * - scan_*
      - reg_clk
      - 2
-     - 99.2
-     - 98.7
-     - 99.6
-     - 52.7
-     - 52.6
-     - 52.7
+     - 172.9
+     - 170.3
+     - 175.6
+     - 97.9
+     - 96.9
+     - 98.9
    * - all port registers
      - clk
-     - 466
-     - 406.3
-     - 394.6
-     - 433.2
-     - 221.2
-     - 211.3
-     - 238.7
+     - 465
+     - 397.8
+     - 387.3
+     - 419.6
+     - 216.0
+     - 211.7
+     - 222.7
    * - all port registers
      - reg_clk
-     - 62
-     - 98.8
-     - 97.6
-     - 100.2
-     - 52.9
-     - 51.9
-     - 53.8
+     - 61
+     - 173.8
+     - 170.3
+     - 177.1
+     - 95.9
+     - 94.0
+     - 99.1
    * - driver and wire of the pin
      - clk
      - -
-     - 12.5
-     - 12.5
-     - 12.5
-     - 6.7
-     - 6.7
-     - 6.7
+     - 14.4
+     - 14.4
+     - 14.4
+     - 7.6
+     - 7.6
+     - 7.6
    * - driver and wire of the pin
      - reg_clk
      - -
-     - 15.3
-     - 15.3
-     - 15.3
-     - 8.2
-     - 8.2
-     - 8.2
+     - 9.5
+     - 9.5
+     - 9.5
+     - 5.1
+     - 5.1
+     - 5.1
 
 Arrivals are timed as in sign-off, with the propagated tree, the top's extracted parasitics, the
 partitions' timing views and the functional constraints, derates included. They count from the
 clock edge at the input driver that the constraints set ahead of each clock pin, and the last rows give
 the part of them up to the loads of the pin's net, which the chip's own driver replaces. Each register's
 figure lies midway between its early and late arrival, and a register counts once in each port group
-it serves. The largest distance from the mean is clk 25.4 ps at SS, clk 6.8 ps at FF, reg_clk 3.5 ps at SS, reg_clk 3.6 ps at FF.
+it serves. The largest distance from the mean is clk 21.8 ps at SS, clk 6.7 ps at FF, reg_clk 3.5 ps at SS, reg_clk 3.3 ps at FF.
 
 The block's Liberty views carry the insertion delay in their arcs. The
 clock-to-output arcs on result_* count from the clk pin and include it, and
 the setup and hold arcs on the inputs are taken at the registers, so that
-setup is negative and hold large by about the insertion delay. The
+setup is lowered and hold raised by about the insertion delay. The
 clock-to-output arcs are written at nominal delay, and the integrator must put
 the sign-off derates on them (Timing view against flat timing). Generated:
 
@@ -510,86 +511,86 @@ the sign-off derates on them (Timing view against flat timing). Generated:
    * - clock tree, shortest
      - clk
      - clk
-     - 264.4
-     - 273.7
-     - 164.4
-     - 169.5
+     - 308.4
+     - 312.1
+     - 172.9
+     - 175.0
    * - clock tree, longest
      - clk
      - clk
-     - 434.9
-     - 456.3
-     - 246.5
-     - 255.6
+     - 431.2
+     - 454.4
+     - 239.7
+     - 247.4
    * - clock tree, shortest
      - reg_clk
      - reg_clk
-     - 76.4
-     - 80.5
-     - 45.1
-     - 46.2
+     - 156.0
+     - 160.6
+     - 89.4
+     - 91.6
    * - clock tree, longest
      - reg_clk
      - reg_clk
-     - 86.9
-     - 93.2
-     - 51.3
-     - 52.5
+     - 171.9
+     - 184.7
+     - 99.3
+     - 103.7
    * - clock to output
      - result_valid, result_data[*]
      - clk
-     - 565.6
-     - 803.4
-     - 298.4
-     - 440.2
+     - 515.7
+     - 814.1
+     - 275.9
+     - 428.1
    * - clock to output
      - reg_ack, reg_rdata[*]
      - reg_clk
-     - 228.4
-     - 376.6
-     - 117.8
-     - 192.2
+     - 306.8
+     - 498.9
+     - 165.5
+     - 251.1
    * - setup
      - edge_valid, edge_data[*]
      - clk
-     - -211.3
-     - -38.0
-     - -124.6
-     - -36.9
+     - -108.1
+     - 4.8
+     - -78.1
+     - -25.7
    * - hold
      - edge_valid, edge_data[*]
      - clk
-     - 254.4
-     - 303.0
-     - 151.9
-     - 178.2
+     - 170.5
+     - 235.9
+     - 119.6
+     - 147.8
    * - setup
      - reg_req, reg_write, reg_addr[*], reg_wdata[*]
      - reg_clk
-     - 43.2
-     - 300.6
-     - 14.7
-     - 142.3
+     - -34.7
+     - 465.5
+     - -28.4
+     - 220.8
    * - hold
      - reg_req, reg_write, reg_addr[*], reg_wdata[*]
      - reg_clk
-     - -16.9
-     - 10.7
-     - -3.0
-     - 12.8
+     - 27.5
+     - 104.1
+     - 19.7
+     - 62.5
    * - arrival at the port in the layout
      - result_valid, result_data[*]
      - clk
-     - 551.8
-     - 858.8
-     - 286.7
-     - 465.9
+     - 509.7
+     - 873.0
+     - 266.9
+     - 454.3
 
 Tables are read at 20.0 ps on clock and data pins and 5.0 fF on outputs, and each range covers
 rise and fall and every group of the arc. The clock-to-output arcs include the clock insertion delay: the
 largest arc on result_* lies nearer the late arrival at the ports than that arrival less the result registers'
-mean insertion delay of 447.9 ps at SS and 243.2 ps at FF. Setup and hold on inputs refer to
-the same clk pin, and the edge registers' mean insertion delay is 451.3 ps at SS and 246.9 ps at FF.
+mean insertion delay of 410.1 ps at SS and 217.8 ps at FF. Setup and hold on inputs refer to
+the same clk pin, and the edge registers' mean insertion delay is 395.0 ps at SS and 216.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -648,11 +649,11 @@ period) optimistic with the derates on the view's arcs.
 clock-to-output arcs are 5% short, and on a copy with a setup arc put back on
 rst_n.
 
-Read as written, the views were up to 39.7 ps optimistic on late clock to
-output at SS and 21.3 ps at FF (result_data[107]), and up to 38.8 ps and
-21.5 ps on early clock to output (result_data[107] and scan_out[27]). With
-the derates on their arcs, no port reads more than 2.2 ps optimistic in
-either mode. Generated, func mode:
+Read as written, the views were up to 40.3 ps optimistic on late clock to
+output at SS (result_data[13]) and 20.8 ps at FF (scan_out[13]), and up to
+40.0 ps and 21.9 ps on early clock to output (scan_out[13]). With the
+derates on their arcs, no port reads more than 1.7 ps optimistic in either
+mode. Generated, func mode:
 
 .. list-table:: Timing view of esu_top with the derates of its constraints against flat timing, func mode, view slack less flat slack, ps
    :header-rows: 1
@@ -665,33 +666,33 @@ either mode. Generated, func mode:
      - FF port
    * - edge_*
      - clock to output, early
-     - +0.1
+     - +0.2
      - edge_ready
      - +0.4
      - edge_ready
    * - edge_*
      - clock to output, late
-     - -1.6
+     - -1.7
      - edge_ready
-     - -1.0
+     - -1.1
      - edge_ready
    * - edge_*
      - hold
-     - -0.2
-     - edge_data[54]
-     - -0.0
-     - edge_data[54]
+     - -0.9
+     - edge_data[2]
+     - -0.7
+     - edge_data[55]
    * - edge_*
      - setup
+     - +0.8
+     - edge_data[13]
      - +0.6
-     - edge_data[32]
-     - +0.6
-     - edge_data[62]
+     - edge_data[13]
    * - load_*
      - clock to output, early
-     - +0.3
-     - load_ready
      - +0.5
+     - load_ready
+     - +0.6
      - load_ready
    * - load_*
      - clock to output, late
@@ -702,86 +703,86 @@ either mode. Generated, func mode:
    * - load_*
      - hold
      - -0.9
-     - load_data[28]
-     - -0.6
-     - load_data[5]
+     - load_data[3]
+     - -0.7
+     - load_data[87]
    * - load_*
      - setup
+     - +0.8
+     - load_data[115]
      - +0.6
-     - load_data[59]
-     - +0.6
-     - load_data[122]
+     - load_data[166]
    * - result_*
      - clock to output, early
-     - +0.4
-     - result_data[5]
-     - +0.4
-     - result_data[5]
+     - +0.6
+     - result_data[8]
+     - +0.5
+     - result_data[61]
    * - result_*
      - clock to output, late
-     - -1.2
-     - result_data[111]
+     - -1.3
+     - result_data[130]
+     - -0.9
+     - result_data[13]
+   * - result_*
+     - hold
+     - -0.9
+     - result_ready
+     - -0.7
+     - result_ready
+   * - result_*
+     - setup
+     - +0.8
+     - result_ready
+     - +0.6
+     - result_ready
+   * - reg_*
+     - clock to output, early
+     - +0.4
+     - reg_rdata[25]
+     - +0.4
+     - reg_rdata[9]
+   * - reg_*
+     - clock to output, late
      - -0.8
-     - result_data[111]
-   * - result_*
-     - hold
-     - -0.9
-     - result_ready
+     - reg_rdata[30]
      - -0.6
-     - result_ready
-   * - result_*
+     - reg_rdata[5]
+   * - reg_*
+     - hold
+     - +0.3
+     - reg_addr[0]
+     - +0.3
+     - reg_addr[2]
+   * - reg_*
      - setup
      - +0.5
-     - result_ready
-     - +0.5
-     - result_ready
-   * - reg_*
-     - clock to output, early
-     - +0.9
-     - reg_rdata[12]
-     - +0.7
-     - reg_rdata[7]
-   * - reg_*
-     - clock to output, late
-     - -1.2
-     - reg_rdata[17]
-     - -0.9
-     - reg_rdata[27]
-   * - reg_*
-     - hold
-     - -0.4
-     - reg_wdata[4]
-     - -0.3
-     - reg_wdata[4]
-   * - reg_*
-     - setup
-     - +0.9
-     - reg_wdata[14]
-     - +0.7
-     - reg_wdata[1]
+     - reg_wdata[0]
+     - +0.4
+     - reg_wdata[2]
    * - scan_*
      - clock to output, early
-     - +2.0
-     - scan_out[25]
-     - +1.5
-     - scan_out[25]
+     - +1.7
+     - scan_out[12]
+     - +1.1
+     - scan_out[28]
    * - scan_*
      - clock to output, late
-     - -1.2
-     - scan_out[29]
+     - -0.7
+     - scan_out[34]
      - -0.6
-     - scan_out[17]
+     - scan_out[34]
    * - scan_*
      - hold
-     - +1.2
-     - scan_in[16]
-     - +2.1
+     - +1.0
+     - scan_in[30]
+     - +1.3
      - scan_in[17]
    * - scan_*
      - setup
-     - +2.2
-     - scan_in[27]
      - +1.7
+     - scan_in[27]
+     - +1.3
      - scan_in[27]
 
 The resets are asynchronous, and the view carries no timing arc on rst_n or
@@ -812,20 +813,247 @@ path. Generated on the same build:
      - FF from the pin, ps
    * - rst_n
      - 2
-     - +386.3
-     - 139.9
-     - +476.6
-     - 62.8
+     - +304.9
+     - 226.4
+     - +436.6
+     - 111.4
    * - reg_rst_n
      - 1
-     - +2886.7
-     - 71.4
-     - +2944.6
-     - 34.9
+     - +2844.8
+     - 110.2
+     - +2918.7
+     - 59.3
 
 The shift constraints have no such bound and time both pins as ordinary
 inputs from the tester's budget. Flat timing meets them there with at least
-7,527.5 ps of setup and 15.5 ps of hold margin.
+7,601.4 ps of setup and 33.1 ps of hold margin.
+
+Partition views
+^^^^^^^^^^^^^^^
+
+``make view-check`` also checks the views of esu_lane and esu_mem as the
+top reads them. The top's final netlist and parasitics are timed with the
+partitions' slow and fast views and the top's hand-off constraints of each
+mode, whose derates also cover the views' clock-to-output arcs. The worst
+setup and hold slack at every pin of u_lane0 to u_lane3 and u_mem is
+compared with flat timing of every level's final netlist and parasitics,
+against the same bar of 18.75 ps. The clk pins are listed and not
+compared. Unlike the top's resets, a partition's rst_n is driven by a
+register of the top's reset pipeline and taken in by a register on clk, so
+its setup and hold arcs are compared like those of any other pin. A path
+between two partitions is seen at a pin of each. The same session also
+times the views as written, with derates of 1 on the partition instances,
+and that comparison is only recorded.
+
+With the derates, no pin reads more than 3.4 ps optimistic at SS and 3.5 ps
+at FF. Both figures come from one gather response path, seen as early clock
+to output at u_mem/gather_rsp_data[375] and as hold at
+u_lane1/gather_rsp_data[183], which that pin drives. Read as written, the
+same path is 25.6 ps optimistic at SS and 15.2 ps at FF, above the bar at
+SS. The shift mode's tables are the same, pin for pin. ``make
+view-check-selftest`` also times a copy of the lane's slow view with its
+clock-to-output arcs 5% short, which must fail on the lanes' pins.
+Generated, func mode:
+
+.. list-table:: Timing view of esu_lane inside the top with the derates of its constraints against flat timing, func mode, view slack less flat slack, ps
+   :header-rows: 1
+
+   * - Pins
+     - Check
+     - SS largest, ps
+     - SS pin
+     - FF largest, ps
+     - FF pin
+   * - rst_n
+     - hold
+     - -0.7
+     - u_lane1/rst_n
+     - +0.2
+     - u_lane1/rst_n
+   * - rst_n
+     - setup
+     - +1.0
+     - u_lane0/rst_n
+     - +0.3
+     - u_lane0/rst_n
+   * - gather_req_*
+     - clock to output, early
+     - -0.4
+     - u_lane0/gather_req_node[2]
+     - -0.6
+     - u_lane0/gather_req_node[2]
+   * - gather_req_*
+     - clock to output, late
+     - +0.4
+     - u_lane1/gather_req_node[5]
+     - +1.0
+     - u_lane1/gather_req_node[5]
+   * - gather_rsp_*
+     - hold
+     - +3.4
+     - u_lane1/gather_rsp_data[183]
+     - +3.5
+     - u_lane1/gather_rsp_data[183]
+   * - gather_rsp_*
+     - setup
+     - -0.9
+     - u_lane0/gather_rsp_data[97]
+     - -1.0
+     - u_lane0/gather_rsp_data[95]
+   * - dsp_*
+     - clock to output, early
+     - +1.0
+     - u_lane0/dsp_credit
+     - +0.1
+     - u_lane2/dsp_credit
+   * - dsp_*
+     - clock to output, late
+     - -1.1
+     - u_lane3/dsp_credit
+     - +0.3
+     - u_lane1/dsp_credit
+   * - dsp_*
+     - hold
+     - -0.7
+     - u_lane1/dsp_data[56]
+     - +0.2
+     - u_lane1/dsp_data[34]
+   * - dsp_*
+     - setup
+     - +1.0
+     - u_lane0/dsp_data[3]
+     - +0.4
+     - u_lane0/dsp_data[37]
+   * - out_*
+     - clock to output, early
+     - +1.2
+     - u_lane0/out_data[17]
+     - +0.4
+     - u_lane0/out_data[19]
+   * - out_*
+     - clock to output, late
+     - +0.1
+     - u_lane2/out_data[49]
+     - +1.8
+     - u_lane0/out_data[15]
+   * - scan_*
+     - clock to output, early
+     - +1.2
+     - u_lane0/scan_out[4]
+     - +0.5
+     - u_lane2/scan_out[0]
+   * - scan_*
+     - clock to output, late
+     - -1.1
+     - u_lane1/scan_out[5]
+     - -0.0
+     - u_lane1/scan_out[5]
+   * - scan_*
+     - hold
+     - +0.4
+     - u_lane0/scan_in[2]
+     - +0.9
+     - u_lane0/scan_in[2]
+   * - scan_*
+     - setup
+     - +1.0
+     - u_lane0/scan_in[1]
+     - +0.3
+     - u_lane0/scan_in[3]
+   * - every pin
+     - worst
+     - +3.4
+     - u_lane1/gather_rsp_data[183] hold
+     - +3.5
+     - u_lane1/gather_rsp_data[183] hold
+
+.. list-table:: Timing view of esu_mem inside the top with the derates of its constraints against flat timing, func mode, view slack less flat slack, ps
+   :header-rows: 1
+
+   * - Pins
+     - Check
+     - SS largest, ps
+     - SS pin
+     - FF largest, ps
+     - FF pin
+   * - rst_n
+     - hold
+     - -1.6
+     - u_mem/rst_n
+     - -1.2
+     - u_mem/rst_n
+   * - rst_n
+     - setup
+     - +1.3
+     - u_mem/rst_n
+     - +0.9
+     - u_mem/rst_n
+   * - gather_req_*
+     - hold
+     - -0.4
+     - u_mem/gather_req_node[2]
+     - -0.6
+     - u_mem/gather_req_node[2]
+   * - gather_req_*
+     - setup
+     - +0.4
+     - u_mem/gather_req_node[16]
+     - +1.0
+     - u_mem/gather_req_node[16]
+   * - gather_rsp_*
+     - clock to output, early
+     - +3.4
+     - u_mem/gather_rsp_data[375]
+     - +3.5
+     - u_mem/gather_rsp_data[375]
+   * - gather_rsp_*
+     - clock to output, late
+     - -0.9
+     - u_mem/gather_rsp_data[97]
+     - -1.0
+     - u_mem/gather_rsp_data[95]
+   * - wr_*
+     - hold
+     - +1.2
+     - u_mem/wr_data[40]
+     - +1.3
+     - u_mem/wr_data[40]
+   * - wr_*
+     - setup
+     - +1.3
+     - u_mem/wr_node[6]
+     - +0.9
+     - u_mem/wr_node[2]
+   * - scan_*
+     - clock to output, early
+     - +1.4
+     - u_mem/scan_out[4]
+     - +0.8
+     - u_mem/scan_out[4]
+   * - scan_*
+     - clock to output, late
+     - -1.8
+     - u_mem/scan_out[2]
+     - -1.0
+     - u_mem/scan_out[0]
+   * - scan_*
+     - hold
+     - -0.6
+     - u_mem/scan_in[1]
+     - -0.6
+     - u_mem/scan_in[1]
+   * - scan_*
+     - setup
+     - +1.3
+     - u_mem/scan_in[2]
+     - +0.9
+     - u_mem/scan_in[2]
+   * - every pin
+     - worst
+     - +3.4
+     - u_mem/gather_rsp_data[375] clock to output, early
+     - +3.5
+     - u_mem/gather_rsp_data[375] clock to output, early
 
 Modes
 -----
@@ -874,169 +1102,169 @@ high. Generated:
      - clk
      - lane 0, chain 0 of the partition
      - 802
-     - 22
-     - 824
+     - 48
+     - 850
      - scan_in[k]
    * - 1
      - clk
      - lane 0, chain 1 of the partition
      - 802
-     - 8
-     - 810
+     - 18
+     - 820
      - scan_in[k]
    * - 2
      - clk
      - lane 0, chain 2 of the partition
      - 802
-     - 18
-     - 820
+     - 30
+     - 832
      - scan_in[k]
    * - 3
      - clk
      - lane 0, chain 3 of the partition
      - 802
-     - 40
-     - 842
+     - 34
+     - 836
      - scan_in[k]
    * - 4
      - clk
      - lane 0, chain 4 of the partition
      - 802
-     - 50
-     - 852
+     - 38
+     - 840
      - scan_in[k]
    * - 5
      - clk
      - lane 0, chain 5 of the partition
      - 803
-     - 34
-     - 837
+     - 62
+     - 865
      - complement of scan_in[k]
    * - 6
      - clk
      - lane 1, chain 0 of the partition
      - 802
-     - 22
-     - 824
+     - 48
+     - 850
      - scan_in[k]
    * - 7
      - clk
      - lane 1, chain 1 of the partition
      - 802
-     - 8
-     - 810
+     - 18
+     - 820
      - scan_in[k]
    * - 8
      - clk
      - lane 1, chain 2 of the partition
      - 802
-     - 18
-     - 820
+     - 30
+     - 832
      - scan_in[k]
    * - 9
      - clk
      - lane 1, chain 3 of the partition
      - 802
-     - 40
-     - 842
+     - 34
+     - 836
      - scan_in[k]
    * - 10
      - clk
      - lane 1, chain 4 of the partition
      - 802
-     - 50
-     - 852
+     - 38
+     - 840
      - scan_in[k]
    * - 11
      - clk
      - lane 1, chain 5 of the partition
      - 803
-     - 34
-     - 837
+     - 62
+     - 865
      - complement of scan_in[k]
    * - 12
      - clk
      - lane 2, chain 0 of the partition
      - 802
-     - 22
-     - 824
+     - 48
+     - 850
      - scan_in[k]
    * - 13
      - clk
      - lane 2, chain 1 of the partition
      - 802
-     - 8
-     - 810
+     - 18
+     - 820
      - scan_in[k]
    * - 14
      - clk
      - lane 2, chain 2 of the partition
      - 802
-     - 18
-     - 820
+     - 30
+     - 832
      - scan_in[k]
    * - 15
      - clk
      - lane 2, chain 3 of the partition
      - 802
-     - 40
-     - 842
+     - 34
+     - 836
      - scan_in[k]
    * - 16
      - clk
      - lane 2, chain 4 of the partition
      - 802
-     - 50
-     - 852
+     - 38
+     - 840
      - scan_in[k]
    * - 17
      - clk
      - lane 2, chain 5 of the partition
      - 803
-     - 34
-     - 837
+     - 62
+     - 865
      - complement of scan_in[k]
    * - 18
      - clk
      - lane 3, chain 0 of the partition
      - 802
-     - 22
-     - 824
+     - 48
+     - 850
      - scan_in[k]
    * - 19
      - clk
      - lane 3, chain 1 of the partition
      - 802
-     - 8
-     - 810
+     - 18
+     - 820
      - scan_in[k]
    * - 20
      - clk
      - lane 3, chain 2 of the partition
      - 802
-     - 18
-     - 820
+     - 30
+     - 832
      - scan_in[k]
    * - 21
      - clk
      - lane 3, chain 3 of the partition
      - 802
-     - 40
-     - 842
+     - 34
+     - 836
      - scan_in[k]
    * - 22
      - clk
      - lane 3, chain 4 of the partition
      - 802
-     - 50
-     - 852
+     - 38
+     - 840
      - scan_in[k]
    * - 23
      - clk
      - lane 3, chain 5 of the partition
      - 803
-     - 34
-     - 837
+     - 62
+     - 865
      - complement of scan_in[k]
    * - 24
      - clk
@@ -1049,50 +1277,50 @@ high. Generated:
      - clk
      - memory partition, chain 1 of the partition
      - 615
-     - 8
-     - 623
+     - 12
+     - 627
      - complement of scan_in[k]
    * - 26
      - clk
      - memory partition, chain 2 of the partition
      - 616
-     - 16
-     - 632
+     - 18
+     - 634
      - scan_in[k]
    * - 27
      - clk
      - memory partition, chain 3 of the partition
      - 615
-     - 18
-     - 633
+     - 28
+     - 643
      - complement of scan_in[k]
    * - 28
      - clk
      - memory partition, chain 4 of the partition
      - 616
-     - 20
-     - 636
+     - 6
+     - 622
      - scan_in[k]
    * - 29
      - clk
      - top
      - 589
-     - 66
-     - 655
+     - 60
+     - 649
      - complement of scan_in[k]
    * - 30
      - clk
      - top
      - 587
-     - 2
-     - 589
+     - 4
+     - 591
      - complement of scan_in[k]
    * - 31
      - clk
      - top
      - 587
-     - 4
-     - 591
+     - 0
+     - 587
      - complement of scan_in[k]
    * - 32
      - clk
@@ -1105,15 +1333,15 @@ high. Generated:
      - clk
      - top
      - 587
-     - 18
-     - 605
+     - 22
+     - 609
      - complement of scan_in[k]
    * - 34
      - reg_clk
      - top
      - 67
-     - 0
-     - 67
+     - 2
+     - 69
      - complement of scan_in[k]
 
 N is the chain's flop count. Inversions count the flops whose scan path leaves on QN and the
@@ -1122,18 +1350,19 @@ inverters between them, from scan_in[k] to scan_out[k].
 SRAM timing
 -----------
 
-The kit's SRAM stand-ins in the memory partition have typical timing views
-only. Every path through them is an estimate, with a 10% derate at the slow
-and fast corners, and this holds for the gather latency's read path and the
-write path from the load port. Timing through the SRAMs must be checked again
-once views of the real memories at every corner are in.
+The kit's SRAM stand-ins, in the memory partition and the replay SRAM of
+each lane, have typical timing views only. Every path through them is an
+estimate, with a 10% derate at the slow and fast corners, and this holds for
+the gather latency's read path and the write path from the load port.
+Timing through the SRAMs must be checked again once views of the real
+memories at every corner are in.
 
 State of the views
 ------------------
 
-Every level is signed off, and the views are those of release 1.1: the
-release run at commit 109d3f7 rebuilt the layouts of the recorded run at
-commit 65151b4 byte for byte (runs/release_1_1.rst), and its MANIFEST gives
+Every level is signed off, and the views are those of release 1.2. The
+release run at commit 7949ff3 rebuilt the layouts of the recorded run at
+commit b85c73a byte for byte (runs/release_1_2.rst), and its MANIFEST gives
 the checksum of every view. ``make handoff`` collects them in
 build/handoff, a folder for each level with its GDS, LEF, Liberty at SS, TT
 and FF, netlist, parasitics and the generated constraints of both modes at
