@@ -228,8 +228,8 @@ Registers
    * - 0x0
      - ID
      - read
-     - 0x45535501
-     - identification
+     - 0x45535501 in revision 1, 0x45535502 in revision 2
+     - identification. Bits 7:0 give the revision
    * - 0x1
      - OUTPUT_SCALE
      - read, write
@@ -245,12 +245,20 @@ Registers
      - STATUS
      - read, write 1 to clear
      - 0x00000010
-     - bit 0 DEGREE, bit 1 WINDOW, bit 2 FRAME (sticky errors); bit 4 IDLE
-       (read only)
+     - bit 0 DEGREE, bit 1 WINDOW, bit 2 FRAME, bit 3 OVERFILL (sticky
+       errors); bit 4 IDLE (read only). Bit 3 reads 0 in revision 1
 
 Other addresses read 0 and ignore writes. IDLE is 1 when no destination is
 held between header acceptance and result transfer and no beat waits in the
 ingress.
+
+Revision 2 of the top differs from revision 1 only in the ID value and in
+OVERFILL. OVERFILL is set when a load beat is written to a local node that
+an earlier beat has written since the last core reset or WINDOW_BASE write,
+that is by the 2,049th beat and by every later one. A beat accepted from
+the second clk cycle after the core performs a WINDOW_BASE write counts in
+the new window and an earlier one in the old. A STATUS read performed from
+the second clk cycle after the offending beat's acceptance returns the bit.
 
 Each destination takes the OUTPUT_SCALE value in force when its header is
 accepted. A write to OUTPUT_SCALE takes effect for headers accepted from the
@@ -309,7 +317,8 @@ rises, edge_ready and load_ready rise within eight clk cycles.
    * - rst_n alone
      - Destinations in flight are dropped and no result of theirs leaves.
        The load pointer, OUTPUT_SCALE, WINDOW_BASE and STATUS return to
-       their reset values. edge_ready, load_ready and result_valid are low.
+       their reset values, and in revision 2 every node counts as unwritten
+       for OVERFILL. edge_ready, load_ready and result_valid are low.
        reg_ack is low from two to three reg_clk cycles after rst_n falls
        (when the front end sees the reset through its synchronizer) until
        as long after rst_n rises. An access whose acknowledge reached the
@@ -354,6 +363,8 @@ Errors
      - a result of zeros
    * - source beat where a header is due
      - the beat is dropped and FRAME is set
+   * - load beat to a node already written in the window (revision 2)
+     - the beat is written over the node as in revision 1. OVERFILL is set
    * - header where a source beat is due
      - the header is accepted. The open destination ends with the sources
        it has, FRAME is set, and edge_ready is low in the next cycle while
@@ -387,4 +398,7 @@ Ordering where requests meet
      - a header accepted after reg_ack rises takes the new value. The order
        against a header accepted before reg_ack rises is free
    * - STATUS write and an error in one cycle
-     - the error is kept
+     - the error is kept. This holds for OVERFILL too
+   * - WINDOW_BASE write and a load beat in one cycle (revision 2)
+     - a beat accepted up to the cycle after the core performs the write
+       counts in the old window, and may set OVERFILL there
