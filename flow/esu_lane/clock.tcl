@@ -49,6 +49,7 @@ set pin_y [$pin_box yMin]
 set nearest ""
 set nearest_distance inf
 foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} continue
     set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue

@@ -74,7 +74,7 @@ proc leaf_time {pins} {
 }
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     dict lappend leaves [clock_driver [[$inst findITerm CLK] getNet]] [$inst getName]/CLK
 }
 set gates {}

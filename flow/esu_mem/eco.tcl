@@ -22,7 +22,7 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     set net [[$inst findITerm CLK] getNet]
     dict lappend leaves $net [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }

@@ -14,10 +14,18 @@ proc check_sdc_names {file} {
 }
 
 # constraints cover every endpoint
+# The spare flops' clock pins are tied low until a change uses them, so they alone may be unclocked.
 proc check_timing_setup {} {
     tee -variable log -quiet {check_setup -verbose}
     puts -nonewline $log
-    if {[string match *Warning* $log]} {
+    set spare_pins {^\s+spare_\d+_flop_\d+/CLK$}
+    set gaps {}
+    foreach block [regexp -all -inline -line {^Warning:.*(?:\n\s+\S+)*} $log] {
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.} $block]
+            && ![llength [lmap pin [lrange [split $block \n] 1 end] { if {[regexp $spare_pins $pin]} continue; set pin }]]} continue
+        lappend gaps $block
+    }
+    if {[llength $gaps]} {
         fail "check_setup finds gaps in the constraints"
     }
 }

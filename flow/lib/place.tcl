@@ -8,6 +8,7 @@ repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 detailed_placement
 improve_placement
+source flow/lib/spares.tcl
 check_placement -verbose
 
 # placed timing, setup at the slow corner and hold at the fast one

@@ -24,6 +24,11 @@ set fill_cells [concat {*}[lmap flavour {R L} {
 source flow/$level/setup.tcl
 source flow/lib/checks.tcl
 
+# spare cells, which no repair, tree or chain takes
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 proc read_physical {} {
     foreach lef $::env(LEF_FILES) { read_lef $lef }
 }
