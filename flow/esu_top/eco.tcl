@@ -16,17 +16,46 @@ global_route -start_incremental
 # scan_en is held by case analysis in both modes, so repair passes over its nets. On the routed wires
 # its tree reached the memory partition's pin and a reorder entry's flops with 365 ps of slew, over
 # the 304 ps that the partition's view allows, though the tree had a fifth of the limit in hand at
-# placement. The case is lifted for one repair of slew and load on the extracted wires.
+# placement. The case is lifted for one repair of slew and load on the extracted wires. Every other
+# net is held for that repair, whose margin is meant for the tree alone: in one build it put four
+# buffers on the net from a result register to its port and the scan chain, whose 124 ps of slew met
+# the limit, and took 190 ps from that output.
+set scan_enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
+    foreach iterm [[lindex $scan_enable_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL" && [$output getNet] ni $scan_enable_nets} { lappend scan_enable_nets [$output getNet] }
+    }
+}
+set held_nets [lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $scan_enable_nets} continue
+    $net setDoNotTouch 1
+    set net
+}]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -match_cell_footprint
+foreach net $held_nets { $net setDoNotTouch 0 }
+puts "eco: scan enable tree of [llength $scan_enable_nets] nets repaired alone"
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# the other nets to the limits themselves
+repair_design -match_cell_footprint
+
 repair_timing -setup -match_cell_footprint
-repair_hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 read_sdc -mode shift [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
-repair_hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+
+# The shift repair keeps its setup margin in shift, at 10 ns, and once put three delay cells on the
+# path from lane 0 into the egress's result_valid register. The functional constraints are read again
+# and setup repaired after it.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -setup -match_cell_footprint
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 # Only the new cells are legalized, so that the routed ones keep their wires.

@@ -30,6 +30,11 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10
 
+# Hold repair on the routed top keeps this much setup. Without it, delay cells at the egress result
+# registers' inputs, which serve the short paths from the nearer lanes, took 63 ps from the long ones
+# from lane 0.
+set eco_setup_margin 20
+
 # Hold is repaired only on the extracted route. The estimates after the tree and at the global route
 # put 2,084 hold buffers on the port paths, eight on some load bits, where extraction then found up
 # to 93 ps of hold to spare.
