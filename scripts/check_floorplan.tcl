@@ -515,6 +515,7 @@ check chains {
     foreach inst $cells {
         set master [$inst getMaster]
         if {[$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         if {[$master findMTerm SI] eq "NULL"} {
             lappend plain [$inst getName]
         } else {
@@ -550,6 +551,10 @@ check chains {
                     port { set end $object }
                     partition { set end $object }
                     flop {
+                        if {![dict exists $flops $object]} {
+                            set end "the spare flop [$object getName]"
+                            break
+                        }
                         if {[dict get $flops $object]} {
                             set end "a loop or a second chain at [$object getName]"
                             break
@@ -654,6 +659,249 @@ if {[dict exists $target partition_chains]} {
         } else {
             report PASS partitions "$joined partition chains between their top scan_in and scan_out bits"
         }
+    }
+}
+
+# spare clusters
+set spare_cells {
+    tie TIELOx1_ASAP7_75t_R
+    flop_1 SDFHx1_ASAP7_75t_R
+    flop_2 SDFHx1_ASAP7_75t_R
+    xor2_1 XOR2x1_ASAP7_75t_R
+    aoi22_1 AOI22x1_ASAP7_75t_R
+    nand2_1 NAND2x1_ASAP7_75t_R
+    nand2_2 NAND2x1_ASAP7_75t_R
+    nor2_1 NOR2x1_ASAP7_75t_R
+    nor2_2 NOR2x1_ASAP7_75t_R
+    buf_1 BUFx2_ASAP7_75t_R
+    inv_1 INVx1_ASAP7_75t_R
+    inv_2 INVx1_ASAP7_75t_R
+}
+set spare_reach 30.0
+
+# Manhattan distance from x on a row to the nearest cluster, each cluster given as {middle height}
+proc spare_distance {envelope x} {
+    set best inf
+    foreach {middle height} $envelope {
+        set best [expr {min($best, abs($x - $middle) + $height)}]
+    }
+    return $best
+}
+
+# sites k0 to k1 of a row that no span covers, as {count first}
+proc spare_gaps {spans x0 width k0 k1} {
+    set count 0
+    set first ""
+    set k $k0
+    foreach span $spans {
+        lassign $span low high
+        if {$high < $x0 + ($k + 0.5) * $width} continue
+        if {$low > $x0 + ($k + 0.5) * $width} {
+            set next [expr {min($k1 + 1, int(ceil(($low - $x0) / $width - 0.5)))}]
+            if {$first eq ""} { set first $k }
+            incr count [expr {$next - $k}]
+            set k $next
+            if {$k > $k1} break
+        }
+        set k [expr {max($k, int(floor(($high - $x0) / $width - 0.5)) + 1)}]
+        if {$k > $k1} break
+    }
+    if {$k <= $k1} {
+        if {$first eq ""} { set first $k }
+        incr count [expr {$k1 - $k + 1}]
+    }
+    list $count $first
+}
+
+check spares {
+    set wrong {}
+    set spare_count 0
+    set clusters {}
+    foreach inst $cells {
+        if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> number kind]} {
+            dict set clusters $number $kind $inst
+            incr spare_count
+        }
+    }
+    if {![dict size $clusters]} { lappend wrong "no spare cells in $def" }
+
+    # members, masters, placement and ties
+    set complete {}
+    dict for {number members} $clusters {
+        set name spare_$number
+        set whole 1
+        dict for {kind master} $spare_cells {
+            if {![dict exists $members $kind]} {
+                lappend wrong "$name lacks ${name}_$kind"
+                set whole 0
+            } elseif {[set found [[[dict get $members $kind] getMaster] getName]] ne $master} {
+                lappend wrong "${name}_$kind is $found, not $master"
+                set whole 0
+            }
+        }
+        set member_insts {}
+        dict for {kind inst} $members {
+            if {![dict exists $spare_cells $kind]} { lappend wrong "[$inst getName] is no cell of a cluster" }
+            dict set member_insts $inst 1
+        }
+        if {$whole} { lappend complete [dict values $members] }
+
+        set tie_net [$block findNet ${name}_low]
+        set tie [expr {[dict exists $members tie] ? [dict get $members tie] : "NULL"}]
+        dict for {kind inst} $members {
+            if {[$inst getPlacementStatus] ne "FIRM"} { lappend wrong "[$inst getName] [$inst getPlacementStatus], not FIXED" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm isInputSignal]} {
+                    if {$net eq "NULL" || $net ne $tie_net} {
+                        lappend wrong "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+                    }
+                } elseif {[$iterm isOutputSignal] && $inst ne $tie} {
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend wrong "$pin drives [$net getName]"
+                    }
+                }
+            }
+        }
+        if {$tie_net eq "NULL"} {
+            lappend wrong "no net ${name}_low"
+            continue
+        }
+        if {$tie ne "NULL" && [[$tie findITerm L] getNet] ne $tie_net} { lappend wrong "${name}_tie/L is not on ${name}_low" }
+        foreach iterm [$tie_net getITerms] {
+            set inst [$iterm getInst]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {$inst eq $tie && [[$iterm getMTerm] getName] eq "L"} continue
+            if {[$iterm isOutputSignal]} {
+                lappend wrong "${name}_low also driven by $pin"
+            } elseif {![dict exists $member_insts $inst]} {
+                lappend wrong "${name}_low loads $pin outside the cluster"
+            }
+        }
+        foreach bterm [$tie_net getBTerms] { lappend wrong "${name}_low reaches the port [$bterm getName]" }
+    }
+
+    # sites that take no logic
+    set narrowest [tcl::mathfunc::min {*}[lmap master [lsort -unique [dict values $spare_cells]] {
+        [[ord::get_db] findMaster $master] getWidth
+    }]]
+    set blocked {}
+    foreach inst $cells {
+        if {[$inst isPlaced] && [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            set box [$inst getBBox]
+            dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set blockages [lmap blockage [$block getBlockages] { set box [$blockage getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+
+    # Along a row, the distance to a cluster is |x - middle| + height, where the height covers the
+    # cells' rows and their spread. The worst site lies at a run's end or between two neighbours of
+    # the lower envelope, so that only those points are measured.
+    set reach [expr {$spare_reach * $dbu}]
+    set rows_by_y {}
+    foreach row [$block getRows] { dict lappend rows_by_y [[$row getBBox] yMin] $row }
+    set sites 0
+    set worst 0.0
+    set worst_at ""
+    set unreached 0
+    set first_unreached ""
+    foreach y0 [lsort -integer [dict keys $rows_by_y]] {
+        set rows [dict get $rows_by_y $y0]
+        set y1 [[[lindex $rows 0] getBBox] yMax]
+        set y [expr {($y0 + $y1) / 2.0}]
+        set shapes {}
+        foreach members $complete {
+            set low inf
+            set high -inf
+            foreach inst $members {
+                set box [$inst getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set dy [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+                set low [expr {min($low, $x - $dy)}]
+                set high [expr {max($high, $x + $dy)}]
+            }
+            lappend shapes [list [expr {($low + $high) / 2}] [expr {($high - $low) / 2}]]
+        }
+        set spans {}
+        foreach shape $shapes {
+            lassign $shape middle height
+            if {$height <= $reach} { lappend spans [list [expr {$middle - $reach + $height}] [expr {$middle + $reach - $height}]] }
+        }
+        set spans [lsort -real -index 0 $spans]
+
+        # lower envelope and its peaks
+        set kept {}
+        foreach shape [lsort -real -index 1 $shapes] {
+            lassign $shape middle height
+            if {[spare_distance [concat {*}$kept] $middle] > $height} { lappend kept $shape }
+        }
+        set kept [lsort -real -index 0 $kept]
+        set envelope [concat {*}$kept]
+        set peaks {}
+        foreach left [lrange $kept 0 end-1] right [lrange $kept 1 end] {
+            lappend peaks [expr {([lindex $left 0] + [lindex $right 0] + [lindex $right 1] - [lindex $left 1]) / 2}]
+        }
+
+        foreach row $rows {
+            set x0 [[$row getBBox] xMin]
+            set width [[$row getSite] getWidth]
+            set last [expr {[$row getSiteCount] - 1}]
+
+            # runs of free sites, without taps, blockages and runs too short for a cell
+            set taken {}
+            foreach box [expr {[dict exists $blocked $y0] ? [dict get $blocked $y0] : {}}] {
+                lappend taken [lrange $box 0 1]
+            }
+            foreach box $blockages {
+                lassign $box bx0 by0 bx1 by1
+                if {$by0 < $y1 && $y0 < $by1} { lappend taken [list $bx0 $bx1] }
+            }
+            set runs {}
+            set k 0
+            foreach span [lsort -integer -index 0 $taken] {
+                lassign $span low high
+                set start [expr {max(0, int(ceil(($low - $x0) / double($width) - 0.5)))}]
+                set end [expr {min($last, int(floor(($high - $x0) / double($width) - 0.5)))}]
+                if {$start > $end} continue
+                if {$start > $k} { lappend runs [list $k [expr {$start - 1}]] }
+                set k [expr {max($k, $end + 1)}]
+            }
+            if {$k <= $last} { lappend runs [list $k $last] }
+
+            foreach run $runs {
+                lassign $run k0 k1
+                if {($k1 - $k0 + 1) * $width < $narrowest} continue
+                incr sites [expr {$k1 - $k0 + 1}]
+                lassign [spare_gaps $spans $x0 $width $k0 $k1] count first
+                if {$count} {
+                    if {!$unreached} { set first_unreached "[$row getName] at x [um [expr {$x0 + ($first + 0.5) * $width}]] um" }
+                    incr unreached $count
+                }
+                set candidates [list $k0 $k1]
+                foreach peak $peaks {
+                    set k [expr {($peak - $x0) / $width - 0.5}]
+                    if {$k > $k0 && $k < $k1} { lappend candidates [expr {int(floor($k))}] [expr {int(ceil($k))}] }
+                }
+                foreach k $candidates {
+                    set x [expr {$x0 + ($k + 0.5) * $width}]
+                    set distance [spare_distance $envelope $x]
+                    if {$distance > $worst} {
+                        set worst $distance
+                        set worst_at "[$row getName] at x [um $x] um"
+                    }
+                }
+            }
+        }
+    }
+    if {$unreached} { lappend wrong "$unreached row sites beyond $spare_reach um, first $first_unreached" }
+
+    set worst_text [expr {$worst == inf ? "no cluster in reach" : "worst reach [um $worst] um ($worst_at)"}]
+    set figure "[dict size $clusters] clusters, [llength $complete] complete, $spare_count cells, $worst_text over $sites row sites, target $spare_reach um"
+    if {[llength $wrong]} {
+        report FAIL spares "$figure: [llength $wrong] wrong: [first $wrong]"
+    } else {
+        report PASS spares "$figure, every cell fixed and tied low in its cluster"
     }
 }
 

@@ -162,6 +162,64 @@ def reorder_synchronizer(text):
     return swapped, f"{second_stage} and {following} trade places"
 
 
+def recount(text, name, change):
+    header = re.compile(rf"^{name} (\d+) ;$", re.M).search(text)
+    return text[: header.start()] + f"{name} {int(header.group(1)) + change} ;" + text[header.end():]
+
+
+def spare_clusters(text):
+    start, end = section(text, "COMPONENTS")
+    return sorted({int(number) for number in re.findall(r"^    - spare_(\d+)_tie ", text[start:end], re.M)})
+
+
+# a spare cell moves 40 um along its row and is left to the placer
+def move_spare(text, die, dbu):
+    start, end, found = components(text)
+    match = next((match for match in found if re.fullmatch(r"spare_\d+_nand2_1", match.group(1))), None)
+    if not match:
+        sys.exit("no spare NAND2")
+    x = int(match.group(5))
+    step = round(40 * dbu)
+    x = x + step if x + step + 2 * dbu < die[2] else x - step
+    line = match.group(0)
+    moved = line[: match.start(4) - match.start()] + f"PLACED ( {x} {match.group(6)} ) {match.group(7)} ;"
+    return text[: match.start()] + moved + text[match.end():], f"{match.group(1)} moved 40 um to x {x / dbu:.3f} um and left PLACED"
+
+
+# a spare cell and its pins are removed from its cluster
+def remove_spare(text, cell):
+    line = re.compile(rf"^    - {cell} .*\n", re.M).search(text)
+    if not line:
+        sys.exit(f"no spare cell {cell}")
+    text = recount(text[: line.start()] + text[line.end():], "COMPONENTS", -1)
+    start, end = section(text, "NETS")
+    nets = re.sub(rf" \( {cell} \S+ \)", "", text[start:end])
+    return text[:start] + nets + text[end:], f"{cell} removed"
+
+
+# a whole cluster, its cells and its tie net, is removed
+def remove_cluster(text, number):
+    cells = re.compile(rf"^    - spare_{number}_\S+ \S+ \+ .*\n", re.M)
+    count = len(cells.findall(text))
+    text = recount(cells.sub("", text), "COMPONENTS", -count)
+    start, end = section(text, "NETS")
+    nets, removed = re.compile(rf"^    - spare_{number}_low .*?;\n", re.M | re.S).subn("", text[start:end])
+    nets = re.sub(rf" \( spare_{number}_\S+ \S+ \)", "", nets)
+    return recount(text[:start] + nets + text[end:], "NETS", -removed), f"cluster spare_{number} removed, {count} cells"
+
+
+# an input of one cluster is tied by the next cluster's tie cell
+def cross_tie(text, number, other):
+    start, end = section(text, "NETS")
+    nets = text[start:end]
+    pin = f" ( spare_{number}_inv_1 A )"
+    if pin not in nets:
+        sys.exit(f"no pin spare_{number}_inv_1 A")
+    nets = nets.replace(pin, "", 1)
+    nets = replace_once(nets, f"( spare_{other}_tie L )", f"( spare_{other}_tie L ){pin}", f"tie of spare_{other}")
+    return text[:start] + nets + text[end:], f"spare_{number}_inv_1/A moved to spare_{other}_low"
+
+
 def write_case(root, name, item, note, files):
     folder = root / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -230,6 +288,19 @@ def main():
         raised = guides[: first.start()] + f"{first.group(1)} M{int(layer.group(1)) + 1}" + guides[first.end():]
         write_case(root, "guide_layer", "layers", f"one guide on M{int(layer.group(1)) + 1}",
                    {"place.def": place, "floorplan.def": floorplan, "setup.tcl": arguments.setup, "groute.guide": raised})
+
+    clusters = spare_clusters(text)
+    if len(clusters) < 2:
+        print(f"fewer than two spare clusters in {place}, no spare cases")
+    else:
+        first, second = clusters[:2]
+        for name, change in (("spare_moved", lambda: move_spare(text, die, dbu)),
+                             ("spare_missing", lambda: remove_spare(text, f"spare_{first}_nor2_2")),
+                             ("spare_cluster_removed", lambda: remove_cluster(text, first)),
+                             ("spare_crossed_tie", lambda: cross_tie(text, second, first))):
+            changed, note = change()
+            write_case(root, name, "spares", note, {"place.def": changed, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
+        write_case(root, "no_spares", "spares", "layout from before placement", {"place.def": unstitched, "floorplan.def": floorplan, "setup.tcl": arguments.setup})
 
     if arguments.level != "esu_top":
         crowded, note = double_instances(floorplan.read_text())
