@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 help:
 	@echo "make ci          checks run on every landing"

@@ -65,8 +65,10 @@ inputs_sum = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; cmp -s 
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
 STAGE_SETUP = $(FLOW_LIB) flow/%/setup.tcl constraints/%.func.sdc constraints/%.shift.sdc
+# A level may take another level's constraints, as a revision of it does.
+level_sdc = constraints/$(or $($(1)_CONSTRAINTS),$(1)).$(2).sdc
 stage = @mkdir -p build/$(1)/logs; \
-    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc CORNER=$(3) PNR_HOOK=$($(1)_PNR_HOOK) $(4) $($(1)_ENV) \
+    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(call level_sdc,$(1),func) CORNER=$(3) PNR_HOOK=$($(1)_PNR_HOOK) $(4) $($(1)_ENV) \
     $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log 2>&1 || { tail -30 build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log; exit 1; }
 stage_log = $(or $(3),$(1)$(if $(2),_$(2)))
 
@@ -78,7 +80,7 @@ build/%/gplace.sum: build/%/scan.odb flow/lib/gplace.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 build/%/stitch.sum: build/%/gplace.odb flow/lib/stitch.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl $(STAGE_SETUP) FORCE
+build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl flow/lib/spares.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 build/%/groute.sum: build/%/place.odb flow/lib/groute.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
@@ -159,6 +161,36 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb \
     build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/route.spef \
     $(foreach stage,synth floorplan scan gplace stitch place groute cts route eco final route_extract final_extract gds abstract equiv,build/%/$(stage).sum)
+
+# revision 2 of the top
+# A metal-only change on the routed database of revision 1, in its spare cells. Its reference for
+# equivalence is the synthesis of the patched RTL, which the layout does not use.
+ECO_DIR := build/esu_top_eco
+ECO_SRC := $(ECO_DIR)/src
+esu_top_eco_TOP := esu_top
+esu_top_eco_CONSTRAINTS := esu_top
+esu_top_eco_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(esu_top_RTL))
+esu_top_eco_CLOCKS := $(esu_top_CLOCKS)
+esu_top_eco_PNR_HOOK = $(esu_top_PNR_HOOK)
+esu_top_eco_SYNTH_ENV = $(esu_top_SYNTH_ENV)
+esu_top_eco_ENV = $(esu_top_ENV)
+esu_top_eco_GDS_FILES = $(esu_top_GDS_FILES)
+ECO_SETUP := $(FLOW_LIB) flow/esu_top/setup.tcl flow/esu_top_eco/setup.tcl constraints/esu_top.func.sdc constraints/esu_top.shift.sdc
+
+$(ECO_SRC)/rtl/%.sv: $(ECO_DIR)/src.stamp ;
+build/esu_top_eco/synth.sum: $(esu_top_eco_RTL) constraints/esu_top.func.sdc flow/flow.mk $(call partition_views,.lef) \
+    $(call partition_views,_slow.lib)
+build/esu_top_eco/eco.sum: build/esu_top/final.odb eco/esu_top_r2.tcl flow/lib/spare_eco.tcl $(ECO_SETUP) FORCE
+	$(inputs_sum)
+build/esu_top_eco/final.sum: build/esu_top_eco/eco.odb flow/lib/final.tcl $(ECO_SETUP) FORCE
+	$(inputs_sum)
+build/esu_top_eco/eco.odb: build/esu_top_eco/eco.sum
+	$(call stage,esu_top_eco,spare_eco)
+build/esu_top_eco/gds.sum: $(esu_top_GDS_FILES)
+esu_top_eco-synth: build/esu_top_eco/synth.v
+esu_top_eco-final: build/esu_top_eco/final.gds build/esu_top_eco/final.spef
+esu_top_eco-equiv: build/esu_top_eco/equiv.pass
+.PHONY: esu_top_eco-synth esu_top_eco-final esu_top_eco-equiv
 
 # pictures, cut to 32 colours to keep them small
 doc/images/%_place.png: build/%/place.odb flow/lib/image.tcl

@@ -1,0 +1,119 @@
+include = "signoff/esu_top.limits.toml"
+name = "esu_top_eco"
+design = "designs/esu_top_eco.json"
+
+# partition views from each level's build, as for revision 1
+[vars]
+views = "build"
+
+[files]
+synth = "build/esu_top_eco/synth.v"
+def = "build/esu_top_eco/final.def"
+gds = "build/esu_top_eco/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# hardened partitions
+[[macro]]
+name = "esu_lane"
+lef = "$views/esu_lane/esu_lane.lef"
+gds = "$views/esu_lane/final.gds"
+lib = { slow = "$views/esu_lane/esu_lane_slow.lib", typical = "$views/esu_lane/esu_lane_typical.lib", fast = "$views/esu_lane/esu_lane_fast.lib" }
+
+[[macro]]
+name = "esu_mem"
+lef = "$views/esu_mem/esu_mem.lef"
+gds = "$views/esu_mem/final.gds"
+lib = { slow = "$views/esu_mem/esu_mem_slow.lib", typical = "$views/esu_mem/esu_mem_typical.lib", fast = "$views/esu_mem/esu_mem_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/esu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/esu_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# clock-domain crossings, as the specification's table lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request_level"]
+to = ["u_regs.u_request_sync.stage1"]
+reason = "request level from reg_clk into a two-flop synchronizer on clk, bounded to one clk period"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.held_write", "u_reg_front.held_address", "u_reg_front.held_write_data"]
+reason = "write flag, address and data are loaded with the request and held until the acknowledge returns; the core reads them only after the request level leaves its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+to = ["u_reg_front.u_ack_sync.stage1"]
+reason = "acknowledge level from clk into a two-flop synchronizer on reg_clk, bounded to one clk period"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+reason = "read data is loaded at the edge that raises the acknowledge and held while it stands; the front end takes it only after the acknowledge leaves its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous pin, synchronized on clk for the core and on reg_clk for the front end's view of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "asynchronous pin, synchronized on reg_clk for the register front end"
+
+# inputs that the design never reads, as the interface specification has it (Edge stream, Registers)
+[[allow]]
+what = "unread_input"
+names = ["edge_data[80]", "edge_data[81]", "edge_data[82]", "edge_data[83]", "edge_data[84]", "edge_data[85]"]
+reason = "bits [85:80] of a header beat are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the registers hold 16 bits, and write data bits 31:16 are ignored"
+
+# A metal-only change on revision 1's routed top: every cell, fill included, stays where it was, and
+# only signal metal and vias may change. The router may move wires of untouched nets too.
+[frozen]
+start = "build/esu_top/final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+
+# the change's own goals
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
