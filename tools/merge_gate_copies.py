@@ -234,6 +234,9 @@ def main():
                 values[net] = evaluate(cell["pins"][driver[2]]["function"], pins, mask)
         return values[first] == values[second], len(inputs)
 
+    def pin_kinds(cell):
+        return sorted((pin, info.get("direction"), info.get("function")) for pin, info in cell["pins"].items())
+
     def source_of(name):
         found = COPY.match(name.lstrip("\\"))
         return found and ("\\" if name.startswith("\\") else "") + found.group(1)
@@ -249,8 +252,10 @@ def main():
             fail(f"{name} has no source gate {source_name}")
         if source_of(source_name) in instances:
             fail(f"{name} is a copy of the copy {source_name}")
-        if source["cell"] != copy["cell"]:
-            fail(f"{name} is a {copy['cell']}, its source {source_name} a {source['cell']}")
+        # Repair after the tree may size a copy apart from its source: the two must then have the same
+        # pins with the same directions and functions, and differ only in drive.
+        if source["cell"] != copy["cell"] and pin_kinds(cells[source["cell"]]) != pin_kinds(cells[copy["cell"]]):
+            fail(f"{name} is a {copy['cell']}, its source {source_name} a {source['cell']}, with other pins")
         cell = cells[copy["cell"]]
         inputs = sorted(pin for pin, info in cell["pins"].items() if info["direction"] == "input")
         output = next(pin for pin, info in cell["pins"].items() if info["direction"] == "output")

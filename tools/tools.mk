@@ -13,7 +13,7 @@ build/%/synth.sum: tools/synth.tcl FORCE
 	$(inputs_sum)
 build/%/synth.v: build/%/synth.sum
 	@mkdir -p $(@D)/logs
-	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=constraints/$*.func.sdc $($*_SYNTH_ENV) \
+	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=$(call level_sdc,$*,func) $($*_SYNTH_ENV) \
 	    $(SYNTH) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/logs/synth.log
 
@@ -26,6 +26,14 @@ build/esu_top/equiv.sum: build/esu_lane/esu_lane_slow.lib build/esu_mem/esu_mem_
 build/%/equiv.pass: build/%/equiv.sum
 	@rm -f $@
 	$($*_ENV) tools/eqcheck.sh $($*_TOP) build/$* "$($*_RTL)" build/$*/place.v "$($*_CLOCKS)"
+	@touch $@
+# Revision 2 of the top is proved on its final netlist, which holds the change, against its patched RTL.
+build/esu_top_eco/equiv.sum: build/esu_top_eco/final.v build/esu_top_eco/synth.v tools/eqcheck.sh \
+    tools/merge_gate_copies.py build/esu_lane/esu_lane_slow.lib build/esu_mem/esu_mem_slow.lib FORCE
+	$(inputs_sum)
+build/esu_top_eco/equiv.pass: build/esu_top_eco/equiv.sum
+	@rm -f $@
+	$(esu_top_eco_ENV) tools/eqcheck.sh esu_top build/esu_top_eco "$(esu_top_eco_RTL)" build/esu_top_eco/final.v "$(esu_top_eco_CLOCKS)"
 	@touch $@
 equiv: esu_lane-equiv esu_mem-equiv esu_top-equiv
 .PHONY: equiv
