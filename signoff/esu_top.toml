@@ -52,6 +52,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
+# the source window across rst_n alone (design review G6)
+[[extra_bench]]
+top = "esu_window_reset_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "model/esu_ref_pkg.sv", "tb/esu_window_reset_tb.sv"]
+plusargs = ["+test=retain +seed=1", "+test=retain_busy +seed=2", "+test=stream +seed=1", "+test=stream +seed=2", "+test=stream_drop +seed=3"]
+
 # clock-domain crossings, as the specification's table lists them
 [[crossing]]
 scheme = "synchroniser"
