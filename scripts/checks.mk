@@ -61,6 +61,12 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(FLAT_TIMING_DIR)
 	@status=0; for mode in func shift; do ($(call flat_timing,$$mode,$(FLAT_TIMING_DIR))) || status=1; done; exit $$status
 
+# revision 2 of the top with the same partitions
+FLAT_TIMING_ECO_INPUTS := $(foreach level,esu_lane esu_mem esu_top_eco,build/$(level)/final.v build/$(level)/final.spef)
+flat-timing-eco: $(FLAT_TIMING_ECO_INPUTS)
+	@mkdir -p $(FLAT_TIMING_DIR)/eco
+	@status=0; for mode in func shift; do ($(call flat_timing,$$mode,$(FLAT_TIMING_DIR)/eco,TOP_BUILD=build/esu_top_eco)) || status=1; done; exit $$status
+
 # A clock 100 ps faster than the specification's must fail.
 flat-timing-selftest: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(FLAT_TIMING_DIR)/tight
@@ -78,6 +84,10 @@ scan_sim = SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/scan_shift_sim $(1) $(2) build/
 scan-sim:
 	$(call scan_sim,$(SCAN_SIM_DIR)/final,build/esu_top/final.v)
 
+# revision 2, whose two new registers joined chains 31 and 33 behind the registers they follow
+scan-sim-eco:
+	$(call scan_sim,$(SCAN_SIM_DIR)/eco,build/esu_top_eco/final.v)
+
 # One clock gate of the top with its test enable tied low must break the chains through its registers.
 scan-sim-selftest:
 	@mkdir -p $(SCAN_SIM_DIR)/gate_off
@@ -88,7 +98,7 @@ scan-sim-selftest:
 	@grep -q "^SCAN_SIM FAIL: [0-9]* of 35 chains" $(SCAN_SIM_DIR)/gate_off.log || { tail -5 $(SCAN_SIM_DIR)/gate_off.log; echo "MISSED: no verdict on the chains"; exit 1; }
 	@echo "caught: $$(grep -m1 '^SCAN_SIM FAIL' $(SCAN_SIM_DIR)/gate_off.log)"
 
-.PHONY: flat-timing flat-timing-selftest scan-sim scan-sim-selftest
+.PHONY: flat-timing flat-timing-eco flat-timing-selftest scan-sim scan-sim-eco scan-sim-selftest
 
 # pin, supply, clock and scan figures of the top for the integration notes, read from a finished build
 # The views are only read, so a missing one fails the script instead of starting a layout run.

@@ -5,10 +5,13 @@ set mode [need MODE]
 set views [need VIEWS]
 set reports [need REPORTS]
 set sdc [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/esu_top.$mode.sdc"}]
+# the top's own build, revision 2's where it is named
+set top_build [expr {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne "" ? $::env(TOP_BUILD) : "$views/esu_top"}]
+set builds [list esu_top $top_build esu_lane $views/esu_lane esu_mem $views/esu_mem]
 set partitions {u_lane0 esu_lane u_lane1 esu_lane u_lane2 esu_lane u_lane3 esu_lane u_mem esu_mem}
 file mkdir $reports
 
-foreach file [concat $sdc {*}[lmap level {esu_top esu_lane esu_mem} { list $views/$level/final.v $views/$level/final.spef }]] {
+foreach file [concat $sdc {*}[lmap {level build} $builds { list $build/final.v $build/final.spef }]] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
 
@@ -18,13 +21,13 @@ foreach lib [concat [need SLOW_LIB_FILES] [need MACRO_LIB_FILES]] { read_or_fail
 foreach lib [concat [need FAST_LIB_FILES] [need MACRO_LIB_FILES]] { read_or_fail "fast Liberty $lib" read_liberty -corner fast $lib }
 
 # netlists, the partitions first
-foreach level {esu_lane esu_mem esu_top} { read_or_fail "netlist of $level" read_verilog $views/$level/final.v }
+foreach level {esu_lane esu_mem esu_top} { read_or_fail "netlist of $level" read_verilog [dict get $builds $level]/final.v }
 read_or_fail "link" link_design esu_top
 
 # Fill, decap and tap cells have no Liberty and stay empty boxes; any other such cell would drop its arcs.
 set masters {}
 foreach level {esu_lane esu_mem esu_top} {
-    set handle [open $views/$level/final.v]
+    set handle [open [dict get $builds $level]/final.v]
     foreach {line master} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_[RL]|fake\w+)\s+\S+\s*\(} [read $handle]] {
         dict set masters $master 1
     }
@@ -41,7 +44,7 @@ foreach {instance level} $partitions {
 
 # parasitics, each partition's under its instances
 foreach corner {slow fast} {
-    read_or_fail "top parasitics" read_spef -corner $corner $views/esu_top/final.spef
+    read_or_fail "top parasitics" read_spef -corner $corner $top_build/final.spef
     foreach {instance level} $partitions {
         read_or_fail "parasitics of $instance" read_spef -corner $corner -path $instance $views/$level/final.spef
     }
