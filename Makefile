@@ -23,7 +23,9 @@ help:
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 signoff_out = build/signoff/$(1)-$(2)
 
-function: $(addprefix function-,$(LEVELS_ALL))
+# Revision 2 of the top is checked on its patched copy of the sources.
+function: $(addprefix function-,$(LEVELS_ALL) esu_top_eco)
+function-esu_top_eco: eco-sources
 function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(call signoff_out,$*,function)
 
@@ -31,7 +33,8 @@ function-%:
 EARLY_esu_mem := build/esu_mem/place.def
 EARLY_esu_lane := build/esu_lane/place.def
 EARLY_esu_top := build/esu_top/place.def
-early: $(addprefix early-,$(LEVELS_ALL))
+EARLY_esu_top_eco := build/esu_top_eco/synth.v
+early: $(addprefix early-,$(LEVELS_ALL) esu_top_eco)
 .SECONDEXPANSION:
 early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(call signoff_out,$*,early)
@@ -65,14 +68,17 @@ vt-share-selftest:
 # every level from RTL to GDS, then sign-off and the own checks
 # The partitions are signed off while the top is built. The top's whole run takes most of the memory
 # and runs alone. Every step runs, and any failure fails the target at the end.
-OWN_CHECKS := equiv flat-timing scan-sim reset-sim floorplan-check vt-share
+# Revision 2 of the top is built on revision 1's routed top and signed off after it.
+OWN_CHECKS := equiv esu_top_eco-equiv flat-timing flat-timing-eco scan-sim scan-sim-eco reset-sim reset-sim-eco floorplan-check vt-share
 SIGNOFF_FLAGS :=
 signoff:
 	$(MAKE) -j2 esu_mem-final esu_lane-final
 	$(MAKE) esu_mem-abstract esu_lane-abstract
 	@status=0; \
 	$(MAKE) -k -j3 signoff-esu_lane signoff-esu_mem esu_top-final || status=1; \
+	$(MAKE) esu_top_eco-final || status=1; \
 	$(MAKE) signoff-esu_top || status=1; \
+	$(MAKE) signoff-esu_top_eco || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \

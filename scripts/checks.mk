@@ -29,6 +29,10 @@ floorplan-selftest-fixture:
 reset-sim:
 	SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/reset_sim $(CHECKS_DIR)/reset_sim/rtl
 
+# revision 2, on its patched RTL
+reset-sim-eco:
+	SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/reset_sim $(CHECKS_DIR)/reset_sim/eco eco/esu_top_r2_rtl.patch
+
 # Each patch removes one reset, and the bench itself must report the failure.
 RESET_CASES := $(wildcard tests/cases/reset_*.patch)
 reset-sim-selftest:
@@ -46,7 +50,7 @@ reset-sim-selftest:
 checks: floorplan-check reset-sim
 checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest
 
-.PHONY: floorplan-check floorplan-selftest floorplan-selftest-fixture reset-sim reset-sim-selftest checks checks-selftest \
+.PHONY: reset-sim-eco floorplan-check floorplan-selftest floorplan-selftest-fixture reset-sim reset-sim-selftest checks checks-selftest \
     $(addprefix floorplan-check-,$(CHECK_LEVELS)) $(addprefix floorplan-selftest-,$(CHECK_LEVELS))
 
 # flat timing of the top on every level's final netlist and parasitics, one session a mode

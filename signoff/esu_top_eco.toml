@@ -94,12 +94,13 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the registers hold 16 bits, and write data bits 31:16 are ignored"
 
-# A metal-only change on revision 1's routed top: every cell, fill included, stays where it was, and
-# only signal metal and vias may change. The router may move wires of untouched nets too.
+# A metal-only change on revision 1's routed top: every cell, fill included, stays where it was. The
+# change may use the signal layers M1 to M7 and the vias V1 to V6, where the router may also move
+# wires of untouched nets, and leaves the supply layers M8 and M9 and their vias as they were.
 [frozen]
 start = "build/esu_top/final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # the change's own goals
 [[goal]]
