@@ -11,7 +11,9 @@ signed-off design and its run records, and C4 to C7 in a reading of release
 1.0 as the block that chip integration receives. Findings G1 to G6 come from
 a review of the SRAM clock gates of release 1.2 by a
 reviewer who had no part in them and worked from the requirements, the
-specification and the interface alone.
+specification and the interface alone. Findings H1 to H3 come from a review
+of the spare cells and of revision 2 of the top, held in the same way before
+the patches of revision 2 were written.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
 by section. The state column gives the result of the named test or run as
@@ -364,11 +366,54 @@ the layout runs are recorded in runs/.
        so a bench written from it cannot check gathers that follow a reset
        without a reload.
      - low
-     - The interface gives the window's contents after rst_n (Errors,
-       resets and mode changes).
-     - None. Whether the locked top bench gathers after a reset without a
-       reload was not read.
-     - open
+     - The interface gives the window's contents after rst_n (Resets).
+     - A bench of its own beside the top's, esu_window_reset_tb, in the
+       top's configuration as an extra bench. It loads the window, applies
+       rst_n alone at its minimum length on an idle unit, during gathers and
+       during a load stream, and then gathers every node again without a
+       reload, each result checked against the reference model. Copies that
+       lose the window in reset or keep the load pointer fail it.
+     - passes, five runs
+   * - H1
+     - The plan took the new registers' clock from the nearest leaf of the
+       tree. In the routed top of release 1.2 the nearest leaf to the load
+       pointer is a branch of the load data's clock gate, which opens only
+       on an accepted beat, and the nearest to the register block is a
+       reg_clk leaf. On the gated leaf WINDOW_FULL would miss the clear of an
+       idle WINDOW_BASE write and a reset, so the first beat of the next
+       window would set OVERFILL, and on reg_clk OVERFILL would cross clocks
+       unsynchronized.
+     - high
+     - Each new register takes the leaf of a register of its own always
+       block: WINDOW_FULL that of wr_valid, which no gate stops, and
+       OVERFILL that of the other STATUS errors (specification, Revision 2).
+     - Equivalence of revision 2's final netlist with its patched RTL, which
+       compares each register's clock and edge, and the bench's overfill run:
+       an idle WINDOW_BASE write after a full window, a reset with no traffic
+       and a 2,049th beat several idle cycles after the 2,048th.
+     - passes
+   * - H2
+     - The plan did not say whether WINDOW_FULL's clear or its set wins. A
+       WINDOW_BASE write performed in cycle P clears the pointer in P + 2,
+       in which beat 2,048 of the old window is written to node 2,047. If the
+       set wins, WINDOW_FULL stays set, and the first beat of the new window
+       sets OVERFILL.
+     - medium
+     - The clear and the reset win over the set, as the pointer's clear wins
+       over its step (specification, Revision 2).
+     - The overfill run places the write at several offsets around beat
+       2,048 with back-to-back beats. A copy with the set winning fails it.
+     - passes
+   * - H3
+     - With its new registers outside every scan chain, revision 2 would no
+       longer be full scan, and their faults could not be tested.
+     - medium
+     - The ECO joins each new register to a chain of its clock leaf in metal
+       (specification, Revision 2).
+     - The scan shift simulation of revision 2 (make scan-sim-eco) through
+       all 35 chains, two flops longer than revision 1's, and hold in shift
+       in revision 2's sign-off.
+     - passes
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the
@@ -379,3 +424,11 @@ agree with the figures in the specification (Rate and latency budgets,
 Floorplan). The top bench measures 1.629 edges a cycle on the rate workload.
 The slack of the crossbar paths is measured at placement and global route
 only, with ideal clocks.
+
+The review of revision 2 also worked the following through and found them
+sound: the count of written nodes at every offset of a WINDOW_BASE write
+around beat 2,048 once the clear wins, the STATUS read two cycles after the
+offending beat, a write of 1 to bit 3 in the cycle of an error, reg_rst_n
+alone, the number of spare gates within reach of the west column, the reach
+rule in the channels and beside the SRAMs, and spare flops with a tied clock
+in the timing checks.
