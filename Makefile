@@ -91,22 +91,26 @@ signoff-%:
 # The abstracts are made in a second make, which finds the final databases and takes its views from them.
 # A missing or empty view stops the target, and MANIFEST lists every file with its size and checksum.
 # The constraints are generated from each level's final layout, one file a mode and corner, and each
-# must match the flow's own in slack and read on its own in the open timer.
+# must match the flow's own in slack and read on its own in the open timer. Revision 2 of the top
+# ships its layout, netlist, parasitics and constraints beside revision 1's views.
 HANDOFF := build/handoff
 handoff_views = final.gds final.v final.spef $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib
 handoff:
 	$(MAKE) -j2 esu_mem-final esu_lane-final
 	$(MAKE) esu_mem-abstract esu_lane-abstract
 	$(MAKE) esu_top-final $(foreach level,$(LEVELS_ALL),build/$(level)/final.spef)
+	$(MAKE) esu_top_eco-final
 	$(MAKE) esu_top-abstract
 	$(MAKE) handoff-collect
 
 handoff-collect:
 	$(MAKE) handoff-sdc
 	rm -rf $(HANDOFF)
-	@for level in $(LEVELS_ALL); do \
+	@for level in $(LEVELS_ALL) esu_top_eco; do \
 	    mkdir -p $(HANDOFF)/$$level; \
-	    for view in $(call handoff_views,$${level}) $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$${level}.$(mode).$(corner).sdc)); do \
+	    views="$(call handoff_views,$${level})"; \
+	    [ $$level != esu_top_eco ] || views="final.gds final.v final.spef"; \
+	    for view in $$views $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$${level}.$(mode).$(corner).sdc)); do \
 	        file=$$( [[ $$view == *.sdc ]] && echo $(HANDOFF_SDC_DIR)/$$view || echo $(HANDOFF_VIEWS)/$$level/$$view ); \
 	        [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	        cp $$file $(HANDOFF)/$$level/; \

@@ -122,7 +122,7 @@ HANDOFF_VIEWS := build
 HANDOFF_SDC_DIR := $(CHECKS_DIR)/handoff_sdc
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC_RUN := $(PNR_RUN)
-HANDOFF_SDC_STEMS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_SDC_STEMS := $(foreach level,$(CHECK_LEVELS) esu_top_eco,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 stem_part = $(word $(1),$(subst ., ,$(2)))
 port_slacks = SHAPE=$(1) LEVEL=$(2) CORNER=$(3) SDC=$(4) VIEWS=$(HANDOFF_VIEWS) OUTPUT=$(5) $(6) $(HANDOFF_SDC_RUN) scripts/port_slacks.tcl \
     > $(5).log 2>&1 || { grep -h "FAIL" $(5).log || tail -5 $(5).log; exit 1; }
@@ -136,7 +136,7 @@ handoff-sdc:
 $(HANDOFF_SDC_DIR)/%.proof:
 	@LEVEL=$(call stem_part,1,$*) MODE=$(call stem_part,2,$*) CORNER=$(call stem_part,3,$*) VIEWS=$(HANDOFF_VIEWS) OUTPUT=$(@D)/$*.sdc \
 	    $(HANDOFF_SDC_RUN) scripts/handoff_sdc.tcl > $(@D)/$*.log 2>&1 || { grep -h "FAIL" $(@D)/$*.log || tail -5 $(@D)/$*.log; exit 1; }
-	@$(call port_slacks,level,$(call stem_part,1,$*),$(call stem_part,3,$*),constraints/$(call stem_part,1,$*).$(call stem_part,2,$*).sdc,$(@D)/$*.flow.slacks)
+	@$(call port_slacks,level,$(call stem_part,1,$*),$(call stem_part,3,$*),$(call level_sdc,$(call stem_part,1,$*),$(call stem_part,2,$*)),$(@D)/$*.flow.slacks)
 	@$(call port_slacks,level,$(call stem_part,1,$*),$(call stem_part,3,$*),$(@D)/$*.sdc,$(@D)/$*.sdc.slacks)
 	@python3 scripts/compare_slacks.py equal $(@D)/$*.flow.slacks $(@D)/$*.sdc.slacks --label "HANDOFF_SDC $*" > $@.new; \
 	    status=$$?; cat $@.new; [ $$status = 0 ] && mv $@.new $@
@@ -146,7 +146,7 @@ HANDOFF_CHECK_DIR = $(HANDOFF)
 handoff_sdc_check = LEVEL=$(1) CORNER=$(2) HANDOFF=$(HANDOFF_CHECK_DIR) SDC=$(3) sta -no_init -exit scripts/handoff_sdc_check.tcl > $(4) 2>&1
 handoff-sdc-check:
 	@mkdir -p $(CHECKS_DIR)/handoff_sdc_check
-	@status=0; for level in $(CHECK_LEVELS); do for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	@status=0; for level in $(CHECK_LEVELS) esu_top_eco; do for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
 	    sdc=$(HANDOFF_CHECK_DIR)/$$level/$$level.$$mode.$$corner.sdc; log=$(CHECKS_DIR)/handoff_sdc_check/$$level.$$mode.$$corner.log; \
 	    $(call handoff_sdc_check,$$level,$$corner,$$sdc,$$log) || status=1; grep -h "^HANDOFF_SDC_CHECK" $$log || { tail -3 $$log; status=1; }; \
 	done; done; done; exit $$status

@@ -9,6 +9,8 @@ proc need {name} {
 }
 
 set level [need LEVEL]
+# revision 2 of the top is the top in a build of its own
+set design [expr {$level eq "esu_top_eco" ? "esu_top" : $level}]
 set corner [need CORNER]
 set handoff [need HANDOFF]
 set sdc [need SDC]
@@ -46,7 +48,7 @@ foreach line $lines {
 
 # a fresh session with only the hand-off views
 set libs [concat [need [string toupper $corner]_LIB_FILES] [need MACRO_LIB_FILES]]
-if {$level eq "esu_top"} {
+if {$design eq "esu_top"} {
     foreach partition {esu_lane esu_mem} { lappend libs $handoff/$partition/${partition}_$corner.lib }
 }
 lappend libs $handoff/$level/final.v
@@ -57,7 +59,7 @@ foreach lib [lrange $libs 0 end-1] {
     if {[catch {read_liberty $lib} message]} { fail "Liberty $lib: $message" }
 }
 if {[catch {read_verilog $handoff/$level/final.v} message]} { fail "netlist: $message" }
-if {[catch {link_design $level} message]} { fail "link: $message" }
+if {[catch {link_design $design} message]} { fail "link: $message" }
 
 set status [with_output_to_variable log [list catch [list read_sdc $sdc] ::message]]
 puts -nonewline $log

@@ -6,6 +6,8 @@ source scripts/common.tcl
 # view: one instance of the level's timing view in a netlist of its own
 set shape [need SHAPE]
 set level [need LEVEL]
+# revision 2 of the top is the top in a build of its own
+set design [expr {$level eq "esu_top_eco" ? "esu_top" : $level}]
 set corner [need CORNER]
 set views [need VIEWS]
 set sdc [need SDC]
@@ -28,7 +30,7 @@ foreach file $files {
 }
 
 set libs [concat [need [string toupper $corner]_LIB_FILES] [need MACRO_LIB_FILES]]
-if {$shape eq "level" && $level eq "esu_top"} {
+if {$shape eq "level" && $design eq "esu_top"} {
     set partition_views [expr {[info exists ::env(PARTITION_VIEW_DIR)] ? $::env(PARTITION_VIEW_DIR) : ""}]
     foreach name {esu_lane esu_mem} {
         lappend libs [expr {$partition_views ne "" ? "$partition_views/${name}_$corner.lib" : "$views/$name/${name}_$corner.lib"}]
@@ -40,7 +42,7 @@ foreach lib $libs { read_or_fail "Liberty $lib" read_liberty $lib }
 switch $shape {
     level {
         read_or_fail "netlist" read_verilog $views/$level/final.v
-        read_or_fail "link" link_design $level
+        read_or_fail "link" link_design $design
         read_or_fail "parasitics" read_spef $views/$level/final.spef
     }
     flat {
