@@ -1347,6 +1347,53 @@ high. Generated:
 N is the chain's flop count. Inversions count the flops whose scan path leaves on QN and the
 inverters between them, from scan_in[k] to scan_out[k].
 
+Spare cells
+-----------
+
+Every level carries clusters of spare cells for a late change in metal
+only, laid out as the specification gives (Cambrai-ESU specification, Spare
+cells). A cluster N holds spare_N_nand2_1 and _2 (NAND2x1), spare_N_nor2_1
+and _2 (NOR2x1), spare_N_inv_1 and _2 (INVx1), spare_N_aoi22_1 (AOI22x1),
+spare_N_xor2_1 (XOR2x1), spare_N_buf_1 (BUFx2), spare_N_flop_1 and _2
+(SDFHx1, the registers' own cell) and spare_N_tie (TIELOx1), all RVT. Every
+input of the cluster is on the net spare_N_low from its own tie cell, and
+every output is open, so a spare is free while all its inputs are on that
+net. The cells are fixed, and every row site that can hold logic lies within
+30 um of every cell of one cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Used by revision 2
+   * - esu_lane, in each instance
+     - 11
+     - 132
+     - none
+   * - esu_mem
+     - 56
+     - 672
+     - none
+   * - esu_top
+     - 34
+     - 408
+     - 41
+
+A change is written as a list of cells of these kinds with their nets, as
+eco/esu_top_r2.tcl is for revision 2. A net of the routed layout is named by
+the pin of a register or clock gate on it, whose names are kept from the
+RTL. flow/lib/spare_eco.tcl maps each cell onto the free spare of its kind
+nearest its pins. A new register takes the clock leaf and scan enable of a
+register that the list names, which must be on an ungated leaf of the right
+clock where the RTL's register is, and joins a scan chain of that leaf. Only
+the nets whose pins change are routed again. The change is proved against
+its patched RTL by the equivalence check and held by the sign-off
+configuration's [frozen] table to no cell added, removed, moved or resized.
+A spare used by one change is no longer free for the next, which the step
+finds by its inputs.
+
 SRAM timing
 -----------
 
