@@ -69,7 +69,7 @@ vt-share-selftest:
 # The partitions are signed off while the top is built. The top's whole run takes most of the memory
 # and runs alone. Every step runs, and any failure fails the target at the end.
 # Revision 2 of the top is built on revision 1's routed top and signed off after it.
-OWN_CHECKS := equiv esu_top_eco-equiv flat-timing flat-timing-eco scan-sim scan-sim-eco reset-sim reset-sim-eco floorplan-check vt-share
+OWN_CHECKS := equiv esu_top_eco-equiv flat-timing flat-timing-eco scan-sim scan-sim-eco reset-sim reset-sim-eco eco-gate-sim floorplan-check vt-share
 SIGNOFF_FLAGS :=
 signoff:
 	$(MAKE) -j2 esu_mem-final esu_lane-final

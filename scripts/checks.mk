@@ -104,6 +104,26 @@ scan-sim-selftest:
 
 .PHONY: flat-timing flat-timing-eco flat-timing-selftest scan-sim scan-sim-eco scan-sim-selftest
 
+# revision 2's bench on the routed netlists of its top and of both partitions
+ECO_GATE_SIM_DIR := $(CHECKS_DIR)/eco_gate_sim
+eco_gate_sim = SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/eco_gate_sim $(1) $(2) build/esu_lane/final.v build/esu_mem/final.v $(3)
+
+eco-gate-sim: eco-sources
+	@$(call eco_gate_sim,$(ECO_GATE_SIM_DIR)/eco,build/esu_top_eco/final.v,overfill regs)
+
+# Revision 1's top has no OVERFILL flag, so the overfill test must fail on it with the bench's own
+# errors, among them one on STATUS.
+ECO_GATE_SIM_OLD := $(ECO_GATE_SIM_DIR)/revision_1
+eco-gate-sim-selftest: eco-sources
+	@mkdir -p $(ECO_GATE_SIM_DIR)
+	@if $(call eco_gate_sim,$(ECO_GATE_SIM_OLD),build/esu_top/final.v,overfill) > $(ECO_GATE_SIM_OLD).log 2>&1; then \
+	    echo "MISSED: the overfill test passed on revision 1"; exit 1; fi
+	@grep -q "^BENCH FAIL with [0-9]* errors" $(ECO_GATE_SIM_OLD)/overfill.log || { tail -5 $(ECO_GATE_SIM_OLD).log; echo "MISSED: no verdict from the bench"; exit 1; }
+	@grep -q "^ERROR cycle [0-9]*: STATUS reads" $(ECO_GATE_SIM_OLD)/overfill.log || { echo "MISSED: no error on STATUS"; exit 1; }
+	@echo "caught: $$(grep -m1 '^ERROR' $(ECO_GATE_SIM_OLD)/overfill.log)"
+
+.PHONY: eco-gate-sim eco-gate-sim-selftest
+
 # pin, supply, clock and scan figures of the top for the integration notes, read from a finished build
 # The views are only read, so a missing one fails the script instead of starting a layout run.
 INTEGRATION_BUILD := build
