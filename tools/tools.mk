@@ -35,6 +35,16 @@ build/esu_top_eco/equiv.pass: build/esu_top_eco/equiv.sum
 	@rm -f $@
 	$(esu_top_eco_ENV) tools/eqcheck.sh esu_top build/esu_top_eco "$(esu_top_eco_RTL)" build/esu_top_eco/final.v "$(esu_top_eco_CLOCKS)"
 	@touch $@
+# Revision 1's final netlist must differ from revision 2's RTL.
+esu_top_eco-equiv-selftest: build/esu_top_eco/synth.v
+	@rm -rf build/checks/eco_equiv_selftest
+	@mkdir -p build/checks/eco_equiv_selftest
+	@cp -r build/esu_top_eco/stages build/checks/eco_equiv_selftest/
+	@if $(esu_top_eco_ENV) tools/eqcheck.sh esu_top build/checks/eco_equiv_selftest "$(esu_top_eco_RTL)" build/esu_top/final.v \
+	    "$(esu_top_eco_CLOCKS)" > build/checks/eco_equiv_selftest.log 2>&1; then echo "MISSED: revision 1 passed as revision 2"; exit 1; fi
+	@grep -q "NOT-EQUIVALENT" build/checks/eco_equiv_selftest.log || { tail -5 build/checks/eco_equiv_selftest.log; echo "MISSED: no verdict"; exit 1; }
+	@echo "caught: $$(grep -m1 'Found difference' build/checks/eco_equiv_selftest.log | sed 's/.*\[eqcheck\] //')"
+.PHONY: esu_top_eco-equiv-selftest
 equiv: esu_lane-equiv esu_mem-equiv esu_top-equiv
 .PHONY: equiv
 
