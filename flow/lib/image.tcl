@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
         dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 set spares [odb::dbRegion_create $block spare_clusters]
 foreach {cluster bounds} $clusters {
     lassign $bounds x0 y0 x1 y1
