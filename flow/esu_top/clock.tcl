@@ -14,6 +14,82 @@ repair_design -max_wire_length $max_wire_length -slew_margin 20
 # views, so the tree reaches each pin early by that delay.
 clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 
+# clock buffers spread over the rails
+# A clock buffer draws its current from the 18 nm rails, which join the grid only under the pairs of M9
+# straps. The tree builder once set six BUFx12f side by side on one rail in the channel between lanes
+# 1 and 2, where the static drop reached 1.54% against the top's 1.5%. Once legalized, a clock buffer
+# on a rail that carries more than $clock_buffers_per_rail clock buffers in its row segment is moved to
+# the nearest rows of that segment whose rails have room, under the middle of the nearest strap pair,
+# and legalized there. Moved to the same place in other rows instead, buffers stood up to 2.5 um from
+# their stacks and one rail then dropped 1.75%.
+detailed_placement
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spans {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { lappend spans [list [$box xMin] [$box xMax]] }
+        }
+    }
+}
+set middles {}
+set spans [lsort -unique -integer -index 0 $spans]
+foreach {first second} $spans { lappend middles [expr {([lindex $first 0] + [lindex $second 1]) / 2}] }
+proc row_segment {inst} {
+    global block
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+            return [list [$row_box xMin] [$row_box xMax]]
+        }
+    }
+    return {}
+}
+proc rail_keys {inst} {
+    set box [$inst getBBox]
+    set segment [lindex [row_segment $inst] 0]
+    list [list [$box yMin] $segment] [list [$box yMax] $segment]
+}
+set clock_cells [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers || ![string match clkbuf* [$inst getName]]} continue
+    set inst
+}]
+set load {}
+foreach inst $clock_cells { foreach key [rail_keys $inst] { dict incr load $key } }
+set moved 0
+foreach inst $clock_cells {
+    set keys [rail_keys $inst]
+    if {max([dict get $load [lindex $keys 0]], [dict get $load [lindex $keys 1]]) <= $clock_buffers_per_rail} continue
+    lassign [row_segment $inst] x0 x1
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle [lindex [lsort -integer -command {apply {{a b} {
+        upvar center center
+        expr {abs($a - $center) - abs($b - $center)}
+    }}} $middles] 0]
+    set x [expr {min(max($middle - $width / 2, $x0), $x1 - $width)}]
+    set segment [lindex $keys 0 1]
+    foreach step {2 -2 4 -4 6 -6 8 -8} {
+        set target [expr {[$box yMin] + $step * $row_height}]
+        set room 1
+        foreach rail [list $target [expr {$target + $row_height}]] {
+            if {[dict exists $load [list $rail $segment]] && [dict get $load [list $rail $segment]] >= $clock_buffers_per_rail} { set room 0 }
+        }
+        if {!$room} continue
+        foreach key $keys { dict incr load $key -1 }
+        foreach rail [list $target [expr {$target + $row_height}]] { dict incr load [list $rail $segment] }
+        $inst setLocation $x $target
+        incr moved
+        break
+    }
+}
+detailed_placement
+set load {}
+foreach inst $clock_cells { foreach key [rail_keys $inst] { dict incr load $key } }
+puts "clock buffers: $moved moved, at most [tcl::mathfunc::max {*}[dict values $load]] on one rail of a row segment"
+
 # scan chains by clock leaf
 # The stitch follows placement, so that in the egress slices most hops crossed between the leaves of
 # the entry gates, which took about 1,900 hold buffers in shift, most of them in the channels.

@@ -56,6 +56,29 @@ repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing -setup -match_cell_footprint
+
+# Delay cells from the hold repair can leave a slew over the limit on a scan input (210 ps in one
+# build). Only the nets that break it are repaired, since repair on every net once strung four buffers
+# on a dispatch bit and took 170 ps from it. The limit is taken 20 ps tighter here, because the
+# route's parasitics read up to 12 ps less slew on such nets than sign-off's extraction.
+set_max_transition -data_path [expr {150 - 20}] [all_clocks]
+tee -variable slews -quiet {report_check_types -max_slew -violators}
+set slew_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slews] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net ne ""} { lappend slew_nets [$block findNet [get_full_name $net]] }
+}
+set slew_nets [lsort -unique $slew_nets]
+set held_nets [lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $slew_nets} continue
+    $net setDoNotTouch 1
+    set net
+}]
+repair_design -match_cell_footprint
+foreach net $held_nets { $net setDoNotTouch 0 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "eco: [llength $slew_nets] nets over the slew limit repaired alone"
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 # Only the new cells are legalized, so that the routed ones keep their wires.

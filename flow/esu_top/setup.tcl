@@ -28,6 +28,7 @@ set bus_repeater_reach 2
 set max_skew 25
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers_per_rail 2
 set hold_margin 10
 
 # Hold repair on the routed top keeps this much setup. Without it, delay cells at the egress result
