@@ -33,6 +33,7 @@ proc center {inst} {
 # nets of the base layout, read before anything is rewired
 set nets {}
 set touched {}
+set eco_cells [concat {*}[dict values $eco_groups]]
 foreach {name master pins} $eco_cells {
     foreach {pin net} $pins {
         if {[string index $net 0] eq "@" && ![dict exists $nets $net]} { dict set nets $net [pin_net [string range $net 1 end]] }
@@ -50,21 +51,53 @@ foreach inst [$block getInsts] {
     if {$tied && ![string match TIELO* [[$inst getMaster] getName]]} { dict lappend free [[$inst getMaster] getName] $inst }
 }
 
-proc take_spare {master x y} {
+proc nearest_free_spare {master x y} {
     global free
     set best ""
     set best_distance inf
     foreach inst [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
         lassign [center $inst] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
+        if {abs($sx - $x) + abs($sy - $y) < $best_distance} {
             set best $inst
-            set best_distance $distance
+            set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
         }
     }
-    if {$best eq ""} { fail "eco: no free spare $master left" }
-    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
     return $best
+}
+
+proc take_spare {master x y} {
+    lindex [take_stand_in $master $x $y] 0
+}
+
+# A gate may also stand on a spare of another kind that computes its function with some pins joined:
+# a NAND2 on an AOI22 whose second pair stays tied low, a NOR2 on an AOI22 with each pair joined, an
+# inverter on a NAND2 or NOR2 with both inputs joined. Such a stand-in counts 5 um farther than a spare
+# of the gate's own kind. The result is the spare and, for each of the gate's pins, the spare's pins.
+set stand_ins {
+    NAND2x1_ASAP7_75t_R {NAND2x1_ASAP7_75t_R {A A B B Y Y} AOI22x1_ASAP7_75t_R {A A1 B A2 Y Y}}
+    NOR2x1_ASAP7_75t_R {NOR2x1_ASAP7_75t_R {A A B B Y Y} AOI22x1_ASAP7_75t_R {A {A1 A2} B {B1 B2} Y Y}}
+    INVx1_ASAP7_75t_R {INVx1_ASAP7_75t_R {A A Y Y} NAND2x1_ASAP7_75t_R {A {A B} Y Y} NOR2x1_ASAP7_75t_R {A {A B} Y Y}}
+}
+proc take_stand_in {master x y} {
+    global free stand_ins block
+    set choices [expr {[dict exists $stand_ins $master] ? [dict get $stand_ins $master] : [list $master {}]}]
+    set best ""
+    set best_distance inf
+    foreach {kind pins} $choices {
+        set penalty [expr {$kind eq $master ? 0 : 5 * [$block getDbUnitsPerMicron]}]
+        foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+            lassign [center $inst] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y) + $penalty}]
+            if {$distance < $best_distance} {
+                set best [list $inst $pins $kind]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { fail "eco: no free spare for $master left" }
+    lassign $best inst pins kind
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+    list $inst $pins
 }
 
 # the change's own nets
@@ -129,10 +162,12 @@ proc chain_loads {net} {
 
 # registers, on the spare flops nearest the registers whose clock leaf and scan enable they take
 set placed {}
+set used_spares {}
 foreach {name pins after} $eco_registers {
     set leader [instance $after]
     set flop [take_spare SDFHx1_ASAP7_75t_R {*}[center $leader]]
     dict set placed $name $flop
+    dict set used_spares $flop 1
     foreach {pin net} $pins { connect $flop $pin $net }
     dict set nets @clock_$name [[$leader findITerm CLK] getNet]
     dict set nets @enable_$name [[$leader findITerm SE] getNet]
@@ -167,28 +202,92 @@ foreach {name pins after} $eco_registers {
     puts "eco: register $name on [$flop getName], clock [$clock_net getName] of $after, in the chain behind [$behind getName]"
 }
 
-# cells, each on the free spare nearest the pins that it joins
-foreach {name master pins} $eco_cells {
+# Each group's cells take the free spares nearest the middle of the registers and gates whose pins
+# the group reads, so that its own nets stay short.
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+set dbu [$block getDbUnitsPerMicron]
+set tap_reach [expr {round($eco_tap_reach * $dbu)}]
+foreach {group cells} $eco_groups {
     set points {}
-    foreach {pin net} $pins {
-        set net [own_net $net]
-        foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} { lappend points [center [$iterm getInst]] }
+    foreach {name master pins} $cells {
+        foreach {pin net} $pins {
+            if {[string index $net 0] ne "@"} continue
+            set driver [driver_inst [dict get $nets $net]]
+            if {$driver ne ""} { lappend points [center $driver] }
         }
     }
-    if {![llength $points]} { fail "eco: nothing places $name" }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-    set spare [take_spare $master $x $y]
-    dict set placed $name $spare
-    foreach {pin net} $pins { connect $spare $pin $net }
-    lassign [center $spare] sx sy
-    puts [format "eco: %-24s %-22s on %-20s %6.1f um from its pins" $name $master [$spare getName] \
-        [expr {(abs($sx - $x) + abs($sy - $y)) / double([$block getDbUnitsPerMicron])}]]
+    if {![llength $points]} { fail "eco: group $group reads no net of the base layout" }
+    set gx [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set gy [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+
+    foreach {name master pins} $cells {
+        lassign [take_stand_in $master $gx $gy] spare spare_pins
+        dict set placed $name $spare
+        dict set used_spares $spare 1
+        foreach {pin net} $pins {
+            set spare_pin_list [expr {[dict exists $spare_pins $pin] ? [dict get $spare_pins $pin] : $pin}]
+            foreach spare_pin $spare_pin_list { connect $spare $spare_pin $net }
+        }
+        lassign [center $spare] sx sy
+        puts [format "eco: %-24s %-22s on %-20s %6.1f um from the middle of group %s" $name $master [$spare getName] \
+            [expr {(abs($sx - $gx) + abs($sy - $gy)) / double($dbu)}] $group]
+    }
 }
 
 foreach {register pin name} $eco_rewires { connect [instance $register] $pin $name }
-foreach inst [dict values $placed] { $inst setDoNotTouch 1 }
+
+# A net whose loads in the change lie farther than the reach from its driver takes them through a free
+# spare buffer within the reach of the driver, or an XOR2 whose other input stays tied low, where there
+# is one, so that the driver sees one short branch. Nets of revision 1 go first, then the change's own.
+# Without it the register front end's held_write drove the change's gates 67 um away with 218 ps of
+# slew.
+set reaches {}
+foreach name [dict keys $nets] {
+    if {[regexp {^@(clock|enable|chain)_} $name]} continue
+    set driver [driver_inst [dict get $nets $name]]
+    if {$driver eq ""} continue
+    lassign [center $driver] dx dy
+    set reach 0
+    foreach iterm [[dict get $nets $name] getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $used_spares [$iterm getInst]]} continue
+        lassign [center [$iterm getInst]] lx ly
+        set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    if {$reach > $tap_reach} { lappend reaches [list $name $reach] }
+}
+set taps 0
+foreach entry [concat [lsort -integer -decreasing -index 1 [lsearch -all -inline -glob $reaches @*]] \
+    [lsort -integer -decreasing -index 1 [lsearch -all -inline -not -glob $reaches @*]]] {
+    set name [lindex $entry 0]
+    set net [dict get $nets $name]
+    lassign [center [driver_inst $net]] dx dy
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![dict exists $used_spares [$iterm getInst]]} continue
+        set iterm
+    }]
+    set buffer ""
+    foreach kind {BUFx2_ASAP7_75t_R XOR2x1_ASAP7_75t_R} {
+        set candidate [nearest_free_spare $kind $dx $dy]
+        if {$candidate eq ""} continue
+        lassign [center $candidate] bx by
+        if {abs($bx - $dx) + abs($by - $dy) > $tap_reach} continue
+        set buffer [take_spare $kind $bx $by]
+        break
+    }
+    if {$buffer eq ""} continue
+    set tap tap_$taps
+    incr taps
+    dict set placed $tap $buffer
+    dict set used_spares $buffer 1
+    foreach load $loads { connect [$load getInst] [[$load getMTerm] getName] $tap }
+    connect $buffer A $name
+    connect $buffer Y $tap
+    puts [format "eco: %-24s %-22s on %-20s %6.1f um from the driver of %s, %d loads" $tap [[$buffer getMaster] getName] \
+        [$buffer getName] [expr {(abs($bx - $dx) + abs($by - $dy)) / double($dbu)}] [$net getName] [llength $loads]]
+}
 
 # Only the nets whose pins changed are routed again.
 global_route -start_incremental
