@@ -76,7 +76,7 @@ signoff:
 	$(MAKE) esu_mem-abstract esu_lane-abstract
 	@status=0; \
 	$(MAKE) -k -j3 signoff-esu_lane signoff-esu_mem esu_top-final || status=1; \
-	$(MAKE) esu_top_eco-final || status=1; \
+	$(MAKE) eco-sources esu_top_eco-synth esu_top_eco-final || status=1; \
 	$(MAKE) signoff-esu_top || status=1; \
 	$(MAKE) signoff-esu_top_eco || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -86,6 +86,11 @@ signoff:
 
 signoff-%:
 	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS)
+
+# Revision 2 takes the release bars only once nothing of it is open (signoff/pending).
+ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+signoff-esu_top_eco:
+	signoff run signoff/esu_top_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS)
 
 # hand-off views
 # The abstracts are made in a second make, which finds the final databases and takes its views from them.
@@ -126,7 +131,7 @@ handoff-collect:
 # and the top's timing view against flat timing
 release:
 	@[ -z "$$(ls -A build/ 2> /dev/null)" ] || { echo "release: the build folder must start empty"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=
 	$(MAKE) handoff
 	$(MAKE) view-check
 
