@@ -1379,13 +1379,15 @@ net. The cells are fixed, and every row site that can hold logic lies within
    * - esu_top
      - 34
      - 408
-     - 41
+     - 54, 13 of them as buffers of long nets
 
 A change is written as a list of cells of these kinds with their nets, as
 eco/esu_top_r2.tcl is for revision 2. A net of the routed layout is named by
 the pin of a register or clock gate on it, whose names are kept from the
-RTL. flow/lib/spare_eco.tcl maps each cell onto the free spare of its kind
-nearest its pins. A new register takes the clock leaf and scan enable of a
+RTL. flow/lib/spare_eco.tcl maps each cell onto the free spare nearest its
+group's registers, of its own kind or of one that computes its function
+with pins joined, and puts a spare buffer beside the driver of a net whose
+new loads lie far from it. A new register takes the clock leaf and scan enable of a
 register that the list names, which must be on an ungated leaf of the right
 clock where the RTL's register is, and joins a scan chain of that leaf. Only
 the nets whose pins change are routed again. The change is proved against
