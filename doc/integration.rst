@@ -9,9 +9,12 @@ and reset rules are those of the Cambrai-ESU interface.
 
 The tables marked as generated are the output of ``make
 integration-figures`` and ``make view-check``, copied here unchanged. Both
-were run on the build of the release run at commit 7949ff3, whose layouts
-are byte for byte those of the recorded sign-off run at commit b85c73a
-(runs/release_1_2.rst).
+were run on the build of release 1.2's release run at commit 7949ff3, whose
+layouts are byte for byte those of the recorded sign-off run at commit
+b85c73a (runs/release_1_2.rst). They were not generated again for release
+1.3, whose spare cells and clock step moved the top's insertion delays and
+hold buffers. The ports, pin places, resets and scan chains of revision 1
+are unchanged, and revision 2's chain 29 is two flops longer, at 591.
 
 Views
 -----

@@ -88,7 +88,7 @@ scan_sim = SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/scan_shift_sim $(1) $(2) build/
 scan-sim:
 	$(call scan_sim,$(SCAN_SIM_DIR)/final,build/esu_top/final.v)
 
-# revision 2, whose two new registers joined chains 31 and 33 behind the registers they follow
+# revision 2, whose two new registers joined chain 29
 scan-sim-eco:
 	$(call scan_sim,$(SCAN_SIM_DIR)/eco,build/esu_top_eco/final.v)
 

@@ -242,6 +242,8 @@ foreach {register pin name} $eco_rewires { connect [instance $register] $pin $na
 # A net whose loads in the change lie farther than the reach from its driver takes them through a free
 # spare buffer within the reach of the driver, or an XOR2 whose other input stays tied low, where there
 # is one, so that the driver sees one short branch. Nets of revision 1 go first, then the change's own.
+# A scan chain stays on its own net, since the scan shift check traces chains through buffers and
+# inverters only.
 # Without it the register front end's held_write drove the change's gates 67 um away with 218 ps of
 # slew.
 set reaches {}
@@ -253,6 +255,7 @@ foreach name [dict keys $nets] {
     set reach 0
     foreach iterm [[dict get $nets $name] getITerms] {
         if {![$iterm isInputSignal] || ![dict exists $used_spares [$iterm getInst]]} continue
+        if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
         lassign [center [$iterm getInst]] lx ly
         set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
     }
@@ -266,6 +269,7 @@ foreach entry [concat [lsort -integer -decreasing -index 1 [lsearch -all -inline
     lassign [center [driver_inst $net]] dx dy
     set loads [lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![dict exists $used_spares [$iterm getInst]]} continue
+        if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
         set iterm
     }]
     set buffer ""
