@@ -176,7 +176,12 @@ every trial below.
      - 16
      - 177.3 ps
 
-The fifth is the mapping of this release. The 7 pins are all on the net from
+The fifth is the mapping of this release. Its first build put an XOR2
+beside regs_rst_n, whose output also carries the scan chain into the new
+OVERFILL register, and moved that register's scan input onto the XOR2. The
+scan shift check, which traces chains through buffers and inverters only,
+then stopped at chain 29 ("0 scan successors behind net _02974_"). Scan
+inputs now stay on their chain's own net. The 7 pins are all on the net from
 wr_valid, whose register also drives two of the change's gates 35 to 40 um
 away, and the buffers near it had gone to nets with farther loads. The miss
 stands in signoff/pending, and revision 2 is not signed off.
