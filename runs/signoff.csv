@@ -3,47 +3,47 @@ esu_lane,bench_cycles,40696
 esu_lane,bench_dest_latency_slack,5
 esu_lane,bench_edges_per_cycle,1.629
 esu_lane,bench_edges_per_cycle_low_degree,1.507
-esu_lane,cell_area_um2,4260.42
+esu_lane,cell_area_um2,4275.42
 esu_lane,core_area_um2,6760.92
 esu_lane,die_area_um2,7128
 esu_lane,excepted_endpoints,0
 esu_lane,exceptions,2
-esu_lane,hold_slack_ns,0.009562
+esu_lane,hold_slack_ns,0.009784
 esu_lane,period_ns,0.9375
-esu_lane,power_mw,9.89164
-esu_lane,setup_slack_ns,0.025889
+esu_lane,power_mw,10.0015
+esu_lane,setup_slack_ns,0.02487
 esu_lane,synth_cells,23229
 esu_lane,timed_endpoints,19710
-esu_lane,wire_length_um,126420
+esu_lane,wire_length_um,125959
 esu_mem,bench_gather_latency_max,6
 esu_mem,bench_gather_latency_min,6
-esu_mem,cell_area_um2,2719.67
+esu_mem,cell_area_um2,2804.33
 esu_mem,core_area_um2,44706.2
 esu_mem,die_area_um2,45722.9
 esu_mem,excepted_endpoints,0
 esu_mem,exceptions,2
 esu_mem,gather_latency_spread,0
-esu_mem,hold_slack_ns,0.01434
+esu_mem,hold_slack_ns,0.014206
 esu_mem,period_ns,0.9375
-esu_mem,power_mw,56.9429
-esu_mem,setup_slack_ns,0.037945
+esu_mem,power_mw,56.9372
+esu_mem,setup_slack_ns,0.035588
 esu_mem,synth_cells,10924
 esu_mem,timed_endpoints,17346
-esu_mem,wire_length_um,444634
+esu_mem,wire_length_um,445155
 esu_top,bench_cycles,40696
 esu_top,bench_dest_latency_slack,5
 esu_top,bench_edges_per_cycle,1.629
 esu_top,bench_edges_per_cycle_low_degree,1.507
-esu_top,cell_area_um2,2849.78
+esu_top,cell_area_um2,2934.68
 esu_top,core_area_um2,85014.2
 esu_top,die_area_um2,86400
 esu_top,excepted_endpoints,386
 esu_top,exceptions,22
-esu_top,hold_slack_ns,0.013709
+esu_top,hold_slack_ns,0.01098
 esu_top,max_delays_ns,15.9375
 esu_top,period_ns,0.9375
-esu_top,power_mw,98.4827
-esu_top,setup_slack_ns,0.028643
-esu_top,synth_cells,10877
+esu_top,power_mw,98.8498
+esu_top,setup_slack_ns,0.013955
+esu_top,synth_cells,10976
 esu_top,timed_endpoints,15538
-esu_top,wire_length_um,353097
+esu_top,wire_length_um,361471
