@@ -67,3 +67,8 @@ esu_mem_signoff_release_1_2,esu_mem,signoff,37.9,0,14.3,,0,2720,b85c73a
 esu_top_signoff_release_1_2,esu_top,signoff,28.6,0,13.7,,0,2850,b85c73a
 esu_top_flat_func_release_1_2,esu_top,flat,19.7,0,10.1,,,,b85c73a
 esu_top_flat_shift_release_1_2,esu_top,flat,7312.2,0,10.1,,,,b85c73a
+esu_lane_signoff_release_1_3,esu_lane,signoff,24.9,0,9.8,,0,4275,34a0a96
+esu_mem_signoff_release_1_3,esu_mem,signoff,35.6,0,14.2,,0,2804,34a0a96
+esu_top_signoff_release_1_3,esu_top,signoff,14.0,0,11.0,,0,2935,34a0a96
+esu_top_flat_func_release_1_3,esu_top,flat,17.3,0,10.2,,,,34a0a96
+esu_top_flat_shift_release_1_3,esu_top,flat,7189.3,0,10.2,,,,34a0a96
