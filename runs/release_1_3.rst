@@ -186,6 +186,87 @@ wr_valid, whose register also drives two of the change's gates 35 to 40 um
 away, and the buffers near it had gone to nets with farther loads. The miss
 stands in signoff/pending, and revision 2 is not signed off.
 
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` was run on a fresh clone of commit
+34a0a96, with the locked limits beside it and an empty build folder, in
+4,778 s (80 min), and exited 0. The figures went to runs/signoff.csv::
+
+    SIGNOFF PASS esu_mem: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS esu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS esu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN esu_top_eco (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+    equivalence of esu_top: EQUIVALENT, exit 0          (revision 2 against its patched RTL)
+    FLAT_TIMING func: setup at SS 17.3 ps, TNS 0.0 ps, hold at FF 10.2 ps
+    FLAT_TIMING shift: setup at SS 7189.3 ps, TNS 0.0 ps, hold at FF 10.2 ps
+    FLAT_TIMING func: setup at SS 17.3 ps, TNS 0.0 ps, hold at FF 10.2 ps     (revision 2)
+    FLAT_TIMING shift: setup at SS 7189.5 ps, TNS 0.0 ps, hold at FF 10.2 ps  (revision 2)
+    SCAN_SIM PASS: 35 chains of 25333 flops
+    SCAN_SIM PASS: 35 chains of 25335 flops                                    (revision 2)
+    RESET_SIM PASS                                                             (both revisions)
+    ECO_GATE_SIM PASS: overfill, regs on build/esu_top_eco/final.v
+    FLOORPLAN esu_lane PASS, FLOORPLAN esu_mem PASS, FLOORPLAN esu_top PASS
+    PASS overall    SLVT 0 of 151154 cells, 0.0%, limit 25%
+    SPARES overall    1608 spare cells beside 151154 cells
+
+.. list-table:: Release 1.2 (record run at b85c73a) and release 1.3 (this run)
+   :header-rows: 1
+
+   * - Level
+     - Spare cells
+     - Power at TT, mW
+     - Hold buffers
+     - Cells
+     - Setup at SS, ps
+     - Hold at FF, ps
+     - IR drop
+   * - esu_lane, each
+     - 0 → 132
+     - 9.89 → 10.00
+     - 326 → 347
+     - 28,403 → 28,315
+     - +25.9 → +24.9
+     - +9.6 → +9.8
+     - 0.70% → 0.59%
+   * - esu_mem
+     - 0 → 672
+     - 56.94 → 56.94
+     - 718 → 755
+     - 19,874 → 19,871
+     - +37.9 → +35.6
+     - +14.3 → +14.2
+     - 0.94% → 0.98%
+   * - esu_top
+     - 0 → 408
+     - 98.48 → 98.85
+     - 1,019 → 759
+     - 18,257 → 18,023
+     - +28.6 → +14.0
+     - +13.7 → +11.0
+     - 1.44% → 1.38%
+   * - all levels, lanes four times
+     - 0 → 1,608
+     -
+     - 3,041 → 2,902
+     - 151,743 → 151,154
+     - flat +19.7 → +17.3
+     - flat +10.1 → +10.2
+     -
+
+Revision 2 against revision 1 of the top, in the same run: 54 spare cells
+used (13 NAND2, 11 NOR2, 8 inverters, 7 AOI22, 2 flops, and 7 buffers and 6
+XOR2 beside far drivers), 90 nets routed again, no cell added, removed,
+moved or resized; setup at SS +14.0 → +13.95 ps, hold at FF +11.0 → +10.98
+ps, flat +17.3/+10.2 ps in func on both, power 98.85 mW on both, drop 1.38%
+on both. Its bench gives a rate of 1.629 edges a cycle and 5 cycles of
+latency to spare, as revision 1's.
+
+Not checked in this run: the DRC deck runs on a sample of windows at each
+level, as before. Power and IR rest on the SRAMs' typical views and are
+estimates. The generated tables of the integration notes were not made
+again.
+
 Checks seen to fail
 -------------------
 
