@@ -267,6 +267,38 @@ level, as before. Power and IR rest on the SRAMs' typical views and are
 estimates. The generated tables of the integration notes were not made
 again.
 
+Release run
+-----------
+
+``make release`` was run on a fresh clone of commit 1a60c65, which held the
+record run's figures of the lane, the memory partition and the top, with an
+empty build folder. It rebuilt the record run's final DEFs of all four
+layouts byte for byte, gave SIGNOFF PASS with the release bars, the record
+check included, at the memory partition (29 checks), the lane (28) and the
+top (30), and passed every own check with the record run's figures. It then
+stopped (exit 2, 4,472 s) at revision 2, whose sign-off runs without the
+release bars while its item is open::
+
+    error run: runs/signoff.csv has no row for esu_top_eco: run once with --record, and commit it
+    SIGNOFF FAIL esu_top_eco (not signed off): 29 passed; failed: record; open: electrical; ...
+
+Revision 2's rows came from the same record run and were committed one
+commit later (3ea40ca). On the release build, brought to that head without
+a change to any flow input, revision 2's sign-off was run again and the rest
+of the release target, ``make handoff`` and ``make view-check``, was run::
+
+    SIGNOFF OPEN esu_top_eco (not signed off): 30 passed; open: electrical; not applicable: antenna, rebuilt, faults
+    largest: HANDOFF_SDC esu_top.shift.fast: largest slack difference 0.0015 ps (result_data[102] setup)
+    VIEW_CHECK PASS: no check reads more than 18.75 ps optimistic in the view, and the view has no arc on rst_n, reg_rst_n
+    VIEW_CHECK PASS: esu_lane, func, no check on the pins of u_lane0 u_lane1 u_lane2 u_lane3 reads more than 18.75 ps optimistic in the view
+    VIEW_CHECK PASS: esu_mem, func, no check on the pins of u_mem reads more than 18.75 ps optimistic in the view
+
+The hand-off has 24 generated constraint files, revision 2's six among them,
+each read alone in sta, and its MANIFEST. With the derates on their arcs the
+top's view reads at most 2.3 ps optimistic (scan_out[28]) and the
+partitions' 3.5 ps; as written the top's view reads up to 40.7 ps
+optimistic (result_data[8], clock to output at SS).
+
 Checks seen to fail
 -------------------
 
