@@ -57,8 +57,7 @@ set read_cells {
     read_bit1_n INVx1_ASAP7_75t_R {A {@u_regs.core_read_data[1]$_DFF_P_/D} Y read_bit1_n}
     read_bit1 NAND2x1_ASAP7_75t_R {A read_bit1_n B read_id_n Y read_bit1}
 }
-# The cells of a group take spares near the registers that the group reads and writes. The register
-# block's group is the larger and goes first, so that it takes the clusters beside the block.
+# The groups only arrange the list. Each cell takes spares near the drivers of its inputs.
 set eco_groups [list registers [concat $status_cells $read_cells] load [concat $fill_cells $window_cells]]
 
 # new registers, each with the register whose clock leaf and scan enable it takes

@@ -180,7 +180,7 @@ ECO_SETUP := $(FLOW_LIB) flow/esu_top/setup.tcl flow/esu_top_eco/setup.tcl const
 $(ECO_SRC)/rtl/%.sv: $(ECO_DIR)/src.stamp ;
 build/esu_top_eco/synth.sum: $(esu_top_eco_RTL) constraints/esu_top.func.sdc flow/flow.mk $(call partition_views,.lef) \
     $(call partition_views,_slow.lib)
-build/esu_top_eco/eco.sum: build/esu_top/final.odb eco/esu_top_r2.tcl flow/lib/spare_eco.tcl $(ECO_SETUP) FORCE
+build/esu_top_eco/eco.sum: build/esu_top/final.odb build/esu_top/final.spef eco/esu_top_r2.tcl flow/lib/spare_eco.tcl $(ECO_SETUP) FORCE
 	$(inputs_sum)
 build/esu_top_eco/final.sum: build/esu_top_eco/eco.odb flow/lib/final.tcl $(ECO_SETUP) FORCE
 	$(inputs_sum)

@@ -40,6 +40,18 @@ foreach {name master pins} $eco_cells {
     }
 }
 
+# The slew of each base net that the change reads, on the base layout's extraction, shows how much
+# load its driver carries already.
+read_spef $eco_start_spef
+set base_slews {}
+foreach {name net} $nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        dict set base_slews $name [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    }
+    if {![dict exists $base_slews $name]} { fail "eco: $name has no driver" }
+}
+
 # spares still tied low on every input, by cell
 set free {}
 foreach inst [$block getInsts] {
@@ -202,39 +214,58 @@ foreach {name pins after} $eco_registers {
     puts "eco: register $name on [$flop getName], clock [$clock_net getName] of $after, in the chain behind [$behind getName]"
 }
 
-# Each group's cells take the free spares nearest the middle of the registers and gates whose pins
-# the group reads, so that its own nets stay short.
+# Gates that read a net of the base layout go first, on the free spares nearest the drivers of the
+# base nets that they read, and those that read the weakest nets go before the others: a net that its
+# base slew shows already heavily loaded gets its new loads beside its driver, and only the gates' own
+# single-load outputs travel far. The other gates follow in the list's order, each on the spares
+# nearest the cells that drive its inputs and the registers that it feeds.
 proc driver_inst {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
     return ""
 }
 set dbu [$block getDbUnitsPerMicron]
 set tap_reach [expr {round($eco_tap_reach * $dbu)}]
-foreach {group cells} $eco_groups {
-    set points {}
-    foreach {name master pins} $cells {
-        foreach {pin net} $pins {
-            if {[string index $net 0] ne "@"} continue
-            set driver [driver_inst [dict get $nets $net]]
-            if {$driver ne ""} { lappend points [center $driver] }
-        }
+set base_readers {}
+set others {}
+foreach {name master pins} $eco_cells {
+    set need -1
+    foreach {pin net} $pins {
+        if {[string index $net 0] eq "@"} { set need [expr {max($need, [dict get $base_slews $net])}] }
     }
-    if {![llength $points]} { fail "eco: group $group reads no net of the base layout" }
+    if {$need >= 0} {
+        lappend base_readers [list $name $master $pins $need]
+    } else {
+        lappend others [list $name $master $pins -1]
+    }
+}
+set feeds {}
+foreach {register pins after} $eco_registers { dict set feeds [dict get $pins D] [dict get $placed $register] }
+foreach {register pin name} $eco_rewires { dict set feeds $name [instance $register] }
+
+foreach entry [concat [lsort -real -decreasing -index 3 $base_readers] $others] {
+    lassign $entry name master pins need
+    set points {}
+    foreach {pin net} $pins {
+        if {$pin eq "Y"} continue
+        if {$need >= 0 && [string index $net 0] ne "@"} continue
+        set driver [driver_inst [own_net $net]]
+        if {$driver eq ""} { fail "eco: $name reads $net before its driver is placed" }
+        lappend points [center $driver]
+    }
+    if {$need < 0 && [dict exists $feeds [dict get $pins Y]]} { lappend points [center [dict get $feeds [dict get $pins Y]]] }
     set gx [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
     set gy [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 
-    foreach {name master pins} $cells {
-        lassign [take_stand_in $master $gx $gy] spare spare_pins
-        dict set placed $name $spare
-        dict set used_spares $spare 1
-        foreach {pin net} $pins {
-            set spare_pin_list [expr {[dict exists $spare_pins $pin] ? [dict get $spare_pins $pin] : $pin}]
-            foreach spare_pin $spare_pin_list { connect $spare $spare_pin $net }
-        }
-        lassign [center $spare] sx sy
-        puts [format "eco: %-24s %-22s on %-20s %6.1f um from the middle of group %s" $name $master [$spare getName] \
-            [expr {(abs($sx - $gx) + abs($sy - $gy)) / double($dbu)}] $group]
+    lassign [take_stand_in $master $gx $gy] spare spare_pins
+    dict set placed $name $spare
+    dict set used_spares $spare 1
+    foreach {pin net} $pins {
+        set spare_pin_list [expr {[dict exists $spare_pins $pin] ? [dict get $spare_pins $pin] : $pin}]
+        foreach spare_pin $spare_pin_list { connect $spare $spare_pin $net }
     }
+    lassign [center $spare] sx sy
+    puts [format "eco: %-24s %-22s on %-20s %6.1f um from its inputs' drivers%s" $name $master [$spare getName] \
+        [expr {(abs($sx - $gx) + abs($sy - $gy)) / double($dbu)}] [expr {$need >= 0 ? [format ", base slew %.1f ps" $need] : ""}]]
 }
 
 foreach {register pin name} $eco_rewires { connect [instance $register] $pin $name }
