@@ -87,10 +87,8 @@ signoff:
 signoff-%:
 	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS)
 
-# Revision 2 takes the release bars only once nothing of it is open (signoff/pending).
-ECO_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
 signoff-esu_top_eco:
-	signoff run signoff/esu_top_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS)
+	signoff run signoff/esu_top_eco.toml -j 4 $(SIGNOFF_FLAGS)
 
 # hand-off views
 # The abstracts are made in a second make, which finds the final databases and takes its views from them.
@@ -131,7 +129,7 @@ handoff-collect:
 # and the top's timing view against flat timing
 release:
 	@[ -z "$$(ls -A build/ 2> /dev/null)" ] || { echo "release: the build folder must start empty"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 	$(MAKE) view-check
 
