@@ -124,15 +124,28 @@ eco-gate-sim-selftest: eco-sources
 
 .PHONY: eco-gate-sim eco-gate-sim-selftest
 
-# pin, supply, clock and scan figures of the top for the integration notes, read from a finished build
-# The views are only read, so a missing one fails the script instead of starting a layout run.
+# pin, supply, clock and scan figures of both revisions of the top for the integration notes, with each
+# level's static IR drop and power from its sign-off report, read from a finished build
+# The views are only read, so a missing one fails the script instead of starting a layout run. Revision 2
+# is read with revision 1's abstract and timing views, which it ships in place of its own.
 INTEGRATION_BUILD := build
 INTEGRATION_FIGURES_RUN := $(PNR_RUN)
+INTEGRATION_DIR := $(CHECKS_DIR)/integration_figures
+INTEGRATION_TOPS := $(INTEGRATION_BUILD)/esu_top $(INTEGRATION_BUILD)/esu_top_eco
+BUILD_COMMIT ?=
+integration_figures = VIEWS=$(INTEGRATION_BUILD) TOP_BUILD=$(2) OUTPUT=$(INTEGRATION_DIR)/$(1).txt \
+    $(INTEGRATION_FIGURES_RUN) scripts/integration_figures.tcl > $(INTEGRATION_DIR)/$(1).log 2>&1; status=$$?; \
+    grep -E "^INTEGRATION_FIGURES" $(INTEGRATION_DIR)/$(1).log || { tail -5 $(INTEGRATION_DIR)/$(1).log; status=1; }; [ $$status = 0 ]
+
 integration-figures:
-	@mkdir -p $(CHECKS_DIR)
-	VIEWS=$(INTEGRATION_BUILD) OUTPUT=$(CHECKS_DIR)/integration_figures.txt $(INTEGRATION_FIGURES_RUN) scripts/integration_figures.tcl \
-	    > $(CHECKS_DIR)/integration_figures.log 2>&1; status=$$?; \
-	    grep -E "^INTEGRATION_FIGURES" $(CHECKS_DIR)/integration_figures.log || tail -5 $(CHECKS_DIR)/integration_figures.log; exit $$status
+	@test -n "$(BUILD_COMMIT)" || { echo "INTEGRATION_FIGURES FAIL: BUILD_COMMIT must name the commit that the build was made from"; exit 1; }
+	@rm -rf $(INTEGRATION_DIR) $(CHECKS_DIR)/integration_figures.txt
+	@mkdir -p $(INTEGRATION_DIR)
+	@$(call integration_figures,revision_1,$(word 1,$(INTEGRATION_TOPS)))
+	@$(call integration_figures,revision_2,$(word 2,$(INTEGRATION_TOPS)))
+	@python3 scripts/integration_figures.py $(INTEGRATION_DIR)/revision_1.txt $(INTEGRATION_DIR)/revision_2.txt \
+	    --commit $(BUILD_COMMIT) --build $(INTEGRATION_BUILD) --signoff $(INTEGRATION_BUILD)/signoff \
+	    --top-builds $(INTEGRATION_TOPS) --output $(CHECKS_DIR)/integration_figures.txt
 
 .PHONY: integration-figures
 
@@ -202,13 +215,14 @@ VIEW_CHECK_BAR := 18.75
 VIEW_CHECK_ASYNCHRONOUS := rst_n reg_rst_n
 corner_name = $(if $(filter slow,$(1)),SS,FF)
 
-# One mode and corner at a time keeps the sessions to three threads.
+# One mode and corner at a time keeps the sessions to three threads. The constraints are those of the
+# level in the fourth argument, esu_top by default, and the fifth goes to flat timing alone.
 view_check_sessions = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS), \
-    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.$(mode).$(corner).sdc,$(1)/view_$(mode)_$(corner).slacks,$(3) \
+    ($(call port_slacks,view,esu_top,$(corner),$(2)/$(or $(4),esu_top).$(mode).$(corner).sdc,$(1)/view_$(mode)_$(corner).slacks,$(3) \
         ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)")) & \
-    ($(call port_slacks,view,esu_top,$(corner),$(2)/esu_top.$(mode).$(corner).sdc,$(1)/underated_$(mode)_$(corner).slacks,$(3) \
+    ($(call port_slacks,view,esu_top,$(corner),$(2)/$(or $(4),esu_top).$(mode).$(corner).sdc,$(1)/underated_$(mode)_$(corner).slacks,$(3) \
         VIEW_UNDERATED=1 ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)")) & \
-    ($(call port_slacks,flat,esu_top,$(corner),$(2)/esu_top.$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks, \
+    ($(call port_slacks,flat,esu_top,$(corner),$(2)/$(or $(4),esu_top).$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks,$(5) \
         $(if $(filter func,$(mode)),ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)"))) & wait; )) \
     for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do for shape in view underated flat; do \
         log=$(1)/$${shape}_$${mode}_$$corner.slacks.log; \
@@ -219,7 +233,16 @@ compare_view = python3 scripts/compare_slacks.py view --mode $(2) $(if $(filter 
         $(1)/$(3)_$(2)_$(corner).slacks $(1)/flat_$(2)_$(corner).slacks $(4)/esu_top_$(corner).lib) \
     --asynchronous $(VIEW_CHECK_ASYNCHRONOUS) --bar $(VIEW_CHECK_BAR) --output $(1)/$(3)_$(2).txt
 view_check_ready = test -s $(HANDOFF_SDC_DIR)/esu_top.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top.shift.fast.sdc \
+    -a -s $(HANDOFF_SDC_DIR)/esu_top_eco.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top_eco.shift.fast.sdc \
     || { echo "no hand-off constraints: make handoff-sdc"; exit 1; }
+view_title = Timing view of esu_top $(if $(filter underated,$(1)),as written,with the derates of its constraints) \
+    against flat timing, $(2) mode, view slack less flat slack, ps
+
+# Revision 2 ships no timing view, so its integrator reads revision 1's with revision 2's hand-off
+# constraints, and they are held to the same bar against flat timing of revision 2. Both revisions'
+# tables of each mode are then set side by side.
+VIEW_CHECK_ECO_DIR := $(VIEW_CHECK_DIR)/revision_2
+VIEW_CHECK_BOTH_DIR := $(VIEW_CHECK_DIR)/revisions
 
 # the partitions' views inside the top against flat timing, per pin of each partition instance
 # The top's own netlist and parasitics are timed with the partitions' views and the top's hand-off
@@ -250,15 +273,21 @@ compare_partition = python3 scripts/compare_slacks.py partition \
 view-check:
 	@$(view_check_ready)
 	@rm -rf $(VIEW_CHECK_DIR)
-	@mkdir -p $(VIEW_CHECK_DIR) $(PARTITION_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR) $(PARTITION_CHECK_DIR) $(VIEW_CHECK_ECO_DIR) $(VIEW_CHECK_BOTH_DIR)
 	@$(call view_check_sessions,$(VIEW_CHECK_DIR),$(HANDOFF_SDC_DIR))
+	@$(call view_check_sessions,$(VIEW_CHECK_ECO_DIR),$(HANDOFF_SDC_DIR),,esu_top_eco,TOP_BUILD=$(HANDOFF_VIEWS)/esu_top_eco)
 	@$(call partition_sessions,$(PARTITION_CHECK_DIR),$(VIEW_CHECK_MODES),$(VIEW_CHECK_CORNERS))
 	@status=0; $(foreach mode,$(VIEW_CHECK_MODES), \
 	    $(call compare_view,$(VIEW_CHECK_DIR),$(mode),underated,$(HANDOFF_VIEWS)/esu_top) --record-only --label "as written, $(mode), " \
-	        --title "Timing view of esu_top as written against flat timing, $(mode) mode, view slack less flat slack, ps" || status=1; \
+	        --title "$(call view_title,underated,$(mode))" || status=1; \
 	    $(call compare_view,$(VIEW_CHECK_DIR),$(mode),view,$(HANDOFF_VIEWS)/esu_top) --label "$(mode), " \
-	        --title "Timing view of esu_top with the derates of its constraints against flat timing, $(mode) mode, view slack less flat slack, ps" \
-	        || status=1;) \
+	        --title "$(call view_title,view,$(mode))" || status=1; \
+	    $(call compare_view,$(VIEW_CHECK_ECO_DIR),$(mode),underated,$(HANDOFF_VIEWS)/esu_top) --record-only \
+	        --label "revision 2 as written, $(mode), " --title "$(call view_title,underated,$(mode))" || status=1; \
+	    $(call compare_view,$(VIEW_CHECK_ECO_DIR),$(mode),view,$(HANDOFF_VIEWS)/esu_top) --label "revision 2, $(mode), " \
+	        --title "$(call view_title,view,$(mode))" || status=1; \
+	    $(foreach shape,underated view,python3 scripts/revision_tables.py $(VIEW_CHECK_DIR)/$(shape)_$(mode).txt \
+	        $(VIEW_CHECK_ECO_DIR)/$(shape)_$(mode).txt --output $(VIEW_CHECK_BOTH_DIR)/$(shape)_$(mode).txt || status=1;)) \
 	$(foreach level,$(PARTITION_LEVELS),$(foreach mode,$(VIEW_CHECK_MODES), \
 	    $(call compare_partition,$(PARTITION_CHECK_DIR),$(mode),underated,$(level),$(VIEW_CHECK_CORNERS)) --record-only \
 	        --label "$(level) as written, $(mode), " \

@@ -141,7 +141,7 @@ def view(args):
                 raise Unmeasured(f"{corner}: flat timing has no maximum delay from {port}")
             else:
                 # a mode without the bound times the pin as an ordinary input, from the tester's budget
-                ordinary[(port, corner)] = flat_table[port][1]
+                ordinary[(port, corner)] = flat_table[port][1:]
         for port in ports:
             if port in args.asynchronous:
                 continue
@@ -211,10 +211,9 @@ def view(args):
             for corner in corners:
                 bound = bounds.get((port, corner))
                 if bound is None:
-                    slack = ordinary[(port, corner)]
-                    text = "not timed" if math.isinf(slack) else f"{slack:+.1f}"
-                    row += [f"{text} as an ordinary input", "-"]
-                    summary.append(f"{corner} {text} ps as an ordinary input")
+                    text = ", ".join("not timed" if math.isinf(slack) else f"{slack:+.1f}" for slack in ordinary[(port, corner)])
+                    row += [f"{text} as an ordinary input (setup, hold)", "-"]
+                    summary.append(f"{corner} {text} ps as an ordinary input (setup, hold)")
                     continue
                 row[1] = str(bound[0])
                 row += [f"{bound[1]:+.1f}", f"{bound[3]:.1f}"]

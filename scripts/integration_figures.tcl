@@ -8,8 +8,10 @@ set chain_table [file join [file dirname [info script]] scan_chain_table.py]
 set partitions {u_lane0 esu_lane u_lane1 esu_lane u_lane2 esu_lane u_lane3 esu_lane u_mem esu_mem}
 file delete -force $output
 
+# Revision 2 is a layout of its own and ships no abstract or timing view, so it is read with revision 1's.
 set top $views/esu_top
-set inputs [list $sdc $chain_table $top/final.def $top/final.spef $top/final.v $top/esu_top.lef $top/esu_top_slow.lib $top/esu_top_fast.lib]
+set layout [expr {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne "" ? $::env(TOP_BUILD) : $top}]
+set inputs [list $sdc $chain_table $layout/final.def $layout/final.spef $layout/final.v $top/esu_top.lef $top/esu_top_slow.lib $top/esu_top_fast.lib]
 foreach level {esu_lane esu_mem} {
     lappend inputs $views/$level/$level.lef $views/$level/${level}_slow.lib $views/$level/${level}_fast.lib $views/$level/final.v
 }
@@ -64,14 +66,14 @@ foreach lib [concat [need SLOW_LIB_FILES] [need MACRO_LIB_FILES] $views/esu_lane
 foreach lib [concat [need FAST_LIB_FILES] [need MACRO_LIB_FILES] $views/esu_lane/esu_lane_fast.lib $views/esu_mem/esu_mem_fast.lib] {
     read_or_fail "fast Liberty $lib" read_liberty -corner fast $lib
 }
-read_or_fail "layout of esu_top" read_def $top/final.def
+read_or_fail "layout of esu_top" read_def $layout/final.def
 
 set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne "esu_top"} { fail "$top/final.def holds no esu_top" }
+if {$block eq "NULL" || [$block getName] ne "esu_top"} { fail "$layout/final.def holds no esu_top" }
 set dbu [$block getDefUnits]
 foreach {instance level} $partitions {
     set inst [$block findInst $instance]
-    if {$inst eq "NULL"} { fail "no instance $instance in $top/final.def" }
+    if {$inst eq "NULL"} { fail "no instance $instance in $layout/final.def" }
     if {[[$inst getMaster] getName] ne $level} { fail "$instance is a [[$inst getMaster] getName], not $level" }
 }
 set text {}
@@ -217,7 +219,7 @@ set rows {}
 foreach key [lsort [dict keys $supply]] {
     lassign $key net layer
     set bterm [$block findBTerm $net]
-    if {$bterm eq "NULL"} { fail "supply pin $net of the abstract is not in $top/final.def" }
+    if {$bterm eq "NULL"} { fail "supply pin $net of the abstract is not in $layout/final.def" }
     set layout_shapes 0
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] { if {[[$box getTechLayer] getName] eq $layer} { incr layout_shapes } }
@@ -253,7 +255,7 @@ lappend text "Pins come from esu_top.lef, and their shape counts match final.def
     "obstruction on their layer, so the level above cannot see them." ""
 
 # timing of the top on its own parasitics, the partitions by their views
-foreach corner {slow fast} { read_or_fail "parasitics of esu_top" read_spef -corner $corner $top/final.spef }
+foreach corner {slow fast} { read_or_fail "parasitics of esu_top" read_spef -corner $corner $layout/final.spef }
 tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} { fail "no parasitic annotation summary" }
 foreach name [regexp -all -inline -line {^ \S+$} $annotation] {
@@ -542,7 +544,7 @@ lappend text "Tables are read at $transition ps on clock and data pins and $load
     "the same clk pin, and the edge registers' mean insertion delay is [lindex $edge_tree 0] ps at SS and [lindex $edge_tree 1] ps at FF." ""
 
 # scan chains from the final netlists
-if {[catch {exec python3 $chain_table $top/final.v $views/esu_lane/final.v $views/esu_mem/final.v} chains]} {
+if {[catch {exec python3 $chain_table $layout/final.v $views/esu_lane/final.v $views/esu_mem/final.v} chains]} {
     fail [lindex [split $chains \n] end]
 }
 lappend text {*}[split $chains \n]

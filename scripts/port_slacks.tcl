@@ -16,13 +16,20 @@ set partitions {u_lane0 esu_lane u_lane1 esu_lane u_lane2 esu_lane u_lane3 esu_l
 file delete -force $output
 if {$shape ni {level flat view}} { fail "unknown shape $shape" }
 
+# flat timing of revision 2 takes its top from a build of its own
+set top_build [expr {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne "" ? $::env(TOP_BUILD) : "$views/esu_top"}]
+if {$top_build ne "$views/esu_top" && $shape ne "flat"} { fail "TOP_BUILD is for flat timing only" }
+
 set view_dir [expr {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" ? $::env(VIEW_DIR) : "$views/$level"}]
 set view_lib $view_dir/${level}_$corner.lib
 set underated [expr {[info exists ::env(VIEW_UNDERATED)] && $::env(VIEW_UNDERATED) eq "1"}]
 set files [list $sdc $views/$level/final.v]
 switch $shape {
     level { lappend files $views/$level/final.spef }
-    flat { foreach name {esu_top esu_lane esu_mem} { lappend files $views/$name/final.v $views/$name/final.spef } }
+    flat {
+        lappend files $top_build/final.v $top_build/final.spef
+        foreach name {esu_lane esu_mem} { lappend files $views/$name/final.v $views/$name/final.spef }
+    }
     view { lappend files $view_lib }
 }
 foreach file $files {
@@ -46,12 +53,14 @@ switch $shape {
         read_or_fail "parasitics" read_spef $views/$level/final.spef
     }
     flat {
-        foreach name {esu_lane esu_mem esu_top} { read_or_fail "netlist of $name" read_verilog $views/$name/final.v }
+        foreach name {esu_lane esu_mem} { read_or_fail "netlist of $name" read_verilog $views/$name/final.v }
+        read_or_fail "netlist of esu_top" read_verilog $top_build/final.v
         read_or_fail "link" link_design esu_top
         foreach {instance name} $partitions {
             if {[get_property [get_cells $instance] ref_name] ne $name} { fail "$instance is not linked to the netlist of $name" }
         }
-        read_or_fail "top parasitics" read_spef $views/esu_top/final.spef
+        read_or_fail "top parasitics" read_spef $top_build/final.spef
+        puts "top netlist and parasitics from $top_build"
         foreach {instance name} $partitions {
             read_or_fail "parasitics of $instance" read_spef -path $instance $views/$name/final.spef
         }
