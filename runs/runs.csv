@@ -72,3 +72,11 @@ esu_mem_signoff_release_1_3,esu_mem,signoff,35.6,0,14.2,,0,2804,34a0a96
 esu_top_signoff_release_1_3,esu_top,signoff,14.0,0,11.0,,0,2935,34a0a96
 esu_top_flat_func_release_1_3,esu_top,flat,17.3,0,10.2,,,,34a0a96
 esu_top_flat_shift_release_1_3,esu_top,flat,7189.3,0,10.2,,,,34a0a96
+esu_lane_signoff_release_1_3_1,esu_lane,signoff,24.9,0,9.8,,0,4275,175423f
+esu_mem_signoff_release_1_3_1,esu_mem,signoff,35.6,0,14.2,,0,2804,175423f
+esu_top_signoff_release_1_3_1,esu_top,signoff,14.0,0,11.0,,0,2935,175423f
+esu_top_eco_signoff_release_1_3_1,esu_top_eco,signoff,14.0,0,11.0,,0,2935,175423f
+esu_top_flat_func_release_1_3_1,esu_top,flat,17.3,0,10.2,,,,175423f
+esu_top_flat_shift_release_1_3_1,esu_top,flat,7189.3,0,10.2,,,,175423f
+esu_top_eco_flat_func_release_1_3_1,esu_top_eco,flat,17.3,0,10.2,,,,175423f
+esu_top_eco_flat_shift_release_1_3_1,esu_top_eco,flat,7189.2,0,10.2,,,,175423f

@@ -56,11 +56,11 @@ esu_top_eco,core_area_um2,85014.2
 esu_top_eco,die_area_um2,86400
 esu_top_eco,excepted_endpoints,390
 esu_top_eco,exceptions,22
-esu_top_eco,hold_slack_ns,0.010977
+esu_top_eco,hold_slack_ns,0.010979
 esu_top_eco,max_delays_ns,15.9375
 esu_top_eco,period_ns,0.9375
-esu_top_eco,power_mw,98.8546
-esu_top_eco,setup_slack_ns,0.013953
+esu_top_eco,power_mw,98.8547
+esu_top_eco,setup_slack_ns,0.013955
 esu_top_eco,synth_cells,11030
 esu_top_eco,timed_endpoints,15546
-esu_top_eco,wire_length_um,363190
+esu_top_eco,wire_length_um,362950
