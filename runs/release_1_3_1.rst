@@ -217,3 +217,38 @@ Only revision 2 differs.
 Not checked in this run: the DRC deck runs on a sample of windows at each
 level, as before. Power and IR rest on the SRAMs' typical views and are
 estimates.
+
+Release run
+-----------
+
+``make release`` was run on a fresh clone of commit a4be5ce, which holds the
+record run's figures, with the locked limits beside it and an empty build
+folder. It exited 0 in 4,961 s (83 min), with no stop::
+
+    SIGNOFF PASS esu_mem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS esu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS esu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS esu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    largest: HANDOFF_SDC esu_top_eco.shift.fast: largest slack difference 0.0015 ps (result_data[112] setup)
+    VIEW_CHECK PASS: no check reads more than 18.75 ps optimistic in the view, and the view has no arc on rst_n, reg_rst_n
+    VIEW_CHECK revision 2, func, edge_* setup: SS +10.9 ps (edge_data[23]) FF +5.0 ps (edge_data[23])
+    VIEW_CHECK PASS: esu_lane, func, no check on the pins of u_lane0 u_lane1 u_lane2 u_lane3 reads more than 18.75 ps optimistic in the view
+    VIEW_CHECK PASS: esu_mem, func, no check on the pins of u_mem reads more than 18.75 ps optimistic in the view
+
+Every level, revision 2 included, passed with the release bars, and the
+record check found every figure as the record run wrote it. Every own check
+passed with the record run's figures. The final DEF and GDS of all four
+layouts are byte for byte those of the record run. The hand-off holds 24
+generated constraint files, each read alone in sta, and a MANIFEST of 48
+files. The view check now also times revision 1's top view, which revision
+2's integrator reads, against flat timing of revision 2. It reads at most
+10.9 ps optimistic there, on the setup of edge_data[23] at SS. The router,
+routing revision 2's nets again, also rewired the net from that input's port
+buffer, which carries 4.1 fF in revision 2 against 3.6 fF in revision 1
+(read by hand in one timer session, not by a make target). Against revision
+1 the view reads at most 2.3 ps optimistic.
+
+``make integration-figures BUILD_COMMIT=a4be5ce`` on the same build then
+made the integration notes' generated tables, and the tables of ``make
+view-check`` went in with them. Both gave the same text as an earlier
+working build of the same layouts.
