@@ -252,3 +252,24 @@ buffer, which carries 4.1 fF in revision 2 against 3.6 fF in revision 1
 made the integration notes' generated tables, and the tables of ``make
 view-check`` went in with them. Both gave the same text as an earlier
 working build of the same layouts.
+
+Checks seen to fail
+-------------------
+
+* Revision 2's sign-off with release 1.3's mapping fails electrical (7 pins
+  at up to 152.3 ps), as recorded in runs/release_1_3.rst. The selftests of
+  revision 2's equivalence and bench (make esu_top_eco-equiv-selftest, make
+  eco-gate-sim-selftest) still fail on revision 1 with the new mapping::
+
+      caught: Found difference for PO: reg_rdata[0] (index 0)
+      caught: ERROR cycle 82: register 0x0 reads 45535501, expected 45535502
+
+* The view check's new comparison of revision 1's view against revision 2
+  failed with its bar lowered to 5 ps, on the working build. ``make
+  view-check-selftest`` still catches its three bad copies.
+* ``make integration-figures`` stopped on edited copies of its inputs: a
+  sign-off report without the IR figure, a report whose listed files no
+  longer match the build, a malformed BUILD_COMMIT and a revision 2 pin
+  table that differs from revision 1's. These were tried by hand on the
+  working build and are not a make target. BUILD_COMMIT is checked for its
+  form only, not against the build.
