@@ -7,13 +7,14 @@ PNR_RUN := $(PNR) -no_init -exit
 
 # a level's settings that only the layout tool has, read after each stage's database
 esu_top_PNR_HOOK := tools/pnr_esu_top.tcl
+esu_top_1200_PNR_HOOK := $(esu_top_PNR_HOOK)
 
 # synthesis
 build/%/synth.sum: tools/synth.tcl FORCE
 	$(inputs_sum)
 build/%/synth.v: build/%/synth.sum
 	@mkdir -p $(@D)/logs
-	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=$(call level_sdc,$*,func) $($*_SYNTH_ENV) \
+	DESIGN=$($*_TOP) RESULTS=$(@D) RTL_FILES="$($*_RTL)" KEEP_MODULES="$($*_KEEP)" SDC_FILE=$(or $($*_SYNTH_SDC),$(call level_sdc,$*,func)) $($*_SYNTH_ENV) \
 	    $(SYNTH) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/logs/synth.log
 
