@@ -3,7 +3,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF := $(PLATFORM_DIR)/lef
 VT_TAGS := R L
-cell_libs = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+cell_libs = $(foreach vt,$(or $(2),$(VT_TAGS)),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
     OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group)))
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
@@ -56,6 +56,51 @@ esu_top_ENV = LEF_FILES="$(LEF_FILES) $(call partition_files,.lef)" \
 esu_top_GDS_FILES = $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 build/esu_top/gds.sum: $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 
+# speed grade 1200
+# Each level is built again with clk at 0.8333 ns, from the same scripts and with the SLVT flavour beside
+# the other two. Synthesis reads the base grade's constraints, so that each level keeps its area and
+# outline, and the speed comes from threshold swaps and sizing after placement. The top is revision 2's
+# function, from the patched copy of the sources, and reads the grade's partitions.
+GRADE_VT_TAGS := R L SL
+GRADE_PARTITIONS := esu_lane_1200 esu_mem_1200
+GRADE_LEVELS := $(GRADE_PARTITIONS) esu_top_1200
+grade_env = LEF_FILES="$(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(GRADE_VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(KIT_LEF)/$(macro).lef) $(1)" \
+    SLOW_LIB_FILES="$(call cell_libs,SS,$(GRADE_VT_TAGS)) $(2)" FAST_LIB_FILES="$(call cell_libs,FF,$(GRADE_VT_TAGS)) $(3)" \
+    TYPICAL_LIB_FILES="$(call cell_libs,TT,$(GRADE_VT_TAGS)) $(4)"
+grade_partition_files = $(foreach level,$(PARTITIONS),$(realpath build)/$(level)_1200/$(level)$(1))
+grade_partition_views = $(foreach level,$(PARTITIONS),build/$(level)_1200/$(level)$(1))
+
+$(foreach level,$(PARTITIONS) esu_top,$(eval $(level)_1200_BASE := $(level)))
+$(foreach level,$(PARTITIONS) esu_top,$(eval $(level)_1200_TOP := $(level)))
+$(foreach level,$(PARTITIONS) esu_top,$(eval $(level)_1200_VT_TAGS := $(GRADE_VT_TAGS)))
+$(foreach level,$(PARTITIONS) esu_top,$(eval $(level)_1200_shift_CONSTRAINTS := $(level)))
+$(foreach level,$(PARTITIONS) esu_top,$(eval $(level)_1200_SYNTH_SDC := constraints/$(level).func.sdc))
+$(foreach level,$(PARTITIONS),$(eval $(level)_1200_ENV = $(call grade_env)))
+esu_mem_1200_RTL := $(esu_mem_RTL)
+esu_mem_1200_CLOCKS := $(esu_mem_CLOCKS)
+esu_mem_1200_KEEP := $(esu_mem_KEEP)
+build/esu_mem_1200/synth.sum: $(esu_mem_RTL) constraints/esu_mem.func.sdc flow/flow.mk
+esu_lane_1200_RTL := $(esu_lane_RTL)
+esu_lane_1200_CLOCKS := $(esu_lane_CLOCKS)
+build/esu_lane_1200/synth.sum: $(esu_lane_RTL) constraints/esu_lane.func.sdc flow/flow.mk
+
+# Revision 2's sources are patched into a copy (eco/eco.mk).
+ECO_DIR := build/esu_top_eco
+ECO_SRC := $(ECO_DIR)/src
+esu_top_1200_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(esu_top_RTL))
+esu_top_1200_CLOCKS := $(esu_top_CLOCKS)
+esu_top_1200_IMAGE_WIDTH := $(esu_top_IMAGE_WIDTH)
+esu_top_1200_SYNTH_ENV = MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(call grade_partition_files,_slow.lib)" \
+    LEF_FILES="$(LEF_FILES) $(call grade_partition_files,.lef)"
+esu_top_1200_ENV = $(call grade_env,$(call grade_partition_files,.lef),$(call grade_partition_files,_slow.lib),\
+    $(call grade_partition_files,_fast.lib),$(call grade_partition_files,_typical.lib))
+esu_top_1200_GDS_FILES = $(foreach level,$(GRADE_PARTITIONS),build/$(level)/final.gds)
+build/esu_top_1200/synth.sum: $(esu_top_1200_RTL) constraints/esu_top.func.sdc flow/flow.mk $(call grade_partition_views,.lef) \
+    $(call grade_partition_views,_slow.lib)
+build/esu_top_1200/gds.sum: $(foreach level,$(GRADE_PARTITIONS),build/$(level)/final.gds)
+build/esu_top_1200/equiv.sum: $(call grade_partition_views,_slow.lib)
+
 # layout stages, each from the database of the one before
 # A stage depends on a checksum of its inputs, which is written again only when one of them changes
 # in content, so that a new date alone redoes nothing.
@@ -64,15 +109,19 @@ FORCE:
 inputs_sum = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/checks.tcl
-STAGE_SETUP = $(FLOW_LIB) flow/%/setup.tcl constraints/%.func.sdc constraints/%.shift.sdc
-# A level may take another level's constraints, as a revision of it does.
-level_sdc = constraints/$(or $($(1)_CONSTRAINTS),$(1)).$(2).sdc
+STAGE_SETUP = $(FLOW_LIB) flow/%/setup.tcl constraints/%.func.sdc
+# A level may take another level's constraints, as a revision of it does, or one mode's, as a speed
+# grade does in shift.
+level_sdc = constraints/$(or $($(1)_$(2)_CONSTRAINTS),$($(1)_CONSTRAINTS),$(1)).$(2).sdc
+# A speed grade runs the scripts of the level that it builds again.
+level_scripts = $(or $($(1)_BASE),$(1))
 stage = @mkdir -p build/$(1)/logs; \
-    LEVEL=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(call level_sdc,$(1),func) CORNER=$(3) PNR_HOOK=$($(1)_PNR_HOOK) $(4) $($(1)_ENV) \
+    LEVEL=$(1) BASE_LEVEL=$($(1)_BASE) BUILD_DIR=build/$(1) SDC_FILE=$(call level_sdc,$(1),func) \
+    SHIFT_SDC_FILE=$(call level_sdc,$(1),shift) CORNER=$(3) PNR_HOOK=$($(1)_PNR_HOOK) $(4) $($(1)_ENV) \
     $(PNR_RUN) flow/lib/$(2).tcl > build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log 2>&1 || { tail -30 build/$(1)/logs/$(call stage_log,$(2),$(3),$(5)).log; exit 1; }
 stage_log = $(or $(3),$(1)$(if $(2),_$(2)))
 
-build/%/floorplan.sum: build/%/synth.v flow/lib/floorplan.tcl flow/%/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
+build/%/floorplan.sum: build/%/synth.v flow/lib/floorplan.tcl flow/%/setup.tcl constraints/%.func.sdc $(FLOW_LIB) FORCE
 	$(inputs_sum)
 build/%/scan.sum: build/%/floorplan.odb flow/lib/scan.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
@@ -80,19 +129,23 @@ build/%/gplace.sum: build/%/scan.odb flow/lib/gplace.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 build/%/stitch.sum: build/%/gplace.odb flow/lib/stitch.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl flow/lib/spares.tcl $(STAGE_SETUP) FORCE
+build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl flow/lib/vt.tcl flow/lib/spares.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 build/%/groute.sum: build/%/place.odb flow/lib/groute.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 build/%/cts.sum: build/%/groute.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-$(foreach level,$(LEVELS),$(eval build/$(level)/gplace.sum: $(wildcard flow/$(level)/repeaters.tcl)))
-$(foreach level,$(LEVELS),$(eval build/$(level)/cts.sum: $(wildcard flow/$(level)/clock.tcl)))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/floorplan.sum: flow/$(call level_scripts,$(level))/floorplan.tcl \
+    $(if $($(level)_BASE),flow/$($(level)_BASE)/setup.tcl)))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(foreach stage,scan gplace stitch place groute cts route eco final,build/$(level)/$(stage).sum): \
+    $(call level_sdc,$(level),shift) $(if $($(level)_BASE),flow/$($(level)_BASE)/setup.tcl)))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/gplace.sum: $(wildcard flow/$(call level_scripts,$(level))/repeaters.tcl)))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/cts.sum: $(wildcard flow/$(call level_scripts,$(level))/clock.tcl)))
 build/%/route.sum: build/%/cts.odb flow/lib/route.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 build/%/eco.sum: build/%/route.odb build/%/route.spef flow/lib/eco.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-$(foreach level,$(LEVELS),$(eval build/$(level)/eco.sum: $(wildcard flow/$(level)/eco.tcl)))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/eco.sum: $(wildcard flow/$(call level_scripts,$(level))/eco.tcl)))
 build/%/final.sum: build/%/eco.odb flow/lib/final.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 
@@ -137,7 +190,7 @@ build/%/gds.sum: build/%/final.odb flow/lib/gds.py FORCE
 	$(inputs_sum)
 build/%/final.gds: build/%/gds.sum
 	@TOP=$($*_TOP) DEF_FILE=build/$*/final.def GDS_OUT=$@ KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    GDS_FILES="$(foreach vt,$(VT_TAGS),$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) $($*_GDS_FILES)" \
+	    GDS_FILES="$(foreach vt,$(or $($*_VT_TAGS),$(VT_TAGS)),$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) $($*_GDS_FILES)" \
 	    GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' $($*_ENV) \
 	    klayout -zz -r flow/lib/gds.py > build/$*/logs/gds.log 2>&1 || { tail -30 build/$*/logs/gds.log; exit 1; }
 
@@ -146,17 +199,17 @@ build/%/final.gds: build/%/gds.sum
 abstract_stage = $(if $(wildcard build/$(1)/final.odb),final,place)
 define abstract_rules
 build/$(1)/abstract.sum: build/$(1)/$(call abstract_stage,$(1)).odb $(if $(filter final,$(call abstract_stage,$(1))),build/$(1)/final.spef) \
-    flow/lib/abstract.tcl $(wildcard flow/$(1)/abstract.tcl) FORCE
+    flow/lib/abstract.tcl $(wildcard flow/$(call level_scripts,$(1))/abstract.tcl) FORCE
 	$$(inputs_sum)
-build/$(1)/$(1).lef: build/$(1)/abstract.sum
+build/$(1)/$($(1)_TOP).lef: build/$(1)/abstract.sum
 	$$(call stage,$(1),abstract,slow,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
 	$$(call stage,$(1),abstract,fast,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
 	$$(call stage,$(1),abstract,typical,ABSTRACT_STAGE=$(call abstract_stage,$(1)))
-build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typical.lib: build/$(1)/$(1).lef ;
-$(1)-abstract: build/$(1)/$(1).lef
+build/$(1)/$($(1)_TOP)_slow.lib build/$(1)/$($(1)_TOP)_fast.lib build/$(1)/$($(1)_TOP)_typical.lib: build/$(1)/$($(1)_TOP).lef ;
+$(1)-abstract: build/$(1)/$($(1)_TOP).lef
 .PHONY: $(1)-abstract
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+$(foreach level,$(PARTITIONS) $(GRADE_PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 .PRECIOUS: build/%/synth.v build/%/floorplan.odb build/%/scan.odb build/%/gplace.odb build/%/stitch.odb build/%/place.odb build/%/groute.odb \
     build/%/cts.odb build/%/route.odb build/%/eco.odb build/%/final.odb build/%/route.spef \
@@ -165,8 +218,6 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # revision 2 of the top
 # A metal-only change on the routed database of revision 1, in its spare cells. Its reference for
 # equivalence is the synthesis of the patched RTL, which the layout does not use.
-ECO_DIR := build/esu_top_eco
-ECO_SRC := $(ECO_DIR)/src
 esu_top_eco_TOP := esu_top
 esu_top_eco_CONSTRAINTS := esu_top
 esu_top_eco_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(esu_top_RTL))
@@ -210,14 +261,14 @@ doc/images/%_congestion.png: build/%/place.odb flow/lib/congestion_image.tcl
 	convert $@ -colors 32 PNG8:$@
 
 # targets
-$(foreach level,$(LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
-$(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/$(level)/floorplan.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-place: build/$(level)/place.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-groute: build/$(level)/groute.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-cts: build/$(level)/cts.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-route: build/$(level)/route.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-eco: build/$(level)/eco.odb))
-$(foreach level,$(LEVELS),$(eval $(level)-final: build/$(level)/final.gds))
-$(foreach level,$(LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
-$(foreach level,$(LEVELS),$(eval $(level)-images: doc/images/$(level)_place.png doc/images/$(level)_congestion.png))
-.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,synth floorplan place groute cts route eco final equiv images))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-synth: build/$(level)/synth.v))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-floorplan: build/$(level)/floorplan.odb))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-place: build/$(level)/place.odb))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-groute: build/$(level)/groute.odb))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-cts: build/$(level)/cts.odb))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-route: build/$(level)/route.odb))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-eco: build/$(level)/eco.odb))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-final: build/$(level)/final.gds))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-equiv: build/$(level)/equiv.pass))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(level)-images: doc/images/$(level)_place.png doc/images/$(level)_congestion.png))
+.PHONY: $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(addprefix $(level)-,synth floorplan place groute cts route eco final equiv images))

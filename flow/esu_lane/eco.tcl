@@ -18,7 +18,7 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $e
 
 # Constraints read into a mode of their own replace those of the session, so the functional ones are
 # read again after the shift repair.
-read_sdc -mode shift [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_sdc $::env(SDC_FILE)

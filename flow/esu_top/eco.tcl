@@ -46,7 +46,7 @@ repair_design -match_cell_footprint
 
 repair_timing -setup -match_cell_footprint
 repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
-read_sdc -mode shift [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 

@@ -2,7 +2,9 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
-source flow/$level/setup.tcl
+set scripts [expr {[info exists ::env(BASE_LEVEL)] && $::env(BASE_LEVEL) ne "" ? $::env(BASE_LEVEL) : $level}]
+source flow/$scripts/setup.tcl
+if {$scripts ne $level} { source flow/$level/setup.tcl }
 source flow/lib/checks.tcl
 
 # A session holds one corner, or the fast view takes the slow corner's clock to output.
@@ -34,7 +36,7 @@ if {$routed} {
 }
 
 # level's own view settings
-if {[file exists flow/$level/abstract.tcl]} { source flow/$level/abstract.tcl }
+if {[file exists flow/$scripts/abstract.tcl]} { source flow/$scripts/abstract.tcl }
 
 write_timing_model -library_name ${top}_$corner $build/${top}_$corner.lib
 

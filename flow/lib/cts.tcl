@@ -7,8 +7,8 @@ load_stage groute
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-if {[file exists flow/$level/clock.tcl]} {
-    source flow/$level/clock.tcl
+if {[file exists flow/$scripts/clock.tcl]} {
+    source flow/$scripts/clock.tcl
 } else {
     clock_tree_synthesis -max_skew $max_skew
 }
@@ -67,7 +67,7 @@ report_worst_slack -min -digits 1
 # hold in the scan mode
 # The second mode's constraints replace the first's in this session. The next stage reads the
 # functional ones again.
-if {[file exists [set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]]]} {
+if {[file exists [set shift_sdc $::env(SHIFT_SDC_FILE)]]} {
     read_sdc -mode shift $shift_sdc
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement

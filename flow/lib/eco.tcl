@@ -5,10 +5,10 @@ load_stage route
 set_propagated_clock [all_clocks]
 
 # A level's own changes to the routed database, timed on the route's extracted parasitics.
-if {[file exists flow/$level/eco.tcl]} {
+if {[file exists flow/$scripts/eco.tcl]} {
     foreach corner {slow fast} { read_spef -corner $corner $build/route.spef }
     read_sdc $::env(SDC_FILE)
-    source flow/$level/eco.tcl
+    source flow/$scripts/eco.tcl
 }
 
 save_stage eco

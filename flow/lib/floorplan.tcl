@@ -4,7 +4,7 @@ read_physical
 read_verilog $build/synth.v
 link_design $top
 
-source flow/$level/floorplan.tcl
+source flow/$scripts/floorplan.tcl
 read_constraints
 
 check_macros

@@ -3,7 +3,7 @@ source flow/lib/setup.tcl
 load_stage scan
 
 # repeaters that a level plans before its placement
-if {[file exists flow/$level/repeaters.tcl]} { source flow/$level/repeaters.tcl }
+if {[file exists flow/$scripts/repeaters.tcl]} { source flow/$scripts/repeaters.tcl }
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -5,7 +5,12 @@ load_stage stitch
 # repair and legalize
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+if {[info exists low_vt_slack]} {
+    source flow/lib/vt.tcl
+    assign_low_vt $low_vt_slack
+}
 repair_timing -setup
+if {[info exists low_vt_slack]} { report_vt_mix }
 detailed_placement
 improve_placement
 source flow/lib/spares.tcl

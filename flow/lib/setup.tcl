@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+# A speed grade builds a level again from that level's scripts, with its own settings read after them.
+set scripts [expr {[info exists ::env(BASE_LEVEL)] && $::env(BASE_LEVEL) ne "" ? $::env(BASE_LEVEL) : $level}]
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 
@@ -21,7 +23,8 @@ set route_hold_repair 1
 set fill_cells [concat {*}[lmap flavour {R L} {
     lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour }
 }]]
-source flow/$level/setup.tcl
+source flow/$scripts/setup.tcl
+if {$scripts ne $level} { source flow/$level/setup.tcl }
 source flow/lib/checks.tcl
 
 # spare cells, which no repair, tree or chain takes
