@@ -20,11 +20,12 @@ set max_skew 30
 set hold_margin 0
 set cts_hold_repair 1
 set route_hold_repair 1
-set fill_cells [concat {*}[lmap flavour {R L} {
-    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour }
-}]]
+set fill_flavours {R L}
 source flow/$scripts/setup.tcl
 if {$scripts ne $level} { source flow/$level/setup.tcl }
+set fill_cells [concat {*}[lmap flavour $fill_flavours {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $flavour }
+}]]
 source flow/lib/checks.tcl
 
 # spare cells, which no repair, tree or chain takes
