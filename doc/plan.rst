@@ -9,7 +9,8 @@ accumulates weighted INT8 features and weight sums as integers (pass two) and
 normalizes the sums to INT8. Four lane partitions each hold two destinations.
 A memory partition holds an eight-bank window of 2,048 source nodes behind a
 request and a response crossbar. The unit is built in ASAP7 and runs at
-0.9375 ns (1.0667 GHz).
+0.9375 ns (1.0667 GHz). A second speed grade builds it again at 0.8333 ns
+(1.2 GHz), as the section Speed grade 1200 describes.
 
 The ports, formats and registers as seen from outside are specified in the
 interface document (Cambrai-ESU interface). This document gives the function,
@@ -1587,6 +1588,250 @@ chain, a synchronizer's first stage excepted, so that revision 2 stays full
 scan. Only the nets whose pins change are routed again. No cell is added,
 removed, moved or resized, and the supply layers M8 and M9 are not
 touched.
+
+Speed grade 1200
+----------------
+
+The speed grade 1200 is the same unit built again with clk at 0.8333 ns
+(1.2 GHz), for tiles whose LPDDR5X-9600 controllers run at 1:8. It keeps
+the SRAMs, LANE_MACS at 16, the cycle latencies, the rate in edges a cycle,
+the die and partition outlines, the layer limits, the IR shares and the
+spare clusters. The RTL does not change. The partitions are built from the
+locked RTL, and the top from revision 2's sources (Revision 2), so a tile
+of this grade reads ID 0x45535502 and reports OVERFILL in STATUS bit 3. The
+base grade and its revision 2 are built as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Built from
+     - Func constraints
+     - Shift constraints
+   * - esu_lane_1200
+     - esu_lane
+     - rtl/ as locked
+     - esu_lane_1200.func.sdc
+     - esu_lane.shift.sdc
+   * - esu_mem_1200
+     - esu_mem
+     - rtl/ as locked
+     - esu_mem_1200.func.sdc
+     - esu_mem.shift.sdc
+   * - esu_top_1200
+     - esu_top
+     - rtl/ with the patches of eco/, and the views of esu_lane_1200 and
+       esu_mem_1200
+     - esu_top_1200.func.sdc
+     - esu_top.shift.sdc
+
+Each level runs the flow scripts of the level that it builds again and then
+its own settings (flow/esu_lane_1200/setup.tcl and the like). Synthesis of
+every level reads the base grade's func constraints. At 0.8333 ns every cone
+with less than 104 ps of slack at 0.9375 ns would miss the clock, and
+synthesis would keep its balanced build, which in release 1.2 took the lane past 55% of its
+outline. The partitions' synthesized netlists are therefore the base
+grade's byte for byte, and no level's synthesized area depends on the
+grade's clock. The speed comes after placement (Threshold voltages).
+
+Clocks
+~~~~~~
+
+Clocks and modes are those of the base grade (Clocks and modes), with clk
+at 0.8333 ns in func, written as 833.3 ps in the constraints. reg_clk stays
+at 5.0 ns, shift runs both clocks at 10 ns, and every clock keeps 30 ps of
+setup and 8 ps of hold uncertainty. The period is 937.5 - 833.3 = 104.2 ps
+shorter than the base grade's.
+
+The port registers are still held within 30 ps of their mean clock arrival,
+because 5% of the period, 41.7 ps, remains the larger figure of the
+port-skew bar. The data transition limit stays at 150 ps, now 18% of the
+period, since it follows from the cell tables and the SRAM views and not
+from the clock.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A path across a partition boundary has 833.3 - 30 = 803.3 ps in func. The
+route between the partitions keeps the base grade's 272.5 ps, because its
+wires and repeaters are the same, and each partition gives up 52 ps, half
+of the 104 ps. Every port then has an input or output delay of 590 - 52 =
+538 ps and keeps 803.3 - 538 = 265.3 ps inside its level. Two levels at
+265.3 ps leave the route 803.3 - 2 x 265.3 = 272.7 ps, 0.2 ps more than
+before, because the period shrinks by 104.2 ps and the sides give up 104 ps.
+The memory partition still takes 90 ps of the top's share on its write
+port, which has 538 - 90 = 448 ps of input delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input or output delay, base grade
+     - Inside, base grade
+     - Input or output delay, 1200
+     - Inside, 1200
+   * - every partition port in func but the write port
+     - 590 ps
+     - 317.5 ps
+     - 538 ps
+     - 265.3 ps
+   * - esu_mem wr_valid, wr_node, wr_data
+     - 500 ps
+     - 407.5 ps
+     - 448 ps
+     - 355.3 ps
+
+The hold budgets are the base grade's: an input delay -min of 20 ps, an
+output delay -min of -20 ps, and 0 on the scan ports. The shift constraints
+are the base grade's. The longest need in the table of routes, about 410 ps
+for the dispatch bus with its launching register, fits the new 538 ps, and
+the load write's 130 ps fits its 448 ps. Flat timing at 0.8333 ns proves the
+boundary paths, as in the base grade.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's port budgets stay the same in ns. The neighbours' own clock to
+output, logic and wire do not shrink with the clock, so a share of the
+period would ask too little of the top. Counted from the mean clock arrival
+at the port registers, and after the setup uncertainty, they leave the top
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Inside at 0.9375 ns
+     - Inside at 0.8333 ns
+   * - edge_valid, edge_data, edge_ready, result_valid, result_data,
+       result_ready, and the scan ports on clk in func
+     - 375 ps
+     - 532.5 ps
+     - 833.3 - 375 - 30 = 428.3 ps
+   * - load_valid, load_data, load_ready
+     - 470 ps
+     - 437.5 ps
+     - 833.3 - 470 - 30 = 333.3 ps
+   * - register port, on reg_clk
+     - 2.0 ns
+     - 2,970 ps
+     - 2,970 ps
+   * - every port in shift
+     - 2.0 ns
+     - 7,970 ps
+     - 7,970 ps
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Every path within one clock loses 104.2 ps. The layouts of release 1.3.1
+had 14.0 ps of setup slack at SS at the top, 24.9 ps in the lane, 35.6 ps
+in the memory partition and 17.3 ps in flat timing, so their worst paths
+need 90.2, 79.3, 68.6 and 86.9 ps more at the new period. The crossbar's
+farthest bank-to-response path, estimated at 650 ps with its uncertainty
+(Memory partition), keeps 833.3 - 650 = 183 ps against about 290 ps.
+
+The base grade uses RVT and LVT cells. At this grade, in placement and
+ahead of the first timing repair, every RVT cell with less than 150 ps of
+setup slack at 0.8333 ns by the placement estimate takes its LVT master.
+RVT stays only where the slack allows it, for leakage. The repair then
+takes SLVT where LVT does not close a path, and no level may have more than
+25% of its cells in SLVT. The flavours share every footprint, so a swap
+moves no cell, and the outlines, the channels and the spare clusters hold.
+Each flavour's implant needs fill cells of its own, so the fill takes all
+three flavours.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The bounds of the clock-domain crossings (Clock-domain crossings) become
+one clk period of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Maximum delay
+   * - request level, held write, address and write data, acknowledge
+       level, read data
+     - 0.8333 ns
+   * - rst_n to its synchronizers on clk and reg_clk
+     - 0.8333 ns
+   * - reg_rst_n to its synchronizer on reg_clk
+     - 5.0 ns
+
+Held data is sampled at least two periods of the capturing clock after it
+was launched, 1,666.6 ps on clk and 10 ns on reg_clk. The bound of 833.3 ps
+leaves at least 833.3 ps of margin into clk, against 937.5 ps in the base
+grade, and 10,000 - 833.3 = 9,166.7 ps into reg_clk, against 9,062.5 ps.
+rst_n keeps its 375 ps of input delay from the clk edge at the pin, so its
+paths to the synchronizers have 833.3 - 375 - 30 = 428.3 ps, against 532.5
+ps. reg_rst_n keeps 5,000 - 2,000 - 30 = 2,970 ps.
+
+A register transfer's round trip between the clocks runs from the rise of
+the core's acknowledge to its fall. The acknowledge takes up to three reg_clk edges to
+drop the front end's request level (one edge of phase and the two
+synchronizer flops), and the request level's fall takes up to three clk
+edges to lower the acknowledge. That is 15 + 3 x 0.8333 = 17.5 ns, or
+15 / 0.8333 + 3 = 21 clk cycles, against 15 + 3 x 0.9375 = 17.8 ns or 16 + 3
+= 19 cycles in the base grade. rst_n's minimum of 32 clk cycles lasts 26.7
+ns at this grade and still covers it, with 11 cycles to spare against 13.
+The other reset figures of the interface count cycles of their own clock
+and do not change.
+
+Power
+~~~~~
+
+The SRAM power at full activity that sign-off adds for the IR analysis is
+scaled by the clock, 1.2 / 1.0667 or about 1.125, and rounded up to 0.01
+mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Base grade, mW
+     - 1200, mW
+   * - fakeram_256x128
+     - 4.0
+     - 4.5
+   * - fakeram_256x64
+     - 2.5
+     - 2.82
+   * - fakeregfile_128x64
+     - 1.5
+     - 1.69
+
+That is 8 x 4.5 + 8 x 2.82 = 58.56 mW in the memory partition and 1.69 mW
+in each lane, 65.32 mW of the die's power in all against 58 mW. An SRAM
+clock pin that runs free draws 1.345 pJ x 2 x 1.2 GHz = 3.23 mW, against
+2.87 mW, so the SRAM clock gates save more at this grade. The IR shares
+stay at 1.5% for the top and 1.5% inside each partition.
+
+On the sustained workload at TT the top must stay at or below 146 mW,
+release 1.2's bound of 130 mW scaled by 1.2 / 1.0667. Leakage is given on
+its own, because SLVT raises it at any clock.
+
+Testbench periods
+~~~~~~~~~~~~~~~~~
+
+The grade's levels run the base grade's testbenches with clk at 0.8333 ns,
+with two exceptions. The top testbench sweeps register accesses across the
+clock crossing and needs three reg_clk periods (15 ns) to span a whole
+number of clk periods, sixteen at 0.9375 ns. Its clock has a resolution of
+0.1 ps. Within 1% of 0.8333 ns the only such period would be 15 / 18 =
+0.83333 ns, which that resolution cannot give, so no period near the
+grade's gives a fixed crossing. The two runs that sweep the register port, errors and regs,
+therefore run at 0.9375 ns, and every other run at 0.8333 ns. The cycle
+figures (rate, destination latency slack, gather latency) do not depend on
+the period in these zero-delay simulations.
+
+This is a limit of the grade's verification. The sweeps that find the
+cycle in which a register access takes effect against the traffic are not
+simulated at 0.8333 ns. The resets and reset_transfer runs do carry register
+transfers across the crossing at 0.8333 ns, but at no fixed phase.
 
 Test
 ----
