@@ -25,7 +25,7 @@ Ports
      - in
      -
      - north
-     - core clock, 0.9375 ns
+     - core clock, 0.9375 ns, or 0.8333 ns at the speed grade 1200
    * - rst_n
      - 1
      - in
@@ -298,7 +298,7 @@ Both clocks must run during a reset.
      - 32 clk cycles
      - clears the core pipeline, the reset pipelines to the partitions and
        a register transfer's round trip between the clocks (under 20 clk
-       cycles)
+       cycles at 0.9375 ns)
    * - reg_rst_n
      - 4 reg_clk cycles
      - the synchronizer and the front end's state
@@ -402,3 +402,17 @@ Ordering where requests meet
    * - WINDOW_BASE write and a load beat in one cycle (revision 2)
      - a beat accepted up to the cycle after the core performs the write
        counts in the old window, and may set OVERFILL there
+
+Speed grade 1200
+----------------
+
+At the speed grade 1200 clk runs at 0.8333 ns (1.2 GHz), and reg_clk stays
+at 5.0 ns. The function is that of revision 2, so ID reads 0x45535502 and
+STATUS bit 3 is OVERFILL, as described above for revision 2.
+
+Every figure in this document that counts clk or reg_clk cycles holds as
+stated, the reset lengths and the cycles in which a register write takes
+effect included. A register transfer's round trip between the clocks is
+set mostly by reg_clk and takes about 21 clk cycles (17.5 ns) at this
+grade. rst_n's minimum of 32 clk cycles, which is 26.7 ns here, still
+covers it.
