@@ -13,7 +13,10 @@ a review of the SRAM clock gates of release 1.2 by a
 reviewer who had no part in them and worked from the requirements, the
 specification and the interface alone. Findings H1 to H3 come from a review
 of the spare cells and of revision 2 of the top, held in the same way before
-the patches of revision 2 were written.
+the patches of revision 2 were written. Findings K1 to K4 come from a review
+of the plan for the speed grade 1200, by one reviewer who worked mainly
+against the budgets, from the requirements, the plan of the grade, its
+sign-off limits and the figures of the built 1.0667 GHz design.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
 by section. The state column gives the result of the named test or run as
@@ -414,6 +417,72 @@ the layout runs are recorded in runs/.
        all 35 chains, two flops longer than revision 1's, and hold in shift
        in revision 2's sign-off.
      - passes
+   * - K1
+     - The plan held that every port register of the top stands beside its
+       pin. result_data leaves the egress slices in the three channels
+       through the read select and about 300 um of repeated wire. In the
+       released top its clock to output at SS is up to 808.7 ps from the
+       clk pin without derates, and its arrival at the port 872.7 ps with
+       them. With the port registers' mean clock arrival of 412.6 ps, the
+       port must be reached by 833.3 + 412.6 - 375 - 30 = 840.9 ps at
+       0.8333 ns, so it misses by about 32 ps. At 0.9375 ns the same sum
+       leaves 945.1 - 872.7 = +72.4 ps.
+     - high
+     - The egress read path is the top's first wire-bound path at this
+       grade, with its last select stage in the east column, its long wires
+       on M7 and SLVT where needed. The RTL change that would close it, an
+       egress output register within the destination latency's 5 spare
+       cycles, is only named (specification, Speed grade 1200).
+     - Sign-off of esu_top_1200 (make signoff-esu_top_1200), with the port
+       slack of every result_* pin at SS, and flat timing of the grade's
+       three levels at 0.8333 ns.
+     - open
+   * - K2
+     - The lane's core is 72.84 by 92.88 um, so 55% of it holds 3,721.0
+       um² of cells. The lane's area build is 3,703.8 um². The balanced
+       build, which synthesis keeps where it rates better against the
+       clock, came to 3,721.7 um² in release 1.2, made the lane 97.2 um tall
+       and stopped the top's floorplan. At 0.8333 ns every cone with less
+       than 104 ps of slack at 0.9375 ns misses, so synthesis at the grade's
+       clock would keep the balanced build.
+     - medium
+     - Every level of the grade is synthesized with the base grade's
+       constraints, so the partitions' netlists are the base grade's and
+       the outlines hold. The speed comes after placement, from threshold
+       swaps that keep every footprint (specification, Speed grade 1200).
+     - Synthesized area of esu_lane_1200, esu_mem_1200 and esu_top_1200
+       (make esu_lane_1200-synth, esu_mem_1200-synth and
+       esu_top_1200-synth) beside the base grade's, and the floorplan check
+       of each level of the grade with the base grade's outlines.
+     - open
+   * - K3
+     - Built from the locked RTL alone, a tile of the grade reads ID
+       0x45535501 and has no OVERFILL in STATUS bit 3, while the function
+       released for the base grade is revision 2.
+     - medium
+     - esu_top_1200 is built from the copy of the sources with revision 2's
+       patches, and is checked with revision 2's testbench and proved
+       against that RTL (specification, Speed grade 1200).
+     - The patched top bench, with its overfill run, on the grade's RTL and
+       final netlists (the bench check of signoff/esu_top_1200.toml), and
+       equivalence of the grade's top netlist with the patched RTL (make
+       esu_top_1200-equiv).
+     - open
+   * - K4
+     - The top's static drop was 1.38% of its 1.5% share at 0.9375 ns, and
+       it grows with the clock by 12.5%, to about 1.55% (10.9 mV against
+       10.5 mV). It forms at clock-buffer rails, where six BUFx12f on one
+       rail gave 1.54% in release 1.3. More M8 straps over the top's rows,
+       as first planned for the grade, would block the via stacks of those
+       rails, which join the grid only under the M9 strap pairs.
+     - medium
+     - More M9 strap pairs where the IR map shows the drop, every buffer of
+       the clock trunk under a pair, and at most two clock buffers on a rail
+       segment (specification, Speed grade 1200).
+     - Static IR drop in sign-off of esu_top_1200 (make
+       signoff-esu_top_1200) against the top's 1.5%, with the drop map
+       committed.
+     - open
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the
@@ -432,3 +501,12 @@ offending beat, a write of 1 to bit 3 in the cycle of an error, reg_rst_n
 alone, the number of spare gates within reach of the west column, the reach
 rule in the channels and beside the SRAMs, and spare flops with a tied clock
 in the timing checks.
+
+The review of the speed grade 1200 made two notes without a failing case.
+The planned clock trunk of the top gave no branch to the egress slices in
+the channels, where the top's worst path ended in release 1.1, and the trunk
+must reach them. The interface's bound of under 20 clk cycles for a register
+round trip becomes about 21 at 1.2 GHz, which rst_n's 32 still covers
+(specification, Speed grade 1200, Resets and crossings). The review also
+recomputed the periods, uncertainties and port budgets of the grade's limits
+and the SRAM power scaled by the clock, and found them sound.
