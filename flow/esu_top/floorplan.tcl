@@ -141,11 +141,21 @@ foreach item $pin_order {
     dict set strip_of [lindex $item 0] [expr {$index / 36}]
     dict set place_in_strip [lindex $item 0] [expr {$index % 36}]
 }
+# With result_registers_east, a result register whose slice lies in a channel stands in the east column
+# beside the result pins instead, so that the long wire lies ahead of it, on a path of a whole period,
+# and not between it and its pin.
+set results_east [expr {[info exists result_registers_east] && $result_registers_east}]
 set slices {}
+set east_results {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_egress\.g_entry\\\[\d+\\\]\.entry_stored\\\[(\d+)\\\]} [$inst getName] -> bit]
-        || [regexp {^u_egress\.result_data\\\[(\d+)\\\]} [$inst getName] -> bit]} {
+    if {[regexp {^u_egress\.g_entry\\\[\d+\\\]\.entry_stored\\\[(\d+)\\\]} [$inst getName] -> bit]} {
         dict lappend slices $bit $inst
+    } elseif {[regexp {^u_egress\.result_data\\\[(\d+)\\\]} [$inst getName] -> bit]} {
+        if {$results_east && [dict get $strip_of $bit] < 3} {
+            dict lappend east_results [dict get $place_in_strip $bit] $inst
+        } else {
+            dict lappend slices $bit $inst
+        }
     }
 }
 if {[dict size $slices] != 144} { fail "expected 144 egress bit slices, found [dict size $slices]" }
@@ -175,6 +185,18 @@ dict for {bit flops} $slices {
     hold_registers $flops $left $right $first_row 1
 }
 puts "egress: [dict size $slices] bit slices of [llength [lindex [dict values $slices] 0]] registers held, $slice_rows rows apart"
+
+# Result registers of the channels' slices fill the east column's rows just below the slice of the same
+# place there, downwards.
+set east_left [expr {$lane_x + 3 * $lane_pitch + $lane_width + $macro_halo + 0.5}]
+set east_right [expr {$die_width - $core_margin - 0.5}]
+set moved_results 0
+dict for {place flops} $east_results {
+    set first_row [expr {round(($strip_bottom - $core_margin) / $row_height + ($place + 0.5) * $slice_rows) - 2}]
+    hold_registers [lsort -dictionary $flops] $east_left $east_right $first_row -1
+    incr moved_results [llength $flops]
+}
+if {$results_east} { puts "egress: $moved_results result registers held in the east column" }
 
 # egress control
 # The head pointer, the entry valid bits and the result handshake drive the selects of all four slice

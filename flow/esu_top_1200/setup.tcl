@@ -6,3 +6,8 @@
 set low_vt_slack 150
 # Each flavour's implant needs fill cells of its own.
 set fill_flavours {R L SL}
+
+# floorplan
+# The result registers stand beside their pins in the east column, since the route from the channels
+# to the pins does not fit the result budget at 0.8333 ns.
+set result_registers_east 1
