@@ -6,3 +6,6 @@
 set low_vt_slack 150
 # Each flavour's implant needs fill cells of its own.
 set fill_flavours {R L SL}
+
+# ECO
+set eco_slew_repair 1

@@ -79,6 +79,11 @@ foreach net $held_nets { $net setDoNotTouch 0 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "eco: [llength $slew_nets] nets over the slew limit repaired alone"
+
+if {[info exists hold_trim_setup]} {
+    source flow/lib/hold_trim.tcl
+    trim_hold_padding $hold_trim_setup [expr {$hold_margin + 2}]
+}
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 # Only the new cells are legalized, so that the routed ones keep their wires.
