@@ -80,9 +80,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "eco: [llength $slew_nets] nets over the slew limit repaired alone"
 
+# A trimmed delay cell may have stood before the ECO, so the routed cells are found again by name.
 if {[info exists hold_trim_setup]} {
+    set placed_names [lmap inst $placed { $inst getName }]
     source flow/lib/hold_trim.tcl
     trim_hold_padding $hold_trim_setup [expr {$hold_margin + 2}]
+    set placed [lmap name $placed_names { set inst [$block findInst $name]; if {$inst eq "NULL"} continue; set inst }]
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
