@@ -143,7 +143,7 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/gplace.sum: $(wi
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/cts.sum: $(wildcard flow/$(call level_scripts,$(level))/clock.tcl)))
 build/%/route.sum: build/%/cts.odb flow/lib/route.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/eco.sum: build/%/route.odb build/%/route.spef flow/lib/eco.tcl flow/lib/hold_trim.tcl $(STAGE_SETUP) FORCE
+build/%/eco.sum: build/%/route.odb build/%/route.spef flow/lib/eco.tcl flow/lib/hold_trim.tcl flow/lib/scan_enable.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/eco.sum: $(wildcard flow/$(call level_scripts,$(level))/eco.tcl)))
 build/%/final.sum: build/%/eco.odb flow/lib/final.tcl $(STAGE_SETUP) FORCE

@@ -24,7 +24,10 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-if {$eco_slew_repair} { repair_design -max_wire_length $max_wire_length }
+if {$eco_slew_repair} {
+    source flow/lib/scan_enable.tcl
+    repair_scan_enable_tree 20
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"

@@ -65,7 +65,6 @@ foreach inst [$block getInsts] {
 # 5 ps of setup in hand, as sign-off's own extraction read a path 1.8 ps worse than this one.
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
-if {$eco_slew_repair} { repair_design -max_wire_length $max_wire_length }
 
 # port buffers
 # Repair may take a port buffer out again, and each port that switches needs one of its own, or an

@@ -13,33 +13,13 @@ set placed [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLA
 global_route -start_incremental
 
 # scan enable tree
-# scan_en is held by case analysis in both modes, so repair passes over its nets. On the routed wires
-# its tree reached the memory partition's pin and a reorder entry's flops with 365 ps of slew, over
-# the 304 ps that the partition's view allows, though the tree had a fifth of the limit in hand at
-# placement. The case is lifted for one repair of slew and load on the extracted wires. Every other
-# net is held for that repair, whose margin is meant for the tree alone: in one build it put four
-# buffers on the net from a result register to its port and the scan chain, whose 124 ps of slew met
-# the limit, and took 190 ps from that output.
-set scan_enable_nets [list [[$block findBTerm scan_en] getNet]]
-for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
-    foreach iterm [[lindex $scan_enable_nets $index] getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL" && [$output getNet] ni $scan_enable_nets} { lappend scan_enable_nets [$output getNet] }
-    }
-}
-set held_nets [lmap net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $scan_enable_nets} continue
-    $net setDoNotTouch 1
-    set net
-}]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -match_cell_footprint
-foreach net $held_nets { $net setDoNotTouch 0 }
-puts "eco: scan enable tree of [llength $scan_enable_nets] nets repaired alone"
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# On the routed wires the tree from synthesis reached the memory partition's pin and a reorder entry's
+# flops with 365 ps of slew, over the 304 ps that the partition's view allows, though it had a fifth of
+# the limit in hand at placement. Repaired with every net held, since in one build a repair of all nets
+# put four buffers on the net from a result register to its port and the scan chain, whose 124 ps of
+# slew met the limit, and took 190 ps from that output.
+source flow/lib/scan_enable.tcl
+repair_scan_enable_tree 20 -match_cell_footprint
 
 # the other nets to the limits themselves
 repair_design -match_cell_footprint

@@ -20,8 +20,8 @@ set max_skew 30
 set hold_margin 0
 set cts_hold_repair 1
 set route_hold_repair 1
-# Repair of slew and load after the routed database's timing repair, which can hang new loads on a weak
-# driver, as it hung 21 inverters on a BUFx2 in the lane of the speed grade 1200 (328 ps at SS).
+# Repair of the scan enable tree on the routed wires, which case analysis keeps from every other
+# repair. In the lane of the speed grade 1200 it had 21 inverters on a BUFx2 (328 ps at SS).
 set eco_slew_repair 0
 set fill_flavours {R L}
 source flow/$scripts/setup.tcl
