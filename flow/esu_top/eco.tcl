@@ -64,7 +64,7 @@ puts "eco: [llength $slew_nets] nets over the slew limit repaired alone"
 if {[info exists hold_trim_setup]} {
     set placed_names [lmap inst $placed { $inst getName }]
     source flow/lib/hold_trim.tcl
-    trim_hold_padding $hold_trim_setup [expr {$hold_margin + 2}]
+    trim_hold_padding $hold_trim_setup [expr {$hold_margin + 4}]
     set placed [lmap name $placed_names { set inst [$block findInst $name]; if {$inst eq "NULL"} continue; set inst }]
 }
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
