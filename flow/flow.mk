@@ -133,7 +133,7 @@ build/%/place.sum: build/%/stitch.odb flow/lib/place.tcl flow/lib/vt.tcl flow/li
 	$(inputs_sum)
 build/%/groute.sum: build/%/place.odb flow/lib/groute.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
-build/%/cts.sum: build/%/groute.odb flow/lib/cts.tcl flow/lib/vt.tcl flow/lib/scan_reorder.tcl $(STAGE_SETUP) FORCE
+build/%/cts.sum: build/%/groute.odb flow/lib/cts.tcl flow/lib/scan_reorder.tcl $(STAGE_SETUP) FORCE
 	$(inputs_sum)
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval build/$(level)/floorplan.sum: flow/$(call level_scripts,$(level))/floorplan.tcl \
     $(if $($(level)_BASE),flow/$($(level)_BASE)/setup.tcl)))

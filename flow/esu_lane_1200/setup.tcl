@@ -9,9 +9,3 @@ set fill_flavours {R L SL}
 
 # ECO
 set eco_slew_repair 1
-
-# clock tree
-# The tree's cells take SLVT once the tree is built and balanced. With 5% OCV each 100 ps of tree that a
-# launch and its capture do not share costs 10 ps, most of all on the ports, which count from the
-# mean arrival.
-set clock_flavour SL

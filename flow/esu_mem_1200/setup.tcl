@@ -6,9 +6,3 @@
 set low_vt_slack 150
 # Each flavour's implant needs fill cells of its own.
 set fill_flavours {R L SL}
-
-# clock tree
-# The tree's cells take SLVT once the tree is built and balanced. With 5% OCV each 100 ps of tree that a
-# launch and its capture do not share costs 10 ps, most of all on the ports, which count from the
-# mean arrival.
-set clock_flavour SL

@@ -18,9 +18,3 @@ set result_registers_east 1
 # 47 ps past the hold margin at FF, which left no setup at SS, so padding is trimmed on paths under
 # this much setup.
 set hold_trim_setup 40
-
-# clock tree
-# The tree's cells take SLVT once the tree is built and balanced. With 5% OCV each 100 ps of tree that a
-# launch and its capture do not share costs 10 ps, most of all on the ports, which count from the
-# mean arrival.
-set clock_flavour SL

@@ -32,16 +32,6 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
         }
     }
 }
-# A level may run its tree in a faster flavour. The tree is built and balanced first, and each of its
-# cells then takes the same footprint in that flavour, so that every branch speeds up alike.
-if {[info exists clock_flavour]} {
-    source flow/lib/vt.tcl
-    foreach inst $clock_cells {
-        set master [flavour_master [$inst getMaster] $clock_flavour]
-        if {$master ne "NULL"} { $inst swapMaster $master }
-    }
-    puts "clock tree: [llength $clock_cells] cells in flavour $clock_flavour"
-}
 foreach inst $clock_cells { $inst setDoNotTouch 1 }
 foreach net $clock_nets { $net setDoNotTouch 1 }
 puts "clock tree held: [llength $clock_cells] cells, [llength $clock_nets] nets"
