@@ -52,7 +52,7 @@
       "+test=backpressure",
       "+test=mixed",
       "+test=arithmetic",
-      "+test=overfill"
+      "+test=overfill +period_ns=0.9375"
     ]
   },
   "spec": "doc/plan.rst",
