@@ -57,23 +57,28 @@ if {$level eq ""} { give_up "LEVEL is not set" }
 set def [setting DEF build/$level/place.def]
 set floorplan_def [setting FLOORPLAN_DEF [file join [file dirname $def] floorplan.def]]
 set guide [setting GUIDE [file join [file dirname $def] groute.guide]]
-set setup [setting SETUP flow/$level/setup.tcl]
+# A speed grade's level is held to the targets of the level that it builds again, and its settings
+# are read after that level's, as the flow reads them.
+set base [setting BASE_LEVEL $level]
+set setup [setting SETUP [expr {$base eq $level ? "flow/$level/setup.tcl" : "flow/$base/setup.tcl flow/$level/setup.tcl"}]]
 set targets_file [setting TARGETS [file join [file dirname [info script]] floorplan_targets.tcl]]
 set lefs [setting LEF_FILES ""]
 if {$lefs eq ""} { give_up "LEF_FILES is not set" }
-foreach path [concat $lefs [list $def $setup $targets_file]] {
+foreach path [concat $lefs [list $def $targets_file] $setup] {
     if {![file readable $path]} { give_up "cannot read $path" }
 }
 
 set targets {}
 if {[catch {source $targets_file} message]} { give_up "$targets_file: $message" }
-if {![dict exists $targets $level]} { give_up "no targets for $level in $targets_file" }
-set target [dict get $targets $level]
-puts "floorplan targets of $level from $targets_file, layout from $def"
+if {![dict exists $targets $base]} { give_up "no targets for $base in $targets_file" }
+set target [dict get $targets $base]
+puts "floorplan targets of $base from $targets_file, layout from $def"
 
-# The setup file is read in a safe interpreter, so that only its variables come out of it.
+# The setup files are read in a safe interpreter, so that only their variables come out of them.
 set settings [interp create -safe]
-if {[catch {$settings eval [read_file $setup]} message]} { give_up "$setup: $message" }
+foreach file $setup {
+    if {[catch {$settings eval [read_file $file]} message]} { give_up "$file: $message" }
+}
 
 foreach lef $lefs {
     if {[catch {read_lef $lef} message]} { give_up "$lef: $message" }
@@ -81,7 +86,7 @@ foreach lef $lefs {
 if {[catch {read_def $def} message]} { give_up "$def: $message" }
 set block [ord::get_db_block]
 if {$block eq "NULL"} { give_up "$def holds no design" }
-if {[$block getName] ne $level} { give_up "$def holds [$block getName], not $level" }
+if {[$block getName] ne $base} { give_up "$def holds [$block getName], not $base" }
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -4,10 +4,11 @@ source scripts/common.tcl
 set mode [need MODE]
 set views [need VIEWS]
 set reports [need REPORTS]
-set sdc [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/esu_top.$mode.sdc"}]
-# the top's own build, revision 2's where it is named
-set top_build [expr {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne "" ? $::env(TOP_BUILD) : "$views/esu_top"}]
-set builds [list esu_top $top_build esu_lane $views/esu_lane esu_mem $views/esu_mem]
+set sdc [setting SDC constraints/esu_top.$mode.sdc]
+# the top's own build, revision 2's where it is named, and a speed grade's with that grade's partitions
+set top_level [setting LEVEL esu_top]
+set top_build [setting TOP_BUILD $views/$top_level]
+set builds [list esu_top $top_build esu_lane [partition_build $views $top_level esu_lane] esu_mem [partition_build $views $top_level esu_mem]]
 set partitions {u_lane0 esu_lane u_lane1 esu_lane u_lane2 esu_lane u_lane3 esu_lane u_mem esu_mem}
 file mkdir $reports
 
@@ -28,7 +29,7 @@ read_or_fail "link" link_design esu_top
 set masters {}
 foreach level {esu_lane esu_mem esu_top} {
     set handle [open [dict get $builds $level]/final.v]
-    foreach {line master} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_[RL]|fake\w+)\s+\S+\s*\(} [read $handle]] {
+    foreach {line master} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_(?:R|L|SL)|fake\w+)\s+\S+\s*\(} [read $handle]] {
         dict set masters $master 1
     }
     close $handle
@@ -46,7 +47,7 @@ foreach {instance level} $partitions {
 foreach corner {slow fast} {
     read_or_fail "top parasitics" read_spef -corner $corner $top_build/final.spef
     foreach {instance level} $partitions {
-        read_or_fail "parasitics of $instance" read_spef -corner $corner -path $instance $views/$level/final.spef
+        read_or_fail "parasitics of $instance" read_spef -corner $corner -path $instance [dict get $builds $level]/final.spef
     }
 }
 # Drivers whose nets have no load, such as a full adder's unused carry, have no parasitics to read.
@@ -88,5 +89,8 @@ if {[catch {tee -variable text -quiet {report_tns -max -digits 1}} message] || !
     fail "no total negative slack"
 }
 puts "FLAT_TIMING $mode: setup at SS $setup ps, TNS $tns ps, hold at FF $hold ps"
-if {$setup < 0 || $hold < 0} { fail "mode $mode misses timing" }
+# A speed grade holds the specification's margins here, and the base grade only the sign of the slack.
+set setup_margin [setting SETUP_MARGIN 0]
+set hold_margin [setting HOLD_MARGIN 0]
+if {$setup < $setup_margin || $hold < $hold_margin} { fail "mode $mode misses timing, with margins of $setup_margin ps for setup and $hold_margin ps for hold" }
 puts "FLAT_TIMING PASS $mode"

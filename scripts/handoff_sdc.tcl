@@ -2,13 +2,12 @@ set check_name HANDOFF_SDC
 source scripts/common.tcl
 
 set level [need LEVEL]
-# revision 2 of the top is the top in a build of its own
-set design [expr {$level eq "esu_top_eco" ? "esu_top" : $level}]
+set design [design_of $level]
 set mode [need MODE]
 set corner [need CORNER]
 set views [need VIEWS]
 set output [need OUTPUT]
-set sdc constraints/$design.$mode.sdc
+set sdc [setting SDC constraints/$design.$mode.sdc]
 set partitions {esu_lane esu_mem}
 file delete -force $output
 
@@ -19,7 +18,7 @@ foreach file [list $sdc $views/$level/final.v $views/$level/final.spef] {
 # layout of the level at one corner, partitions by their views
 set libs [concat [need [string toupper $corner]_LIB_FILES] [need MACRO_LIB_FILES]]
 if {$design eq "esu_top"} {
-    foreach partition $partitions { lappend libs $views/$partition/${partition}_$corner.lib }
+    foreach partition $partitions { lappend libs [partition_build $views $level $partition]/${partition}_$corner.lib }
 }
 foreach lib $libs { read_or_fail "Liberty $lib" read_liberty $lib }
 read_or_fail "netlist" read_verilog $views/$level/final.v

@@ -1,16 +1,8 @@
-proc fail {message} {
-    puts "HANDOFF_SDC_CHECK FAIL: $message"
-    exit 1
-}
-
-proc need {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-    return $::env($name)
-}
+set check_name HANDOFF_SDC_CHECK
+source scripts/common.tcl
 
 set level [need LEVEL]
-# revision 2 of the top is the top in a build of its own
-set design [expr {$level eq "esu_top_eco" ? "esu_top" : $level}]
+set design [design_of $level]
 set corner [need CORNER]
 set handoff [need HANDOFF]
 set sdc [need SDC]
@@ -49,7 +41,7 @@ foreach line $lines {
 # a fresh session with only the hand-off views
 set libs [concat [need [string toupper $corner]_LIB_FILES] [need MACRO_LIB_FILES]]
 if {$design eq "esu_top"} {
-    foreach partition {esu_lane esu_mem} { lappend libs $handoff/$partition/${partition}_$corner.lib }
+    foreach partition {esu_lane esu_mem} { lappend libs [partition_build $handoff $level $partition]/${partition}_$corner.lib }
 }
 lappend libs $handoff/$level/final.v
 foreach file $libs {

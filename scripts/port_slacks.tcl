@@ -6,8 +6,7 @@ source scripts/common.tcl
 # view: one instance of the level's timing view in a netlist of its own
 set shape [need SHAPE]
 set level [need LEVEL]
-# revision 2 of the top is the top in a build of its own
-set design [expr {$level eq "esu_top_eco" ? "esu_top" : $level}]
+set design [design_of $level]
 set corner [need CORNER]
 set views [need VIEWS]
 set sdc [need SDC]
@@ -17,18 +16,19 @@ file delete -force $output
 if {$shape ni {level flat view}} { fail "unknown shape $shape" }
 
 # flat timing of revision 2 takes its top from a build of its own
-set top_build [expr {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne "" ? $::env(TOP_BUILD) : "$views/esu_top"}]
-if {$top_build ne "$views/esu_top" && $shape ne "flat"} { fail "TOP_BUILD is for flat timing only" }
+set own_top $views/[expr {$design eq "esu_top" ? $level : "esu_top"}]
+set top_build [setting TOP_BUILD $own_top]
+if {$top_build ne $own_top && $shape ne "flat"} { fail "TOP_BUILD is for flat timing only" }
 
 set view_dir [expr {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne "" ? $::env(VIEW_DIR) : "$views/$level"}]
-set view_lib $view_dir/${level}_$corner.lib
+set view_lib $view_dir/${design}_$corner.lib
 set underated [expr {[info exists ::env(VIEW_UNDERATED)] && $::env(VIEW_UNDERATED) eq "1"}]
 set files [list $sdc $views/$level/final.v]
 switch $shape {
     level { lappend files $views/$level/final.spef }
     flat {
         lappend files $top_build/final.v $top_build/final.spef
-        foreach name {esu_lane esu_mem} { lappend files $views/$name/final.v $views/$name/final.spef }
+        foreach name {esu_lane esu_mem} { lappend files [partition_build $views $level $name]/final.v [partition_build $views $level $name]/final.spef }
     }
     view { lappend files $view_lib }
 }
@@ -40,7 +40,7 @@ set libs [concat [need [string toupper $corner]_LIB_FILES] [need MACRO_LIB_FILES
 if {$shape eq "level" && $design eq "esu_top"} {
     set partition_views [expr {[info exists ::env(PARTITION_VIEW_DIR)] ? $::env(PARTITION_VIEW_DIR) : ""}]
     foreach name {esu_lane esu_mem} {
-        lappend libs [expr {$partition_views ne "" ? "$partition_views/${name}_$corner.lib" : "$views/$name/${name}_$corner.lib"}]
+        lappend libs [expr {$partition_views ne "" ? "$partition_views/${name}_$corner.lib" : "[partition_build $views $level $name]/${name}_$corner.lib"}]
     }
 }
 if {$shape eq "view"} { lappend libs $view_lib }
@@ -53,7 +53,7 @@ switch $shape {
         read_or_fail "parasitics" read_spef $views/$level/final.spef
     }
     flat {
-        foreach name {esu_lane esu_mem} { read_or_fail "netlist of $name" read_verilog $views/$name/final.v }
+        foreach name {esu_lane esu_mem} { read_or_fail "netlist of $name" read_verilog [partition_build $views $level $name]/final.v }
         read_or_fail "netlist of esu_top" read_verilog $top_build/final.v
         read_or_fail "link" link_design esu_top
         foreach {instance name} $partitions {
@@ -62,7 +62,7 @@ switch $shape {
         read_or_fail "top parasitics" read_spef $top_build/final.spef
         puts "top netlist and parasitics from $top_build"
         foreach {instance name} $partitions {
-            read_or_fail "parasitics of $instance" read_spef -path $instance $views/$name/final.spef
+            read_or_fail "parasitics of $instance" read_spef -path $instance [partition_build $views $level $name]/final.spef
         }
         # Drivers whose nets have no load, such as a full adder's unused carry, have no parasitics to read.
         tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
@@ -81,9 +81,9 @@ switch $shape {
         set handle [open $views/$level/final.v]
         set netlist [read $handle]
         close $handle
-        if {![regexp "module $level\\s*\\((.*?)\\);(.*?)endmodule" $netlist -> header body]} { fail "no module $level in its netlist" }
+        if {![regexp "module $design\\s*\\((.*?)\\);(.*?)endmodule" $netlist -> header body]} { fail "no module $design in its netlist" }
         set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\w+)\s*;} $body]
-        if {![llength $declarations]} { fail "no port declarations in module $level" }
+        if {![llength $declarations]} { fail "no port declarations in module $design" }
         set names {}
         set lines {}
         foreach {line direction range name} $declarations {
@@ -93,11 +93,11 @@ switch $shape {
         set connections [join [lmap name $names { string cat "." $name "(" $name ")" }] ",\n    "]
         set wrapper [file rootname $output].v
         set handle [open $wrapper w]
-        puts $handle "module ${level}_view ([join $names {, }]);\n[join $lines \n]\n  $level u_view (\n    $connections\n  );\nendmodule"
+        puts $handle "module ${design}_view ([join $names {, }]);\n[join $lines \n]\n  $design u_view (\n    $connections\n  );\nendmodule"
         close $handle
         read_or_fail "wrapper" read_verilog $wrapper
-        read_or_fail "link" link_design ${level}_view
-        if {[get_property [get_cells u_view] ref_name] ne $level} { fail "u_view is not the view of $level" }
+        read_or_fail "link" link_design ${design}_view
+        if {[get_property [get_cells u_view] ref_name] ne $design} { fail "u_view is not the view of $design" }
     }
 }
 
@@ -241,7 +241,7 @@ proc write_partition_pins {path shape partitions} {
 set pins_output [expr {[info exists ::env(PARTITION_PINS)] ? $::env(PARTITION_PINS) : ""}]
 set underated_output [expr {[info exists ::env(PARTITION_PINS_UNDERATED)] ? $::env(PARTITION_PINS_UNDERATED) : ""}]
 if {$pins_output ne "" || $underated_output ne ""} {
-    if {$level ne "esu_top" || $shape eq "view"} { fail "partition pins need the top's own or flat netlist" }
+    if {$design ne "esu_top" || $shape eq "view"} { fail "partition pins need the top's own or flat netlist" }
     if {$pins_output eq ""} { fail "PARTITION_PINS is not set" }
     file delete -force $pins_output $underated_output
     set pin_count [write_partition_pins $pins_output $shape $partitions]

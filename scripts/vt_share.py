@@ -4,6 +4,7 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_(SL|L|R))\s+(\S+)\s*\(", re.MULTILINE)
+KIT_CELL = re.compile(r"^\s*[A-Za-z][A-Za-z0-9_]*_ASAP7_75t_\w*\s+\S+\s*\(", re.MULTILINE)
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -23,11 +24,21 @@ def count(path):
         totals[match.group(2)] += 1
     if sum(totals.values()) == 0:
         sys.exit(f"FAIL no kit cells found in {path}")
+    # a kit cell of a flavour outside the three would be left out of the share
+    unread = len(KIT_CELL.findall(text)) - len(INSTANCE.findall(text))
+    if unread:
+        sys.exit(f"FAIL {unread} kit cells of another flavour than SLVT, LVT and RVT in {path}")
     return totals, spares
+
+
+def flavour_line(level, totals, cells):
+    shares = ", ".join(f"{name} {totals[vt]} ({100.0 * totals[vt] / cells:.1f}%)" for vt, name in (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT")))
+    return f"VT     {level:10s} {shares}"
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--limit", type=float, default=25.0)
+parser.add_argument("--flavours", action="store_true", help="also count LVT and RVT")
 parser.add_argument("netlists", nargs="+", help="LEVEL=NETLIST[*COPIES]")
 arguments = parser.parse_args()
 
@@ -39,12 +50,16 @@ failed = False
 for entry in arguments.netlists:
     level, _, rest = entry.partition("=")
     path, _, copies = rest.partition("*")
+    if not level or not path or not (copies or "1").isdigit():
+        sys.exit(f"FAIL cannot read the entry {entry}")
     totals, spares = count(path)
     cells = sum(totals.values())
     share = 100.0 * totals["SL"] / cells
     verdict = "PASS" if share <= arguments.limit else "FAIL"
     failed |= verdict == "FAIL"
     print(f"{verdict} {level:10s} SLVT {totals['SL']} of {cells} cells, {share:.1f}%, limit {arguments.limit:.0f}%")
+    if arguments.flavours:
+        print(flavour_line(level, totals, cells))
     print(f"SPARES {level:10s} {spares} spare cells beside {cells} cells")
     for vt in overall:
         overall[vt] += totals[vt] * int(copies or 1)
@@ -55,5 +70,7 @@ share = 100.0 * overall["SL"] / cells
 verdict = "PASS" if share <= arguments.limit else "FAIL"
 failed |= verdict == "FAIL"
 print(f"{verdict} {'overall':10s} SLVT {overall['SL']} of {cells} cells, {share:.1f}%, limit {arguments.limit:.0f}%")
+if arguments.flavours:
+    print(flavour_line("overall", overall, cells))
 print(f"SPARES {'overall':10s} {overall_spares} spare cells beside {cells} cells")
 sys.exit(1 if failed else 0)
