@@ -157,7 +157,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_SDC_RUN := $(PNR_RUN)
 HANDOFF_SDC_STEMS := $(foreach level,$(CHECK_LEVELS) esu_top_eco,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 stem_part = $(word $(1),$(subst ., ,$(2)))
-port_slacks = SHAPE=$(1) LEVEL=$(2) CORNER=$(3) SDC=$(4) VIEWS=$(HANDOFF_VIEWS) OUTPUT=$(5) $(6) $(HANDOFF_SDC_RUN) scripts/port_slacks.tcl \
+port_slacks = SHAPE=$(1) LEVEL=$(2) CORNER=$(3) SDC=$(4) VIEWS=$(HANDOFF_VIEWS) OUTPUT=$(5) $(6) $($(2)_CHECK_ENV) $(HANDOFF_SDC_RUN) scripts/port_slacks.tcl \
     > $(5).log 2>&1 || { grep -h "FAIL" $(5).log || tail -5 $(5).log; exit 1; }
 
 handoff-sdc:
@@ -168,6 +168,7 @@ handoff-sdc:
 
 $(HANDOFF_SDC_DIR)/%.proof:
 	@LEVEL=$(call stem_part,1,$*) MODE=$(call stem_part,2,$*) CORNER=$(call stem_part,3,$*) VIEWS=$(HANDOFF_VIEWS) OUTPUT=$(@D)/$*.sdc \
+	    SDC=$(call level_sdc,$(call stem_part,1,$*),$(call stem_part,2,$*)) $($(call stem_part,1,$*)_CHECK_ENV) \
 	    $(HANDOFF_SDC_RUN) scripts/handoff_sdc.tcl > $(@D)/$*.log 2>&1 || { grep -h "FAIL" $(@D)/$*.log || tail -5 $(@D)/$*.log; exit 1; }
 	@$(call port_slacks,level,$(call stem_part,1,$*),$(call stem_part,3,$*),$(call level_sdc,$(call stem_part,1,$*),$(call stem_part,2,$*)),$(@D)/$*.flow.slacks)
 	@$(call port_slacks,level,$(call stem_part,1,$*),$(call stem_part,3,$*),$(@D)/$*.sdc,$(@D)/$*.sdc.slacks)
@@ -213,16 +214,17 @@ VIEW_CHECK_MODES := func shift
 VIEW_CHECK_CORNERS := slow fast
 VIEW_CHECK_BAR := 18.75
 VIEW_CHECK_ASYNCHRONOUS := rst_n reg_rst_n
+VIEW_CHECK_TOP := esu_top
 corner_name = $(if $(filter slow,$(1)),SS,FF)
 
 # One mode and corner at a time keeps the sessions to three threads. The constraints are those of the
-# level in the fourth argument, esu_top by default, and the fifth goes to flat timing alone.
+# level in the fourth argument, the top's own by default, and the fifth goes to flat timing alone.
 view_check_sessions = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS), \
-    ($(call port_slacks,view,esu_top,$(corner),$(2)/$(or $(4),esu_top).$(mode).$(corner).sdc,$(1)/view_$(mode)_$(corner).slacks,$(3) \
+    ($(call port_slacks,view,$(VIEW_CHECK_TOP),$(corner),$(2)/$(or $(4),$(VIEW_CHECK_TOP)).$(mode).$(corner).sdc,$(1)/view_$(mode)_$(corner).slacks,$(3) \
         ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)")) & \
-    ($(call port_slacks,view,esu_top,$(corner),$(2)/$(or $(4),esu_top).$(mode).$(corner).sdc,$(1)/underated_$(mode)_$(corner).slacks,$(3) \
+    ($(call port_slacks,view,$(VIEW_CHECK_TOP),$(corner),$(2)/$(or $(4),$(VIEW_CHECK_TOP)).$(mode).$(corner).sdc,$(1)/underated_$(mode)_$(corner).slacks,$(3) \
         VIEW_UNDERATED=1 ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)")) & \
-    ($(call port_slacks,flat,esu_top,$(corner),$(2)/$(or $(4),esu_top).$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks,$(5) \
+    ($(call port_slacks,flat,$(VIEW_CHECK_TOP),$(corner),$(2)/$(or $(4),$(VIEW_CHECK_TOP)).$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks,$(5) \
         $(if $(filter func,$(mode)),ASYNCHRONOUS_PORTS="$(VIEW_CHECK_ASYNCHRONOUS)"))) & wait; )) \
     for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do for shape in view underated flat; do \
         log=$(1)/$${shape}_$${mode}_$$corner.slacks.log; \
@@ -258,9 +260,9 @@ PARTITION_INSTANCES_esu_mem := u_mem
 
 # Both corners of a mode run together, four sessions at a time.
 partition_sessions = $(foreach mode,$(2),$(foreach corner,$(3), \
-    ($(call port_slacks,level,esu_top,$(corner),$(HANDOFF_SDC_DIR)/esu_top.$(mode).$(corner).sdc,$(1)/views_$(mode)_$(corner).slacks,$(4) \
+    ($(call port_slacks,level,$(VIEW_CHECK_TOP),$(corner),$(HANDOFF_SDC_DIR)/$(VIEW_CHECK_TOP).$(mode).$(corner).sdc,$(1)/views_$(mode)_$(corner).slacks,$(4) \
         PARTITION_PINS=$(1)/pins_view_$(mode)_$(corner).slacks PARTITION_PINS_UNDERATED=$(1)/pins_underated_$(mode)_$(corner).slacks)) & \
-    ($(call port_slacks,flat,esu_top,$(corner),$(HANDOFF_SDC_DIR)/esu_top.$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks, \
+    ($(call port_slacks,flat,$(VIEW_CHECK_TOP),$(corner),$(HANDOFF_SDC_DIR)/$(VIEW_CHECK_TOP).$(mode).$(corner).sdc,$(1)/flat_$(mode)_$(corner).slacks, \
         PARTITION_PINS=$(1)/pins_flat_$(mode)_$(corner).slacks)) &) wait; ) \
     for mode in $(2); do for corner in $(3); do for shape in views flat; do \
         log=$(1)/$${shape}_$${mode}_$$corner.slacks.log; \
@@ -347,3 +349,222 @@ power-table:
 	python3 scripts/power_table.py build/signoff --run "$(or $(POWER_RUN),this build)"
 
 .PHONY: hold-buffers power-table
+
+# speed grade 1200
+# The grade's top is revision 2's function with the grade's partitions, so its own checks are those of
+# revision 2 on the grade's builds. Each session reads the grade's libraries, SLVT among them.
+CHECK_TIMEOUT := 1800
+GRADE_CHECKS_DIR := $(CHECKS_DIR)/grade_1200
+$(foreach level,$(GRADE_LEVELS),$(eval $(level)_CHECK_ENV = $$(call grade_env)))
+grade_final_views = $(foreach level,$(GRADE_LEVELS),build/$(level)/final.$(1))
+
+# flat timing with the specification's margins
+GRADE_FLAT_TIMING_DIR := $(GRADE_CHECKS_DIR)/flat_timing
+GRADE_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=5
+grade_flat_timing = $(call flat_timing,$(1),$(2),LEVEL=esu_top_1200 SDC=$(or $(3),$(call level_sdc,esu_top_1200,$(1))) \
+    $(GRADE_MARGINS) $(4) $(call grade_env))
+
+flat-timing-1200 flat-timing-1200-selftest: FLAT_TIMING_RUN = timeout $(CHECK_TIMEOUT) $(PNR_RUN)
+flat-timing-1200: $(call grade_final_views,v) $(call grade_final_views,spef)
+	@mkdir -p $(GRADE_FLAT_TIMING_DIR)
+	@status=0; $(foreach mode,func shift,($(call grade_flat_timing,$(mode),$(GRADE_FLAT_TIMING_DIR))) || status=1;) exit $$status
+
+# A clock 100 ps faster than the grade's must fail, and so must a setup margin that no path meets.
+flat-timing-1200-selftest: $(call grade_final_views,v) $(call grade_final_views,spef)
+	@mkdir -p $(GRADE_FLAT_TIMING_DIR)/tight $(GRADE_FLAT_TIMING_DIR)/margin
+	sed 's/^set period 833.3$$/set period 733.3/' constraints/esu_top_1200.func.sdc > $(GRADE_FLAT_TIMING_DIR)/tight/esu_top_1200.func.sdc
+	@grep -q "^set period 733.3$$" $(GRADE_FLAT_TIMING_DIR)/tight/esu_top_1200.func.sdc || { echo "no period to tighten"; exit 1; }
+	@if ($(call grade_flat_timing,func,$(GRADE_FLAT_TIMING_DIR)/tight,$(GRADE_FLAT_TIMING_DIR)/tight/esu_top_1200.func.sdc)); then \
+	    echo "MISSED: the tightened clock passed"; exit 1; fi
+	@grep -q "^FLAT_TIMING FAIL: mode func misses timing" $(GRADE_FLAT_TIMING_DIR)/tight/func.log || { echo "MISSED: no timing verdict"; exit 1; }
+	@echo "caught tight: $$(grep -m1 '^FLAT_TIMING func' $(GRADE_FLAT_TIMING_DIR)/tight/func.log)"
+	@if ($(call grade_flat_timing,func,$(GRADE_FLAT_TIMING_DIR)/margin,,SETUP_MARGIN=1000)); then \
+	    echo "MISSED: a setup margin of 1000 ps passed"; exit 1; fi
+	@grep -q "^FLAT_TIMING FAIL: mode func misses timing" $(GRADE_FLAT_TIMING_DIR)/margin/func.log || { echo "MISSED: no timing verdict"; exit 1; }
+	@echo "caught margin: $$(grep -m1 '^FLAT_TIMING func' $(GRADE_FLAT_TIMING_DIR)/margin/func.log), margin 1000 ps"
+
+# scan shift through all 35 chains of the grade's final netlists
+GRADE_SCAN_SIM_DIR := $(GRADE_CHECKS_DIR)/scan_sim
+grade_scan_sim = SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/scan_shift_sim $(1) $(2) build/esu_lane_1200/final.v build/esu_mem_1200/final.v
+
+scan-sim-1200: $(call grade_final_views,v)
+	$(call grade_scan_sim,$(GRADE_SCAN_SIM_DIR)/final,build/esu_top_1200/final.v)
+
+scan-sim-1200-selftest: $(call grade_final_views,v)
+	@mkdir -p $(GRADE_SCAN_SIM_DIR)/gate_off
+	perl -0pe 's/(\bICGx\w+\s+\S+\s*\([^;]*?\.SE\()[^)]*\)/$${1}1'"'"'b0)/' build/esu_top_1200/final.v > $(GRADE_SCAN_SIM_DIR)/gate_off/esu_top.v
+	@! cmp -s build/esu_top_1200/final.v $(GRADE_SCAN_SIM_DIR)/gate_off/esu_top.v || { echo "no clock gate to change"; exit 1; }
+	@if $(call grade_scan_sim,$(GRADE_SCAN_SIM_DIR)/gate_off,$(GRADE_SCAN_SIM_DIR)/gate_off/esu_top.v) > $(GRADE_SCAN_SIM_DIR)/gate_off.log 2>&1; then \
+	    echo "MISSED: the chains shifted through a closed clock gate"; exit 1; fi
+	@grep -q "^SCAN_SIM FAIL: [0-9]* of 35 chains" $(GRADE_SCAN_SIM_DIR)/gate_off.log || { tail -5 $(GRADE_SCAN_SIM_DIR)/gate_off.log; echo "MISSED: no verdict on the chains"; exit 1; }
+	@echo "caught: $$(grep -m1 '^SCAN_SIM FAIL' $(GRADE_SCAN_SIM_DIR)/gate_off.log)"
+
+# four-state reset simulation of revision 2's RTL with clk at 0.8333 ns
+GRADE_RESET_SIM_DIR := $(GRADE_CHECKS_DIR)/reset_sim
+GRADE_CLK_HALF := 0.41665ns
+grade_reset_sim = CLK_HALF=$(GRADE_CLK_HALF) SIM_RUN="$(SIM) $(SIM_FLAGS)" scripts/reset_sim $(1) $(2)
+
+reset-sim-1200:
+	$(call grade_reset_sim,$(GRADE_RESET_SIM_DIR)/rtl,eco/esu_top_r2_rtl.patch)
+
+# Each reset case is applied on top of revision 2's patch.
+reset-sim-1200-selftest:
+	@test -n "$(RESET_CASES)" || { echo "no reset cases"; exit 1; }
+	@mkdir -p $(GRADE_RESET_SIM_DIR)
+	@for case in $(RESET_CASES); do \
+	    name=$$(basename $$case .patch); work=$(GRADE_RESET_SIM_DIR)/$$name; \
+	    cat eco/esu_top_r2_rtl.patch $$case > $(GRADE_RESET_SIM_DIR)/$$name.patch; \
+	    if $(call grade_reset_sim,$$work,$(GRADE_RESET_SIM_DIR)/$$name.patch) > $$work.log 2>&1; then \
+	        echo "MISSED $$case"; exit 1; \
+	    fi; \
+	    grep -q -E "^RESET_SIM FAIL: [0-9]+ errors" $$work/*.log || { cat $$work.log; echo "MISSED $$case: no verdict from the bench"; exit 1; }; \
+	    echo "caught $$case: $$(grep -h -m1 '^ERROR' $$work/*.log | head -1)"; \
+	done
+
+# equivalence: the partitions on their placed netlists, the top on its final one against revision 2's RTL
+equiv-1200: $(addsuffix -equiv,$(GRADE_LEVELS))
+
+# floorplan and scan targets, each level held to those of the level that it builds again
+grade_floorplan_env = LEVEL=$(1) BASE_LEVEL=$($(1)_BASE) \
+    $(call grade_env,$(if $(filter esu_top_1200,$(1)),$(call grade_partition_views,.lef)))
+
+floorplan-check-1200: $(addprefix floorplan-check-,$(GRADE_LEVELS))
+$(addprefix floorplan-check-,$(GRADE_LEVELS)): floorplan-check-%:
+	@mkdir -p $(CHECKS_DIR)/floorplan/$*
+	$(call grade_floorplan_env,$*) timeout $(CHECK_TIMEOUT) openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/floorplan/$*/check.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|FLOORPLAN) " $(CHECKS_DIR)/floorplan/$*/check.log; exit $$status
+
+floorplan-selftest-1200: $(addprefix floorplan-selftest-,$(GRADE_LEVELS))
+$(addprefix floorplan-selftest-,$(GRADE_LEVELS)): floorplan-selftest-%:
+	$(call grade_floorplan_env,$*) scripts/floorplan_selftest $* $(CHECKS_DIR)/floorplan/$*
+
+# threshold-voltage mix of the final netlists by flavour, the lane counted once a copy
+GRADE_FINAL_NETLISTS := esu_lane_1200=build/esu_lane_1200/final.v*4 esu_mem_1200=build/esu_mem_1200/final.v \
+    esu_top_1200=build/esu_top_1200/final.v
+
+vt-share-1200: $(call grade_final_views,v)
+	python3 scripts/vt_share.py --flavours $(GRADE_FINAL_NETLISTS)
+
+# Too many SLVT cells must fail, and so must a kit cell of a flavour that the count does not know.
+vt-share-1200-selftest:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@for case in over unknown; do \
+	    if python3 scripts/vt_share.py --flavours $$case=tests/cases/vt_share_$$case.v*4 > $(GRADE_CHECKS_DIR)/vt_share_$$case.log 2>&1; then \
+	        echo "MISSED vt_share_$$case"; exit 1; fi; \
+	    grep -q "^FAIL" $(GRADE_CHECKS_DIR)/vt_share_$$case.log || { cat $(GRADE_CHECKS_DIR)/vt_share_$$case.log; echo "MISSED vt_share_$$case: no verdict"; exit 1; }; \
+	    echo "caught vt_share_$$case: $$(grep -m1 '^FAIL' $(GRADE_CHECKS_DIR)/vt_share_$$case.log)"; \
+	done
+
+# hold buffers of each level's final database, by the class of path that they stand on
+hold-buffers-1200: $(call grade_final_views,odb)
+	@status=0; for level in $(GRADE_LEVELS); do \
+	    echo "$$level"; \
+	    HOLD_DB=build/$$level/final.odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_buffers.tcl > build/$$level/logs/hold_buffers.log 2>&1 || status=1; \
+	    grep "^HOLD " build/$$level/logs/hold_buffers.log; \
+	    grep -q "^HOLD total " build/$$level/logs/hold_buffers.log || { tail -3 build/$$level/logs/hold_buffers.log; status=1; }; \
+	done; \
+	overall=0; for level in $(GRADE_LEVELS); do \
+	    count=$$(sed -n 's/^HOLD total *//p' build/$$level/logs/hold_buffers.log); \
+	    overall=$$((overall + $${count:-0} * $$([ $$level = esu_lane_1200 ] && echo 4 || echo 1))); \
+	done; \
+	echo "HOLD overall, the lane counted four times: $$overall"; exit $$status
+
+# A database that is not there must fail without a count.
+hold-buffers-1200-selftest:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@if HOLD_DB=$(GRADE_CHECKS_DIR)/missing.odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_buffers.tcl > $(GRADE_CHECKS_DIR)/hold_buffers_missing.log 2>&1; then \
+	    echo "MISSED: a missing database passed"; exit 1; fi
+	@! grep -q "^HOLD total " $(GRADE_CHECKS_DIR)/hold_buffers_missing.log || { echo "MISSED: a missing database was counted"; exit 1; }
+	@echo "caught: $$(tail -1 $(GRADE_CHECKS_DIR)/hold_buffers_missing.log)"
+
+checks-1200: flat-timing-1200 scan-sim-1200 reset-sim-1200 equiv-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200
+checks-1200-selftest: flat-timing-1200-selftest scan-sim-1200-selftest reset-sim-1200-selftest floorplan-selftest-1200 \
+    vt-share-1200-selftest hold-buffers-1200-selftest
+
+.PHONY: flat-timing-1200 flat-timing-1200-selftest scan-sim-1200 scan-sim-1200-selftest reset-sim-1200 reset-sim-1200-selftest \
+    equiv-1200 floorplan-check-1200 floorplan-selftest-1200 vt-share-1200 vt-share-1200-selftest hold-buffers-1200 \
+    hold-buffers-1200-selftest checks-1200 checks-1200-selftest \
+    $(addprefix floorplan-check-,$(GRADE_LEVELS)) $(addprefix floorplan-selftest-,$(GRADE_LEVELS))
+
+# hand-off constraints of the grade, proved as the base grade's, beside them in the same folder
+GRADE_HANDOFF_SDC_STEMS := $(foreach level,$(GRADE_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+
+handoff-sdc-1200:
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@rm -f $(foreach level,$(GRADE_LEVELS),$(HANDOFF_SDC_DIR)/$(level).*)
+	@$(MAKE) --no-print-directory -k -j4 $(addprefix $(HANDOFF_SDC_DIR)/,$(addsuffix .proof,$(GRADE_HANDOFF_SDC_STEMS)))
+	@sort -t ' ' -k 6 -g $(foreach level,$(GRADE_LEVELS),$(HANDOFF_SDC_DIR)/$(level).*.proof) | tail -1 | sed 's/^/largest: /'
+
+handoff-sdc-check-1200: HANDOFF_CHECK_DIR = $(GRADE_HANDOFF)
+handoff-sdc-check-1200:
+	@mkdir -p $(CHECKS_DIR)/handoff_sdc_check
+	@status=0; $(foreach level,$(GRADE_LEVELS),for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	    sdc=$(GRADE_HANDOFF)/$(level)/$(level).$$mode.$$corner.sdc; log=$(CHECKS_DIR)/handoff_sdc_check/$(level).$$mode.$$corner.log; \
+	    $(call grade_env) $(call handoff_sdc_check,$(level),$$corner,$$sdc,$$log) || status=1; \
+	    grep -h "^HANDOFF_SDC_CHECK" $$log || { tail -3 $$log; status=1; }; \
+	done; done;) exit $$status
+
+# the base grade's cases on the grade's top, with the grade's period where they name the base grade's
+handoff-sdc-1200-selftest: HANDOFF_CHECK_DIR = $(GRADE_HANDOFF)
+handoff-sdc-1200-selftest:
+	@test -n "$(HANDOFF_SDC_CASES)" || { echo "no hand-off constraint cases"; exit 1; }
+	@mkdir -p $(GRADE_CHECKS_DIR)/handoff_sdc_selftest
+	@good=$(GRADE_HANDOFF)/esu_top_1200/esu_top_1200.func.slow.sdc; [ -s $$good ] || { echo "no $$good"; exit 1; }; \
+	for case in $(HANDOFF_SDC_CASES); do \
+	    name=$$(basename $$case .sed); bad=$(GRADE_CHECKS_DIR)/handoff_sdc_selftest/$$name.sdc; \
+	    sed 's/937\.5/833.3/g' $$case > $(GRADE_CHECKS_DIR)/handoff_sdc_selftest/$$name.sed; \
+	    sed -f $(GRADE_CHECKS_DIR)/handoff_sdc_selftest/$$name.sed $$good > $$bad; ! cmp -s $$good $$bad || { echo "$$case changes nothing"; exit 1; }; \
+	    if $(call grade_env) $(call handoff_sdc_check,esu_top_1200,slow,$$bad,$$bad.log); then echo "MISSED $$case"; exit 1; fi; \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); \
+	    grep -q "^HANDOFF_SDC_CHECK FAIL: .*$$expected" $$bad.log || { tail -3 $$bad.log; echo "MISSED $$case: no verdict with '$$expected'"; exit 1; }; \
+	    echo "caught $$name: $$(grep -m1 '^HANDOFF_SDC_CHECK FAIL' $$bad.log)"; \
+	done
+
+# the grade top's timing view against flat timing, and the grade partitions' views inside it, to the
+# base grade's bar of 18.75 ps
+GRADE_VIEW_CHECK_DIR := $(GRADE_CHECKS_DIR)/view_check
+grade_view_check_ready = test -s $(HANDOFF_SDC_DIR)/esu_top_1200.func.slow.sdc -a -s $(HANDOFF_SDC_DIR)/esu_top_1200.shift.fast.sdc \
+    || { echo "no hand-off constraints of the grade: make handoff-sdc-1200"; exit 1; }
+grade_view_title = Timing view of esu_top in the speed grade 1200 $(if $(filter underated,$(1)),as written,with the derates of its constraints) \
+    against flat timing, $(2) mode, view slack less flat slack, ps
+
+view-check-1200 view-check-1200-selftest: VIEW_CHECK_TOP := esu_top_1200
+view-check-1200:
+	@$(grade_view_check_ready)
+	@rm -rf $(GRADE_VIEW_CHECK_DIR)
+	@mkdir -p $(GRADE_VIEW_CHECK_DIR)/partitions
+	@$(call view_check_sessions,$(GRADE_VIEW_CHECK_DIR),$(HANDOFF_SDC_DIR))
+	@$(call partition_sessions,$(GRADE_VIEW_CHECK_DIR)/partitions,$(VIEW_CHECK_MODES),$(VIEW_CHECK_CORNERS))
+	@status=0; $(foreach mode,$(VIEW_CHECK_MODES), \
+	    $(call compare_view,$(GRADE_VIEW_CHECK_DIR),$(mode),underated,$(HANDOFF_VIEWS)/esu_top_1200) --record-only \
+	        --label "1200 as written, $(mode), " --title "$(call grade_view_title,underated,$(mode))" || status=1; \
+	    $(call compare_view,$(GRADE_VIEW_CHECK_DIR),$(mode),view,$(HANDOFF_VIEWS)/esu_top_1200) --label "1200, $(mode), " \
+	        --title "$(call grade_view_title,view,$(mode))" || status=1;) \
+	$(foreach level,$(PARTITION_LEVELS),$(foreach mode,$(VIEW_CHECK_MODES), \
+	    $(call compare_partition,$(GRADE_VIEW_CHECK_DIR)/partitions,$(mode),underated,$(level),$(VIEW_CHECK_CORNERS)) --record-only \
+	        --label "$(level)_1200 as written, $(mode), " \
+	        --title "Timing view of $(level) in the speed grade 1200 as written inside the top against flat timing, $(mode) mode, view slack less flat slack, ps" \
+	        || status=1; \
+	    $(call compare_partition,$(GRADE_VIEW_CHECK_DIR)/partitions,$(mode),view,$(level),$(VIEW_CHECK_CORNERS)) --label "$(level)_1200, $(mode), " \
+	        --title "Timing view of $(level) in the speed grade 1200 inside the top with the derates of its constraints against flat timing, $(mode) mode, view slack less flat slack, ps" \
+	        || status=1;)) exit $$status
+
+# The grade top's views with clock-to-output arcs 5% short must fail in the functional mode.
+view-check-1200-selftest: VIEW_CHECK_MODES := func
+view-check-1200-selftest:
+	@$(grade_view_check_ready)
+	@rm -rf $(GRADE_VIEW_CHECK_DIR)/short
+	@mkdir -p $(GRADE_VIEW_CHECK_DIR)/short/views
+	@for corner in $(VIEW_CHECK_CORNERS); do \
+	    view=$(HANDOFF_VIEWS)/esu_top_1200/esu_top_$$corner.lib; short=$(GRADE_VIEW_CHECK_DIR)/short/views/esu_top_$$corner.lib; \
+	    $(short_arcs) $$view > $$short; ! cmp -s $$view $$short || { echo "short: the copy is unchanged"; exit 1; }; \
+	done
+	@$(call view_check_sessions,$(GRADE_VIEW_CHECK_DIR)/short,$(HANDOFF_SDC_DIR),VIEW_DIR=$(GRADE_VIEW_CHECK_DIR)/short/views)
+	@if $(call compare_view,$(GRADE_VIEW_CHECK_DIR)/short,func,view,$(GRADE_VIEW_CHECK_DIR)/short/views) --title short \
+	    > $(GRADE_VIEW_CHECK_DIR)/short/verdict.log; then cat $(GRADE_VIEW_CHECK_DIR)/short/verdict.log; echo "MISSED: the short view passed"; exit 1; fi
+	@grep -q "^VIEW_CHECK optimistic: .* clock to output. late" $(GRADE_VIEW_CHECK_DIR)/short/verdict.log \
+	    || { tail -5 $(GRADE_VIEW_CHECK_DIR)/short/verdict.log; echo "MISSED: short not caught for its own reason"; exit 1; }
+	@echo "caught short: $$(grep -m1 '^VIEW_CHECK optimistic' $(GRADE_VIEW_CHECK_DIR)/short/verdict.log)"
+
+.PHONY: handoff-sdc-1200 handoff-sdc-check-1200 handoff-sdc-1200-selftest view-check-1200 view-check-1200-selftest
