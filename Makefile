@@ -12,20 +12,28 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make function    lock, design and bench at every level"
 	@echo "make early       constraints of every level before routing"
-	@echo "make signoff     every level from RTL to GDS, then sign-off and the own checks"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
+	@echo "make signoff     every level of both speed grades from RTL to GDS, then sign-off and the own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of every level, the grade 1200's in build/handoff_1200"
 	@echo "make handoff-sdc self-contained constraints of every level, mode and corner, proved against the flow's"
 	@echo "make view-check  the timing views of the top and its partitions against flat timing, in both modes at SS and FF"
-	@echo "make release     make signoff with the release bars from an empty build, then make handoff and make view-check"
+	@echo "make release     make signoff with the release bars from an empty build, then the hand-off and view checks"
 	@echo "make model       protocol models"
+	@echo
+	@echo "The speed grade 1200 has targets of its own, named as the base grade's with -1200 added:"
+	@echo "make signoff-1200, handoff-1200, handoff-sdc-1200, handoff-sdc-check-1200 and view-check-1200, and"
+	@echo "the own checks flat-timing-1200, scan-sim-1200, reset-sim-1200, equiv-1200, floorplan-check-1200,"
+	@echo "vt-share-1200 and hold-buffers-1200, all of them in make checks-1200. Each check has a selftest"
+	@echo "(flat-timing-1200-selftest and so on, all in make checks-1200-selftest) that must see it fail."
 
 # function checks
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 signoff_out = build/signoff/$(1)-$(2)
 
-# Revision 2 of the top is checked on its patched copy of the sources.
-function: $(addprefix function-,$(LEVELS_ALL) esu_top_eco)
-function-esu_top_eco: eco-sources
+# Revision 2 of the top and the grade's top are checked on the patched copy of the sources. The grade's
+# RTL is the base grade's, whose coverage and mutants stand for both.
+function: $(addprefix function-,$(LEVELS_ALL) esu_top_eco $(GRADE_LEVELS))
+function-esu_top_eco function-esu_top_1200: eco-sources
+$(addprefix function-,$(GRADE_LEVELS)): SIGNOFF_FUNCTION := lock,design,bench
 function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out $(call signoff_out,$*,function)
 
@@ -34,7 +42,8 @@ EARLY_esu_mem := build/esu_mem/place.def
 EARLY_esu_lane := build/esu_lane/place.def
 EARLY_esu_top := build/esu_top/place.def
 EARLY_esu_top_eco := build/esu_top_eco/synth.v
-early: $(addprefix early-,$(LEVELS_ALL) esu_top_eco)
+$(foreach level,$(GRADE_LEVELS),$(eval EARLY_$(level) := build/$(level)/place.def))
+early: $(addprefix early-,$(LEVELS_ALL) esu_top_eco $(GRADE_LEVELS))
 .SECONDEXPANSION:
 early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(call signoff_out,$*,early)
@@ -45,14 +54,18 @@ weight-table-check:
 
 # every landing: function checks at each level, the memory partition through
 # placement with its equivalence proof, constraints before routing, and the
-# floorplan and scan targets
+# floorplan and scan targets, for both speed grades
 ci:
 	$(MAKE) -j3 function
 	$(MAKE) weight-table-check
 	$(MAKE) esu_mem-place esu_mem-equiv
 	$(MAKE) esu_lane-place esu_lane-abstract esu_mem-abstract
 	$(MAKE) esu_top-place
+	$(MAKE) -j2 esu_lane_1200-place esu_mem_1200-place
+	$(MAKE) esu_lane_1200-abstract esu_mem_1200-abstract
+	$(MAKE) esu_top_1200-place
 	$(MAKE) floorplan-check floorplan-selftest-esu_mem
+	$(MAKE) floorplan-check-1200
 	$(MAKE) early
 	@echo "ci: every step passed"
 
@@ -82,6 +95,21 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(MAKE) signoff-1200 || status=1; \
+	exit $$status
+
+# the speed grade 1200 on its own, as the base grade is built and signed off
+OWN_CHECKS_1200 := equiv-1200 flat-timing-1200 scan-sim-1200 reset-sim-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200
+signoff-1200:
+	$(MAKE) -j2 esu_mem_1200-final esu_lane_1200-final
+	$(MAKE) esu_mem_1200-abstract esu_lane_1200-abstract
+	@status=0; \
+	$(MAKE) eco-sources || status=1; \
+	$(MAKE) -k -j3 signoff-esu_lane_1200 signoff-esu_mem_1200 esu_top_1200-final || status=1; \
+	$(MAKE) signoff-esu_top_1200 || status=1; \
+	for check in $(OWN_CHECKS_1200); do \
+	    $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 signoff-%:
@@ -105,6 +133,7 @@ handoff:
 	$(MAKE) esu_top_eco-final
 	$(MAKE) esu_top-abstract
 	$(MAKE) handoff-collect
+	$(MAKE) handoff-1200
 
 handoff-collect:
 	$(MAKE) handoff-sdc
@@ -132,7 +161,37 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 	$(MAKE) view-check
+	$(MAKE) view-check-1200
+
+# hand-off views of the speed grade 1200, in a folder and MANIFEST of their own
+GRADE_HANDOFF := build/handoff_1200
+handoff-1200:
+	$(MAKE) -j2 esu_mem_1200-final esu_lane_1200-final
+	$(MAKE) esu_mem_1200-abstract esu_lane_1200-abstract
+	$(MAKE) eco-sources
+	$(MAKE) esu_top_1200-final $(foreach level,$(GRADE_LEVELS),build/$(level)/final.spef)
+	$(MAKE) esu_top_1200-abstract
+	$(MAKE) handoff-collect-1200
+
+handoff-collect-1200:
+	$(MAKE) handoff-sdc-1200
+	rm -rf $(GRADE_HANDOFF)
+	@for level in $(GRADE_LEVELS); do \
+	    design=$${level%_1200}; \
+	    mkdir -p $(GRADE_HANDOFF)/$$level; \
+	    for view in $(call handoff_views,$${design}) $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$${level}.$(mode).$(corner).sdc)); do \
+	        file=$$( [[ $$view == *.sdc ]] && echo $(HANDOFF_SDC_DIR)/$$view || echo $(HANDOFF_VIEWS)/$$level/$$view ); \
+	        [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	        cp $$file $(GRADE_HANDOFF)/$$level/; \
+	    done; \
+	done
+	$(MAKE) handoff-sdc-check-1200
+	cd $(GRADE_HANDOFF) && find . -type f ! -name MANIFEST | sort | while read file; do \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1)"; \
+	done > MANIFEST
+	@cat $(GRADE_HANDOFF)/MANIFEST
 
 $(eval $(call abstract_rules,esu_top))
+$(eval $(call abstract_rules,esu_top_1200))
 
-.PHONY: vt-share vt-share-selftest signoff handoff handoff-collect release
+.PHONY: vt-share vt-share-selftest signoff signoff-1200 handoff handoff-collect handoff-1200 handoff-collect-1200 release
