@@ -46,6 +46,25 @@ esu_top_eco-equiv-selftest: build/esu_top_eco/synth.v
 	@grep -q "NOT-EQUIVALENT" build/checks/eco_equiv_selftest.log || { tail -5 build/checks/eco_equiv_selftest.log; echo "MISSED: no verdict"; exit 1; }
 	@echo "caught: $$(grep -m1 'Found difference' build/checks/eco_equiv_selftest.log | sed 's/.*\[eqcheck\] //')"
 .PHONY: esu_top_eco-equiv-selftest
+# The grade's top is proved on its final netlist against revision 2's patched RTL, as revision 2 is.
+build/esu_top_1200/equiv.sum: build/esu_top_1200/final.v build/esu_top_1200/synth.v tools/eqcheck.sh \
+    tools/merge_gate_copies.py $(call grade_partition_views,_slow.lib) FORCE
+	$(inputs_sum)
+build/esu_top_1200/equiv.pass: build/esu_top_1200/equiv.sum
+	@rm -f $@
+	$(esu_top_1200_ENV) tools/eqcheck.sh esu_top build/esu_top_1200 "$(esu_top_1200_RTL)" build/esu_top_1200/final.v "$(esu_top_1200_CLOCKS)"
+	@touch $@
+# Revision 1's final netlist, with the base grade's partitions, must differ from the grade's RTL.
+esu_top_1200-equiv-selftest: build/esu_top_1200/synth.v
+	@rm -rf build/checks/grade_1200/equiv_selftest
+	@mkdir -p build/checks/grade_1200/equiv_selftest
+	@cp -r build/esu_top_1200/stages build/checks/grade_1200/equiv_selftest/
+	@if $(esu_top_1200_ENV) tools/eqcheck.sh esu_top build/checks/grade_1200/equiv_selftest "$(esu_top_1200_RTL)" build/esu_top/final.v \
+	    "$(esu_top_1200_CLOCKS)" > build/checks/grade_1200/equiv_selftest.log 2>&1; then echo "MISSED: revision 1 passed as the grade's top"; exit 1; fi
+	@grep -q "NOT-EQUIVALENT" build/checks/grade_1200/equiv_selftest.log || { tail -5 build/checks/grade_1200/equiv_selftest.log; echo "MISSED: no verdict"; exit 1; }
+	@echo "caught: $$(grep -m1 'Found difference' build/checks/grade_1200/equiv_selftest.log | sed 's/.*\[eqcheck\] //')"
+checks-1200-selftest: esu_top_1200-equiv-selftest
+.PHONY: esu_top_1200-equiv-selftest
 equiv: esu_lane-equiv esu_mem-equiv esu_top-equiv
 .PHONY: equiv
 
