@@ -568,3 +568,15 @@ view-check-1200-selftest:
 	@echo "caught short: $$(grep -m1 '^VIEW_CHECK optimistic' $(GRADE_VIEW_CHECK_DIR)/short/verdict.log)"
 
 .PHONY: handoff-sdc-1200 handoff-sdc-check-1200 handoff-sdc-1200-selftest view-check-1200 view-check-1200-selftest
+
+# static IR drop map of the grade's top, from its sign-off run
+doc/images/esu_top_1200_ir.png: build/signoff/esu_top_1200/ir/VDD.voltage.csv build/signoff/esu_top_1200/ir/VSS.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py --ir-dir build/signoff/esu_top_1200/ir --out $@
+ir-map-1200: doc/images/esu_top_1200_ir.png
+# A voltage line that does not read must stop the map.
+ir-map-selftest:
+	@mkdir -p $(CHECKS_DIR)/ir_map
+	@if python3 scripts/ir_map.py --ir-dir tests/cases/ir_map_bad --out $(CHECKS_DIR)/ir_map/bad.png > $(CHECKS_DIR)/ir_map/bad.log; then \
+	    echo "MISSED ir_map_bad"; exit 1; fi
+	@echo "caught: $$(cat $(CHECKS_DIR)/ir_map/bad.log)"
+.PHONY: ir-map-1200 ir-map-selftest
