@@ -3,18 +3,23 @@ source scripts/common.tcl
 
 set views [need VIEWS]
 set output [need OUTPUT]
+set top_level [setting LEVEL esu_top]
+set lane_views [partition_build $views $top_level esu_lane]
+set mem_views [partition_build $views $top_level esu_mem]
 set sdc [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/esu_top.func.sdc"}]
 set chain_table [file join [file dirname [info script]] scan_chain_table.py]
 set partitions {u_lane0 esu_lane u_lane1 esu_lane u_lane2 esu_lane u_lane3 esu_lane u_mem esu_mem}
 file delete -force $output
 
 # Revision 2 is a layout of its own and ships no abstract or timing view, so it is read with revision 1's.
-set top $views/esu_top
+set top $views/$top_level
 set layout [expr {[info exists ::env(TOP_BUILD)] && $::env(TOP_BUILD) ne "" ? $::env(TOP_BUILD) : $top}]
 set inputs [list $sdc $chain_table $layout/final.def $layout/final.spef $layout/final.v $top/esu_top.lef $top/esu_top_slow.lib $top/esu_top_fast.lib]
-foreach level {esu_lane esu_mem} {
-    lappend inputs $views/$level/$level.lef $views/$level/${level}_slow.lib $views/$level/${level}_fast.lib $views/$level/final.v
+foreach {partition partition_views} [list esu_lane $lane_views esu_mem $mem_views] {
+    lappend inputs $partition_views/$partition.lef $partition_views/${partition}_slow.lib $partition_views/${partition}_fast.lib \
+        $partition_views/final.v
 }
+foreach file [setting BUDGET_SDCS ""] { lappend inputs $file }
 foreach file $inputs {
     if {![file readable $file] || [file size $file] == 0} { fail "cannot read $file" }
 }
@@ -56,14 +61,14 @@ proc spread {values} {
 set_thread_count 4
 
 # layout, the partitions by their abstracts
-foreach lef [concat [need LEF_FILES] $views/esu_lane/esu_lane.lef $views/esu_mem/esu_mem.lef] { read_or_fail "LEF $lef" read_lef $lef }
+foreach lef [concat [need LEF_FILES] $lane_views/esu_lane.lef $mem_views/esu_mem.lef] { read_or_fail "LEF $lef" read_lef $lef }
 
 # corners, the partitions by their timing views as in the top's sign-off
 define_corners slow fast
-foreach lib [concat [need SLOW_LIB_FILES] [need MACRO_LIB_FILES] $views/esu_lane/esu_lane_slow.lib $views/esu_mem/esu_mem_slow.lib] {
+foreach lib [concat [need SLOW_LIB_FILES] [need MACRO_LIB_FILES] $lane_views/esu_lane_slow.lib $mem_views/esu_mem_slow.lib] {
     read_or_fail "slow Liberty $lib" read_liberty -corner slow $lib
 }
-foreach lib [concat [need FAST_LIB_FILES] [need MACRO_LIB_FILES] $views/esu_lane/esu_lane_fast.lib $views/esu_mem/esu_mem_fast.lib] {
+foreach lib [concat [need FAST_LIB_FILES] [need MACRO_LIB_FILES] $lane_views/esu_lane_fast.lib $mem_views/esu_mem_fast.lib] {
     read_or_fail "fast Liberty $lib" read_liberty -corner fast $lib
 }
 read_or_fail "layout of esu_top" read_def $layout/final.def
@@ -134,6 +139,71 @@ set counts [lmap side {north east south west} { expr {[dict exists $side_pins $s
 lappend text "The die is [um [expr {double([$die dx]) / $dbu}]] by [um [expr {double([$die dy]) / $dbu}]] um. Spans run along the edge," \
     "x on the north and south sides and y on the east and west sides, from the die's lower left corner, and" \
     "cover the pin shapes. Signal pins by side: [join $counts {, }]." ""
+
+# port budgets of each level's functional constraints
+# A file is run in a safe interpreter whose timing commands only note the clocks and the -max port
+# delays, so a partition's constraints are read without its netlist.
+proc budget_table {file} {
+    set reader [interp create -safe]
+    $reader eval {
+        set clocks {}
+        set setup {}
+        set budgets {}
+        proc unknown {args} { return "" }
+        proc source {args} {}
+        foreach command {get_ports get_clocks get_pins get_cells get_lib_cells all_inputs all_outputs all_clocks} {
+            proc $command {args} { lindex $args end }
+        }
+        proc at_mean_arrival {clock} { list -clock $clock }
+        proc create_clock {args} { dict set ::clocks [dict get [lrange $args 0 end-1] -name] [dict get [lrange $args 0 end-1] -period] }
+        proc set_clock_uncertainty {args} {
+            if {[lindex $args 0] eq "-setup"} { dict set ::setup [lindex $args end] [lindex $args 1] }
+        }
+        proc port_delay {direction arguments} {
+            set clock ""
+            set budget ""
+            foreach {option value} [lrange $arguments 0 end-1] {
+                if {$option eq "-clock"} { set clock $value }
+                if {$option eq "-max"} { set budget $value }
+            }
+            if {$budget ne ""} { lappend ::budgets [list [lindex $arguments end] $direction $clock $budget] }
+        }
+        proc set_input_delay {args} { port_delay input $args }
+        proc set_output_delay {args} { port_delay output $args }
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[catch {$reader eval $text} message]} { fail "cannot read the budgets of $file: $message" }
+    set clocks [$reader eval {set clocks}]
+    set setup [$reader eval {set setup}]
+    set budgets [$reader eval {set budgets}]
+    interp delete $reader
+    if {![llength $budgets]} { fail "$file sets no port budget" }
+    set rows {}
+    foreach entry $budgets {
+        lassign $entry ports direction clock budget
+        if {![dict exists $clocks $clock] || ![dict exists $setup $clock]} { fail "$file: budget on $ports from $clock, which has no period or setup uncertainty" }
+        set buses {}
+        set names {}
+        foreach port $ports {
+            if {[regexp {^(\w+)\[(\d+)\]$} $port -> base index]} {
+                if {![dict exists $buses $base]} { lappend names $base }
+                dict lappend buses $base $index
+            } else {
+                lappend names $port
+            }
+        }
+        set label [join [lmap name $names { expr {[dict exists $buses $name] ? [bus_name $name [dict get $buses $name]] : $name} }] ", "]
+        lappend rows [list $label $direction $clock [format %.1f $budget] \
+            [format %.1f [expr {[dict get $clocks $clock] - $budget - [dict get $setup $clock]}]]]
+    }
+    set level [regsub {\.func$} [file rootname [file tail $file]] {}]
+    set periods [join [lmap clock [lsort [dict keys $clocks]] { format "%s %.1f ps" $clock [dict get $clocks $clock] }] ", "]
+    concat [list_table "Port budgets of $level in the functional mode, ps" {Ports Direction Clock "Budget, ps" "Inside, ps"} $rows] \
+        [list "Periods in [file tail $file]: $periods. Inside is the period less the budget and the setup uncertainty." ""]
+}
+foreach file [setting BUDGET_SDCS ""] { lappend text {*}[budget_table $file] }
 
 # supply pins of the abstract, checked against the layout's own
 set handle [open $top/esu_top.lef]
@@ -385,6 +455,25 @@ lappend text "Arrivals are timed as in sign-off, with the propagated tree, the t
     "figure lies midway between its early and late arrival, and a register counts once in each port group" \
     "it serves. The largest distance from the mean is [join $limits {, }]." ""
 
+# clock arrival at each partition's clock pin
+if {[setting PARTITION_CLOCKS 0]} {
+    set rows {}
+    foreach {instance partition} $partitions {
+        set pin [get_pins -quiet $instance/clk]
+        if {$pin eq ""} { fail "no pin $instance/clk" }
+        set row [list $instance/clk $partition]
+        foreach corner {slow fast} {
+            set found [arrivals $pin $corner]
+            if {![dict exists $found clk]} { fail "no clk arrival at $instance/clk at $corner" }
+            lappend row {*}[lmap value [dict get $found clk] { format %.1f $value }]
+        }
+        lappend rows $row
+    }
+    lappend text {*}[list_table "Clock arrival at the partitions' clock pins in esu_top, ps" \
+        {Pin Partition "SS early" "SS late" "FF early" "FF late"} $rows]
+    lappend text "Arrivals count from the clock edge at the input driver of the clk pin, as in the table above." ""
+}
+
 # the top's own timing view, each table at the point below
 set transition 20.0
 set load 5.0
@@ -543,8 +632,37 @@ lappend text "Tables are read at $transition ps on clock and data pins and $load
     "mean insertion delay of [format %.1f [dict get $tree slow]] ps at SS and [format %.1f [dict get $tree fast]] ps at FF. Setup and hold on inputs refer to" \
     "the same clk pin, and the edge registers' mean insertion delay is [lindex $edge_tree 0] ps at SS and [lindex $edge_tree 1] ps at FF." ""
 
+# margin of each asynchronous reset on its maximum delay to the synchronizers
+if {[setting RESET_MARGINS 0]} {
+    set rows {}
+    foreach port {rst_n reg_rst_n} {
+        set row [list $port]
+        foreach corner {slow fast} {
+            if {[catch {tee -variable report -quiet [list report_checks -from [get_ports $port] -path_delay max -scenes $corner \
+                -group_path_count 100 -endpoint_path_count 1 -format end -digits 3]} message]} {
+                fail "paths from $port at $corner: $message"
+            }
+            set ends [regexp -all -inline -line {^(\S+/D) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $report]
+            if {![llength $ends]} { fail "no bounded path from $port to a synchronizer at $corner" }
+            set worst {}
+            foreach {match pin required arrival slack} $ends {
+                if {![llength $worst] || $slack < [lindex $worst 3]} { set worst [list $pin $required $arrival $slack] }
+            }
+            if {$corner eq "slow"} { lappend row [expr {[llength $ends] / 5}] }
+            lappend row {*}[lmap value [lrange $worst 1 3] { format %.1f $value }]
+        }
+        lappend rows $row
+    }
+    lappend text {*}[list_table "Maximum delay from each asynchronous reset pin to its synchronizers, ps" \
+        {Pin "Synchronizer inputs" "SS required" "SS arrival" "SS margin" "FF required" "FF arrival" "FF margin"} $rows]
+    lappend text "Each pin is bounded by a maximum delay that ignores clock latency, and the required time is that bound" \
+        "less the synchronizer's setup. The arrival counts from the clock edge at the pin and holds the input delay of" \
+        "the constraints. The figures are those of the synchronizer input with the least margin." ""
+}
+
+
 # scan chains from the final netlists
-if {[catch {exec python3 $chain_table $layout/final.v $views/esu_lane/final.v $views/esu_mem/final.v} chains]} {
+if {[catch {exec python3 $chain_table $layout/final.v $lane_views/final.v $mem_views/final.v} chains]} {
     fail [lindex [split $chains \n] end]
 }
 lappend text {*}[split $chains \n]

@@ -6,9 +6,9 @@ import sys
 CHAINS = 35
 LANE_CHAINS = 6
 MEM_CHAINS = 5
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINVDC)\w*_ASAP7_75t_[RL]$")
-CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_[RL]$")
-SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_[RL]$")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINVDC)\w*_ASAP7_75t_(?:R|L|SL)$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(?:R|L|SL)$")
+SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_(?:R|L|SL)$")
 CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
