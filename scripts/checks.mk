@@ -133,9 +133,9 @@ INTEGRATION_FIGURES_RUN := $(PNR_RUN)
 INTEGRATION_DIR := $(CHECKS_DIR)/integration_figures
 INTEGRATION_TOPS := $(INTEGRATION_BUILD)/esu_top $(INTEGRATION_BUILD)/esu_top_eco
 BUILD_COMMIT ?=
-integration_figures = VIEWS=$(INTEGRATION_BUILD) TOP_BUILD=$(2) OUTPUT=$(INTEGRATION_DIR)/$(1).txt \
-    $(INTEGRATION_FIGURES_RUN) scripts/integration_figures.tcl > $(INTEGRATION_DIR)/$(1).log 2>&1; status=$$?; \
-    grep -E "^INTEGRATION_FIGURES" $(INTEGRATION_DIR)/$(1).log || { tail -5 $(INTEGRATION_DIR)/$(1).log; status=1; }; [ $$status = 0 ]
+integration_figures = VIEWS=$(INTEGRATION_BUILD) TOP_BUILD=$(2) OUTPUT=$(or $(4),$(INTEGRATION_DIR))/$(1).txt $(3) \
+    $(INTEGRATION_FIGURES_RUN) scripts/integration_figures.tcl > $(or $(4),$(INTEGRATION_DIR))/$(1).log 2>&1; status=$$?; \
+    grep -E "^INTEGRATION_FIGURES" $(or $(4),$(INTEGRATION_DIR))/$(1).log || { tail -5 $(or $(4),$(INTEGRATION_DIR))/$(1).log; status=1; }; [ $$status = 0 ]
 
 integration-figures:
 	@test -n "$(BUILD_COMMIT)" || { echo "INTEGRATION_FIGURES FAIL: BUILD_COMMIT must name the commit that the build was made from"; exit 1; }
@@ -568,6 +568,27 @@ view-check-1200-selftest:
 	@echo "caught short: $$(grep -m1 '^VIEW_CHECK optimistic' $(GRADE_VIEW_CHECK_DIR)/short/verdict.log)"
 
 .PHONY: handoff-sdc-1200 handoff-sdc-check-1200 handoff-sdc-1200-selftest view-check-1200 view-check-1200-selftest
+
+# integration figures of the grade's top, with the port budgets of every level and the reset margins
+# The top's full sign-off run may hold an older power figure than a later run of power and IR alone, so
+# the top's report is read from GRADE_TOP_SIGNOFF, which can name that run's folder instead.
+GRADE_INTEGRATION_DIR := $(GRADE_CHECKS_DIR)/integration_figures
+GRADE_TOP_SIGNOFF := $(INTEGRATION_BUILD)/signoff/esu_top_1200
+GRADE_BUDGET_SDCS := $(foreach level,esu_top_1200 $(GRADE_PARTITIONS),$(call level_sdc,$(level),func))
+grade_integration_env = LEVEL=esu_top_1200 SDC=$(call level_sdc,esu_top_1200,func) BUDGET_SDCS="$(GRADE_BUDGET_SDCS)" \
+    PARTITION_CLOCKS=1 RESET_MARGINS=1 $(call grade_env)
+
+integration-figures-1200:
+	@test -n "$(BUILD_COMMIT)" || { echo "INTEGRATION_FIGURES FAIL: BUILD_COMMIT must name the commit that the build was made from"; exit 1; }
+	@rm -rf $(GRADE_INTEGRATION_DIR) $(GRADE_CHECKS_DIR)/integration_figures.txt
+	@mkdir -p $(GRADE_INTEGRATION_DIR)
+	@$(call integration_figures,esu_top_1200,,$(grade_integration_env),$(GRADE_INTEGRATION_DIR))
+	@python3 scripts/integration_figures.py $(GRADE_INTEGRATION_DIR)/esu_top_1200.txt --target integration-figures-1200 \
+	    --commit $(BUILD_COMMIT) --build $(INTEGRATION_BUILD) --signoff $(INTEGRATION_BUILD)/signoff \
+	    --top-builds $(INTEGRATION_BUILD)/esu_top_1200 --levels $(GRADE_LEVELS) --report esu_top_1200=$(GRADE_TOP_SIGNOFF) \
+	    --leakage --output $(GRADE_CHECKS_DIR)/integration_figures.txt
+
+.PHONY: integration-figures-1200
 
 # static IR drop map of the grade's top, from its sign-off run
 doc/images/esu_top_1200_ir.png: build/signoff/esu_top_1200/ir/VDD.voltage.csv build/signoff/esu_top_1200/ir/VSS.voltage.csv scripts/ir_map.py
