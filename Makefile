@@ -20,7 +20,8 @@ help:
 	@echo "make model       protocol models"
 	@echo
 	@echo "The speed grade 1200 has targets of its own, named as the base grade's with -1200 added:"
-	@echo "make signoff-1200, handoff-1200, handoff-sdc-1200, handoff-sdc-check-1200 and view-check-1200, and"
+	@echo "make signoff-1200, handoff-1200, handoff-sdc-1200, handoff-sdc-check-1200, view-check-1200 and"
+	@echo "integration-figures-1200 (the tables of the integration notes' section Speed grade 1200), and"
 	@echo "the own checks flat-timing-1200, scan-sim-1200, reset-sim-1200, equiv-1200, floorplan-check-1200,"
 	@echo "vt-share-1200 and hold-buffers-1200, all of them in make checks-1200. Each check has a selftest"
 	@echo "(flat-timing-1200-selftest and so on, all in make checks-1200-selftest) that must see it fail."
