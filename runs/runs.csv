@@ -80,3 +80,30 @@ esu_top_flat_func_release_1_3_1,esu_top,flat,17.3,0,10.2,,,,175423f
 esu_top_flat_shift_release_1_3_1,esu_top,flat,7189.3,0,10.2,,,,175423f
 esu_top_eco_flat_func_release_1_3_1,esu_top_eco,flat,17.3,0,10.2,,,,175423f
 esu_top_eco_flat_shift_release_1_3_1,esu_top_eco,flat,7189.2,0,10.2,,,,175423f
+esu_lane_1200_place_release_1_4,esu_lane_1200,place,36.4,0,-9.0,,,4334,6d771e5
+esu_lane_1200_groute_release_1_4,esu_lane_1200,groute,33.8,0,-9.0,0,,,6d771e5
+esu_lane_1200_cts_release_1_4,esu_lane_1200,cts,17.2,0,10.0,,,4524,6d771e5
+esu_lane_1200_route_release_1_4,esu_lane_1200,route,18.6,0,9.3,,,,6d771e5
+esu_mem_1200_place_release_1_4,esu_mem_1200,place,48.7,0,-12.1,,,19809,6d771e5
+esu_mem_1200_groute_release_1_4,esu_mem_1200,groute,45.5,0,-11.8,0,,,6d771e5
+esu_mem_1200_cts_release_1_4,esu_mem_1200,cts,-2.6,-2.6,10.1,,,19852,6d771e5
+esu_mem_1200_route_release_1_4,esu_mem_1200,route,25.8,0,2.6,,,,6d771e5
+esu_top_1200_place_release_1_4,esu_top_1200,place,54.9,0,-9.6,,,76956,6d771e5
+esu_top_1200_groute_release_1_4,esu_top_1200,groute,4.9,0,-9.7,0,,,6d771e5
+esu_top_1200_cts_release_1_4,esu_top_1200,cts,37.5,0,-51.9,,,77114,6d771e5
+esu_top_1200_route_release_1_4,esu_top_1200,route,-1.4,-1.4,-49.9,,,,6d771e5
+esu_lane_signoff_release_1_4,esu_lane,signoff,24.9,0,9.8,,0,4275,6d771e5
+esu_mem_signoff_release_1_4,esu_mem,signoff,35.6,0,14.2,,0,2804,6d771e5
+esu_top_signoff_release_1_4,esu_top,signoff,14.0,0,11.0,,0,2935,6d771e5
+esu_top_eco_signoff_release_1_4,esu_top_eco,signoff,14.0,0,11.0,,0,2935,6d771e5
+esu_lane_1200_signoff_release_1_4,esu_lane_1200,signoff,26.6,0,8.6,,0,4220,6d771e5
+esu_mem_1200_signoff_release_1_4,esu_mem_1200,signoff,40.9,0,14.6,,0,2788,6d771e5
+esu_top_1200_signoff_release_1_4,esu_top_1200,signoff,12.4,0,9.5,,0,2798,6d771e5
+esu_top_flat_func_release_1_4,esu_top,flat,17.3,0,10.2,,,,6d771e5
+esu_top_flat_shift_release_1_4,esu_top,flat,7189.3,0,10.2,,,,6d771e5
+esu_top_eco_flat_func_release_1_4,esu_top_eco,flat,17.3,0,10.2,,,,6d771e5
+esu_top_eco_flat_shift_release_1_4,esu_top_eco,flat,7189.2,0,10.2,,,,6d771e5
+esu_top_1200_flat_func_release_1_4,esu_top_1200,flat,16.9,0,9.9,,,,6d771e5
+esu_top_1200_flat_shift_release_1_4,esu_top_1200,flat,7270.8,0,9.9,,,,6d771e5
+esu_top_1200_final_trial_hold_trim,esu_top_1200,final,17.5,0,9.5,,,,ed51e00
+esu_top_1200_final_trial_no_trim,esu_top_1200,final,0.0,0,11.6,,,,019302b

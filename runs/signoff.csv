@@ -15,6 +15,22 @@ esu_lane,setup_slack_ns,0.02487
 esu_lane,synth_cells,23229
 esu_lane,timed_endpoints,19710
 esu_lane,wire_length_um,125959
+esu_lane_1200,bench_cycles,40696
+esu_lane_1200,bench_dest_latency_slack,5
+esu_lane_1200,bench_edges_per_cycle,1.629
+esu_lane_1200,bench_edges_per_cycle_low_degree,1.507
+esu_lane_1200,cell_area_um2,4220.39
+esu_lane_1200,core_area_um2,6760.92
+esu_lane_1200,die_area_um2,7128
+esu_lane_1200,excepted_endpoints,0
+esu_lane_1200,exceptions,2
+esu_lane_1200,hold_slack_ns,0.008581
+esu_lane_1200,period_ns,0.8333
+esu_lane_1200,power_mw,11.4236
+esu_lane_1200,setup_slack_ns,0.026577
+esu_lane_1200,synth_cells,23229
+esu_lane_1200,timed_endpoints,19710
+esu_lane_1200,wire_length_um,123600
 esu_mem,bench_gather_latency_max,6
 esu_mem,bench_gather_latency_min,6
 esu_mem,cell_area_um2,2804.33
@@ -30,6 +46,21 @@ esu_mem,setup_slack_ns,0.035588
 esu_mem,synth_cells,10924
 esu_mem,timed_endpoints,17346
 esu_mem,wire_length_um,445155
+esu_mem_1200,bench_gather_latency_max,6
+esu_mem_1200,bench_gather_latency_min,6
+esu_mem_1200,cell_area_um2,2788.44
+esu_mem_1200,core_area_um2,44706.2
+esu_mem_1200,die_area_um2,45722.9
+esu_mem_1200,excepted_endpoints,0
+esu_mem_1200,exceptions,2
+esu_mem_1200,gather_latency_spread,0
+esu_mem_1200,hold_slack_ns,0.014621
+esu_mem_1200,period_ns,0.8333
+esu_mem_1200,power_mw,64.1689
+esu_mem_1200,setup_slack_ns,0.040882
+esu_mem_1200,synth_cells,10924
+esu_mem_1200,timed_endpoints,17346
+esu_mem_1200,wire_length_um,448616
 esu_top,bench_cycles,40696
 esu_top,bench_dest_latency_slack,5
 esu_top,bench_edges_per_cycle,1.629
@@ -47,6 +78,23 @@ esu_top,setup_slack_ns,0.013955
 esu_top,synth_cells,10976
 esu_top,timed_endpoints,15538
 esu_top,wire_length_um,361471
+esu_top_1200,bench_cycles,40696
+esu_top_1200,bench_dest_latency_slack,5
+esu_top_1200,bench_edges_per_cycle,1.629
+esu_top_1200,bench_edges_per_cycle_low_degree,1.507
+esu_top_1200,cell_area_um2,2797.76
+esu_top_1200,core_area_um2,85014.2
+esu_top_1200,die_area_um2,86400
+esu_top_1200,excepted_endpoints,390
+esu_top_1200,exceptions,22
+esu_top_1200,hold_slack_ns,0.009528
+esu_top_1200,max_delays_ns,15.8333
+esu_top_1200,period_ns,0.8333
+esu_top_1200,power_mw,112.096
+esu_top_1200,setup_slack_ns,0.012363
+esu_top_1200,synth_cells,10897
+esu_top_1200,timed_endpoints,15540
+esu_top_1200,wire_length_um,330909
 esu_top_eco,bench_cycles,40696
 esu_top_eco,bench_dest_latency_slack,5
 esu_top_eco,bench_edges_per_cycle,1.629
