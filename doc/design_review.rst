@@ -19,7 +19,8 @@ against the budgets, from the requirements, the plan of the grade, its
 sign-off limits and the figures of the built 1.0667 GHz design.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
-by section. The state column gives the result of the named test or run as
+by section. The states of K1 to K4 come from the record run of release 1.4
+(runs/release_1_4.rst). The state column gives the result of the named test or run as
 it stands in the repository: the testbench runs are those of the function
 checks of the sign-off command (lock, design, bench) on the top level, and
 the layout runs are recorded in runs/.
@@ -428,15 +429,18 @@ the layout runs are recorded in runs/.
        0.8333 ns, so it misses by about 32 ps. At 0.9375 ns the same sum
        leaves 945.1 - 872.7 = +72.4 ps.
      - high
-     - The egress read path is the top's first wire-bound path at this
-       grade, with its last select stage in the east column, its long wires
-       on M7 and SLVT where needed. The RTL change that would close it, an
-       egress output register within the destination latency's 5 spare
-       cycles, is only named (specification, Speed grade 1200).
+     - The result registers of the channels' bit slices stand in the east
+       column beside the result pins, with their last select stage, so the
+       long wire lies ahead of the register on a path of a whole period
+       (specification, Speed grade 1200, Result path). No RTL changes; the
+       change that would also close it, an egress output register within
+       the destination latency's 5 spare cycles, is only named.
      - Sign-off of esu_top_1200 (make signoff-esu_top_1200), with the port
        slack of every result_* pin at SS, and flat timing of the grade's
        three levels at 0.8333 ns.
-     - open
+     - passes: the result pins have +226.8 to +247.3 ps of setup at SS
+       (flow's timer on the record layout), sign-off +12.4 ps at the top,
+       flat +16.9 ps
    * - K2
      - The lane's core is 72.84 by 92.88 um, so 55% of it holds 3,721.0
        um² of cells. The lane's area build is 3,703.8 um². The balanced
@@ -454,7 +458,9 @@ the layout runs are recorded in runs/.
        (make esu_lane_1200-synth, esu_mem_1200-synth and
        esu_top_1200-synth) beside the base grade's, and the floorplan check
        of each level of the grade with the base grade's outlines.
-     - open
+     - passes: the partitions' netlists are the base grade's, the top's
+       cells 39,101.4 um² against 39,340.8 um² (boxes included), and the
+       floorplan check passes at every level
    * - K3
      - Built from the locked RTL alone, a tile of the grade reads ID
        0x45535501 and has no OVERFILL in STATUS bit 3, while the function
@@ -467,7 +473,8 @@ the layout runs are recorded in runs/.
        final netlists (the bench check of signoff/esu_top_1200.toml), and
        equivalence of the grade's top netlist with the patched RTL (make
        esu_top_1200-equiv).
-     - open
+     - passes: the bench, gate simulation and equivalence checks of
+       esu_top_1200's sign-off, and make esu_top_1200-equiv
    * - K4
      - The top's static drop was 1.38% of its 1.5% share at 0.9375 ns, and
        it grows with the clock by 12.5%, to about 1.55% (10.9 mV against
@@ -476,13 +483,14 @@ the layout runs are recorded in runs/.
        as first planned for the grade, would block the via stacks of those
        rails, which join the grid only under the M9 strap pairs.
      - medium
-     - More M9 strap pairs where the IR map shows the drop, every buffer of
-       the clock trunk under a pair, and at most two clock buffers on a rail
-       segment (specification, Speed grade 1200).
+     - More M9 strap pairs where the IR map shows the drop, and at most two
+       clock buffers on a rail segment, moved under a strap pair where a
+       segment holds more. The map shows no rail near the share, so no
+       strap is added (specification, Speed grade 1200, Power grid).
      - Static IR drop in sign-off of esu_top_1200 (make
        signoff-esu_top_1200) against the top's 1.5%, with the drop map
        committed.
-     - open
+     - passes: 1.147% of 1.5%, map in doc/images/esu_top_1200_ir.png
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the

@@ -1743,6 +1743,64 @@ moves no cell, and the outlines, the channels and the spare clusters hold.
 Each flavour's implant needs fill cells of its own, so the fill takes all
 three flavours.
 
+The clock trees stay in RVT. Swapping every cell of a built tree to SLVT
+was tried on a full build of the grade: it gave the lane nothing (+21.4 ps
+against +22.3 ps at the final extraction), and the top, placed against the
+partitions' new timing views, overflowed its global route by one track
+below the clk pin.
+
+Result path
+~~~~~~~~~~~
+
+As the base grade places it, the egress read path ends in the result
+registers, which stand in the bit slices of the three channels and the
+east column. Their outputs cross up to 300 um of repeated wire to the east
+pins and arrive up to 872.7 ps after the clock edge at SS with derates,
+against the 840.9 ps that the result budget allows at 0.8333 ns (design
+review K1). At this grade the 108 result registers of the channels' slices
+stand in the east column instead, in the row below the slice of the same
+place there, and the registers of the east column's own slices stay where
+they are. The long wire then lies ahead of the register, on a path of a
+whole period from the reorder entries and the bypass select, and the
+output path is a few micrometres of wire from register to pin. The last
+select stage goes with its register, since the placer draws it there.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree is built as in the base grade, by the tree builder with
+the partitions' clock pins as sinks that carry their own insertion delay
+from the timing views, and with at most two clock buffers on a rail
+segment of a row. A designed trunk (fixed buffers from the north clk pin,
+a branch to each partition's pin and to each group of the top's
+registers) is not built in this release.
+
+Input ports count their budget from the mean arrival, which is late at SS
+(466.6 ps in the first route of the grade's top), while the port register
+is captured by its early arrival (387 ps), so the load port's paths lose
+about 80 ps to the tree and its 5% OCV. Sign-off's port skew check finds
+every port register within 17 ps of the mean, so the loss is the tree's
+OCV and not its balance. At FF the same registers see the clock 32 ps
+after the mean, so their
+hold needs about 45 ps of delay there, and a delay cell takes about 2.5
+times as long at SS as at FF. Hold repair pads in coarse steps and had
+left these paths with up to 47 ps of hold to spare and no setup. The ECO
+therefore trims the padding (flow/lib/hold_trim.tcl): on every path with
+less than 40 ps of setup at SS it takes out delay cells, or makes them
+smaller, as long as the path keeps the hold margin plus 4 ps at FF. The
+load port's paths then have +9.5 ps of hold at FF in sign-off, and the
+top's worst setup path is the dispatch bus to lane 3 (+12.4 ps).
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base grade's. The top's static drop in the record run of
+release 1.4 is 1.147% of its 1.5% share, 8.03 mV at a clock buffer in
+channel 0 at (94.8, 183.6) um, below the 1.55% that the review expected
+(design review K4), so no M9 strap pair is added. Clock buffers keep to at most two on a rail segment
+and move under the middle of the nearest strap pair where a segment holds
+more. ``make ir-map-1200`` draws the map from the sign-off run.
+
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
