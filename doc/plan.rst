@@ -1779,17 +1779,16 @@ Input ports count their budget from the mean arrival, which is late at SS
 (466.6 ps in the first route of the grade's top), while the port register
 is captured by its early arrival (387 ps), so the load port's paths lose
 about 80 ps to the tree and its 5% OCV. Sign-off's port skew check finds
-every port register within 17 ps of the mean, so the loss is the tree's
-OCV and not its balance. At FF the same registers see the clock 32 ps
-after the mean, so their
-hold needs about 45 ps of delay there, and a delay cell takes about 2.5
-times as long at SS as at FF. Hold repair pads in coarse steps and had
-left these paths with up to 47 ps of hold to spare and no setup. The ECO
-therefore trims the padding (flow/lib/hold_trim.tcl): on every path with
-less than 40 ps of setup at SS it takes out delay cells, or makes them
-smaller, as long as the path keeps the hold margin plus 4 ps at FF. The
-load port's paths then have +9.5 ps of hold at FF in sign-off, and the
-top's worst setup path is the dispatch bus to lane 3 (+12.4 ps).
+every port register within 17 ps of the mean, so the loss is the tree's OCV
+and not its balance. At FF the same registers see the clock 32 ps after the
+mean, so their hold needs about 45 ps of delay there, and a delay cell
+takes about 2.5 times as long at SS as at FF. Hold repair pads in coarse
+steps and had left these paths with up to 47 ps of hold to spare and no
+setup. The ECO therefore trims the padding (flow/lib/hold_trim.tcl): on
+every path with less than 40 ps of setup at SS it takes out delay cells, or
+makes them smaller, as long as the path keeps the hold margin plus 4 ps at
+FF. The load port's paths then have +9.5 ps of hold at FF in sign-off, and
+the top's worst setup path is the dispatch bus to lane 3 (+12.4 ps).
 
 Power grid
 ~~~~~~~~~~
@@ -1797,9 +1796,10 @@ Power grid
 The grid is the base grade's. The top's static drop in the record run of
 release 1.4 is 1.147% of its 1.5% share, 8.03 mV at a clock buffer in
 channel 0 at (94.8, 183.6) um, below the 1.55% that the review expected
-(design review K4), so no M9 strap pair is added. Clock buffers keep to at most two on a rail segment
-and move under the middle of the nearest strap pair where a segment holds
-more. ``make ir-map-1200`` draws the map from the sign-off run.
+(design review K4), so no M9 strap pair is added. Clock buffers keep to at
+most two on a rail segment and move under the middle of the nearest strap
+pair where a segment holds more. ``make ir-map-1200`` draws the map from
+the sign-off run.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
