@@ -229,6 +229,30 @@ extraction of esu_top_1200, have from +226.8 ps (result_data[10]) to
 result_data pins. The top's IR map is doc/images/esu_top_1200_ir.png
 (make ir-map-1200), and its layout doc/images/esu_top_1200_final.png.
 
+Release run
+-----------
+
+``make release`` was run on a clean clone of commit 79dd8c7, which holds the
+record run's figures, with the locked limits beside it and an empty build
+folder. It exited 0 in 7,761 s (2 h 9 min), with no stop. It rebuilt every layout
+byte for byte as the record run's, passed every own check of both grades,
+wrote both grades' hand-off with their constraint proofs, and passed the
+view check of both grades::
+
+    SIGNOFF PASS esu_mem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS esu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS esu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS esu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS esu_mem_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS esu_lane_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS esu_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    largest: HANDOFF_SDC esu_top_eco.shift.fast: largest slack difference 0.0015 ps (result_data[112] setup)
+    largest: HANDOFF_SDC esu_top_1200.shift.typical: largest slack difference 0.0010 ps (overall setup)
+    VIEW_CHECK PASS: no check reads more than 18.75 ps optimistic in the view, and the view has no arc on rst_n, reg_rst_n
+    VIEW_CHECK PASS: no check reads more than 18.75 ps optimistic in the view, and the view has no arc on rst_n, reg_rst_n
+    VIEW_CHECK PASS: no check reads more than 18.75 ps optimistic in the view, and the view has no arc on rst_n, reg_rst_n
+    VIEW_CHECK PASS: no check reads more than 18.75 ps optimistic in the view, and the view has no arc on rst_n, reg_rst_n
+
 SHA-256 of the final layouts
 ----------------------------
 
@@ -265,13 +289,9 @@ The base grade's layouts are release 1.3.1's byte for byte.
 Not done or not met
 -------------------
 
-* ``make release`` was not run on the record commit, so the grade has no
-  release run. Its hand-off (make handoff-collect-1200 with its
-  constraint proofs) and view check (make view-check-1200) passed on
-  copies of an earlier trial build of the grade, not on the record build.
-  The integration notes' tables of the grade were generated from the
-  record build (make integration-figures-1200 BUILD_COMMIT=6d771e5),
-  not from a release build.
+* The integration notes' tables of the grade were generated from the
+  record build (make integration-figures-1200 BUILD_COMMIT=6d771e5), whose
+  layouts the release run rebuilt byte for byte.
 * The designed clock trunk of the plan is not built. The top's tree is the
   tree builder's, as in the base grade (specification, Speed grade 1200,
   Clock tree).
