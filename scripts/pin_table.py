@@ -179,7 +179,10 @@ def read_table(path):
 
 
 def key(row):
-    return (row["kind"], row["name"], row["net"], row["layer"], row["x0"], row["y0"], row["x1"], row["y1"])
+    # A signal pin is held by its name alone, because an output port can sit on an internal net until
+    # the final netlist renames it (scan_out[29] to scan_out[34] of the placed top).
+    net = row["net"] if row["kind"] == "supply" else ""
+    return (row["kind"], row["name"], net, row["layer"], row["x0"], row["y0"], row["x1"], row["y1"])
 
 
 def check(arguments):
@@ -192,22 +195,19 @@ def check(arguments):
         failures.append(f"die {' '.join(die_layout)} against the table's {' '.join(die_table)}")
     wanted = collections.Counter(key(row) for row in table)
     found = collections.Counter(key(row) for row in rows)
-    missing = wanted - found
-    extra = found - wanted
-    table_by_name = collections.defaultdict(list)
-    for row in table:
-        table_by_name[(row["kind"], row["name"])].append(row)
-    for item in sorted(missing):
-        failures.append("missing " + describe(item))
-    for item in sorted(extra):
-        kind, name = item[0], item[1]
-        known = table_by_name.get((kind, name))
-        if kind == "signal" and known:
-            table_row = known[0]
-            what = "on another layer" if table_row["layer"] != item[3] else "moved"
-            failures.append(f"{what}: {describe(item)}, the table has {describe(key(table_row))}")
-        else:
-            failures.append("extra " + describe(item))
+    missing = sorted((wanted - found).elements())
+    extra = sorted((found - wanted).elements())
+
+    # a signal pin missing from its place and found at another is reported once
+    for item in list(extra):
+        was = next((old for old in missing if item[0] == old[0] == "signal" and old[1] == item[1]), None)
+        if was:
+            what = "on another layer" if was[3] != item[3] else "moved"
+            failures.append(f"{what}: {describe(item)}, the table has {describe(was)}")
+            missing.remove(was)
+            extra.remove(item)
+    failures += ["missing " + describe(item) for item in missing]
+    failures += ["extra " + describe(item) for item in extra]
     signals = sum(row["kind"] == "signal" for row in rows)
     supplies = len(rows) - signals
     for failure in failures[:40]:
