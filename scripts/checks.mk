@@ -48,7 +48,7 @@ reset-sim-selftest:
 	done
 
 checks: floorplan-check reset-sim
-checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest
+checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest pin-check-selftest
 
 .PHONY: reset-sim-eco floorplan-check floorplan-selftest floorplan-selftest-fixture reset-sim reset-sim-selftest checks checks-selftest \
     $(addprefix floorplan-check-,$(CHECK_LEVELS)) $(addprefix floorplan-selftest-,$(CHECK_LEVELS))
@@ -349,6 +349,44 @@ power-table:
 	python3 scripts/power_table.py build/signoff --run "$(or $(POWER_RUN),this build)"
 
 .PHONY: hold-buffers power-table
+
+# pins of the tops against the frozen table
+PIN_CHECK_DIR := $(CHECKS_DIR)/pins
+PIN_CHECK_LEVELS := esu_top esu_top_eco esu_top_1200
+pin_check = test -s $(1) || { echo "PINS $(1) FAIL: no layout"; exit 1; }; \
+    python3 scripts/pin_table.py check --def $(1) > $(2) 2>&1; status=$$?; \
+    grep -m3 "^FAIL pin-table" $(2); grep "^PINS " $(2) || { tail -3 $(2); status=1; }; exit $$status
+
+pin-check: $(addprefix pin-check-,$(PIN_CHECK_LEVELS))
+$(addprefix pin-check-,$(PIN_CHECK_LEVELS)): pin-check-%:
+	@mkdir -p $(PIN_CHECK_DIR)
+	@$(call pin_check,$(or $(PIN_CHECK_DEF),build/$*/final.def),$(PIN_CHECK_DIR)/$*.log)
+
+# placed tops, as far as ci builds
+PIN_CHECK_PLACED := esu_top esu_top_1200
+pin-check-placed:
+	@mkdir -p $(PIN_CHECK_DIR)
+	@status=0; for level in $(PIN_CHECK_PLACED); do \
+	    ($(call pin_check,build/$$level/place.def,$(PIN_CHECK_DIR)/$$level.place.log)) || status=1; \
+	done; exit $$status
+
+# Each case edits the placed base top, which must pass first, and must fail for its own reason.
+PIN_CASES := $(wildcard tests/cases/pin_check_*.sed)
+PIN_SELFTEST_DEF := build/esu_top/place.def
+pin-check-selftest:
+	@test -n "$(PIN_CASES)" || { echo "no pin check cases"; exit 1; }
+	@mkdir -p $(PIN_CHECK_DIR)/selftest
+	@$(call pin_check,$(PIN_SELFTEST_DEF),$(PIN_CHECK_DIR)/selftest/good.log)
+	@for case in $(PIN_CASES); do \
+	    name=$$(basename $$case .sed); bad=$(PIN_CHECK_DIR)/selftest/$$name.def; \
+	    expected=$$(sed -n 's/^# expect: //p' $$case); test -n "$$expected" || { echo "$$case expects nothing"; exit 1; }; \
+	    sed -f $$case $(PIN_SELFTEST_DEF) > $$bad; ! cmp -s $(PIN_SELFTEST_DEF) $$bad || { echo "$$case changes nothing"; exit 1; }; \
+	    if python3 scripts/pin_table.py check --def $$bad > $$bad.log 2>&1; then echo "MISSED $$case"; exit 1; fi; \
+	    grep -q -F "$$expected" $$bad.log || { tail -3 $$bad.log; echo "MISSED $$case: no verdict with '$$expected'"; exit 1; }; \
+	    echo "caught $$name: $$(grep -m1 -F "$$expected" $$bad.log)"; \
+	done
+
+.PHONY: pin-check pin-check-placed pin-check-selftest $(addprefix pin-check-,$(PIN_CHECK_LEVELS))
 
 # speed grade 1200
 # The grade's top is revision 2's function with the grade's partitions, so its own checks are those of
