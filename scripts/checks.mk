@@ -48,7 +48,7 @@ reset-sim-selftest:
 	done
 
 checks: floorplan-check reset-sim
-checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest pin-check-selftest
+checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest pin-check-selftest pin-table-selftest
 
 .PHONY: reset-sim-eco floorplan-check floorplan-selftest floorplan-selftest-fixture reset-sim reset-sim-selftest checks checks-selftest \
     $(addprefix floorplan-check-,$(CHECK_LEVELS)) $(addprefix floorplan-selftest-,$(CHECK_LEVELS))
@@ -386,7 +386,37 @@ pin-check-selftest:
 	    echo "caught $$name: $$(grep -m1 -F "$$expected" $$bad.log)"; \
 	done
 
-.PHONY: pin-check pin-check-placed pin-check-selftest $(addprefix pin-check-,$(PIN_CHECK_LEVELS))
+# the table generated again from the released base top
+PIN_TABLE_DIR := $(CHECKS_DIR)/pin_table
+pin-table-check:
+	@mkdir -p $(PIN_TABLE_DIR)
+	@rm -f $(PIN_TABLE_DIR)/esu_top.pins.csv
+	python3 scripts/pin_table.py generate --def build/esu_top/final.def --out $(PIN_TABLE_DIR)/esu_top.pins.csv
+	@cmp constraints/esu_top.pins.csv $(PIN_TABLE_DIR)/esu_top.pins.csv \
+	    || { diff constraints/esu_top.pins.csv $(PIN_TABLE_DIR)/esu_top.pins.csv | head; echo "PIN_TABLE FAIL: the table differs"; exit 1; }
+	@echo "PIN_TABLE PASS: constraints/esu_top.pins.csv generated again byte for byte"
+
+# The generator must refuse the grade's top and a copy of the base top with one digit changed. Without a
+# placed grade top the grade's final layout stands in, and without the released base top its placed one.
+PIN_TABLE_GRADE_DEF := $(firstword $(wildcard build/esu_top_1200/place.def build/esu_top_1200/final.def))
+PIN_TABLE_BASE_DEF := $(firstword $(wildcard build/esu_top/final.def build/esu_top/place.def))
+pin_table_refuses = rm -f $(PIN_TABLE_DIR)/$(2).csv; \
+    if python3 scripts/pin_table.py generate --def $(1) --out $(PIN_TABLE_DIR)/$(2).csv > $(PIN_TABLE_DIR)/$(2).log 2>&1; then \
+        echo "MISSED $(2): $(1) was taken"; exit 1; fi; \
+    grep -q "^REFUSED $(1): " $(PIN_TABLE_DIR)/$(2).log && ! test -e $(PIN_TABLE_DIR)/$(2).csv \
+        || { cat $(PIN_TABLE_DIR)/$(2).log; echo "MISSED $(2): no refusal"; exit 1; }; \
+    echo "caught $(2): $$(cut -d ' ' -f 1-4 $(PIN_TABLE_DIR)/$(2).log)"
+
+pin-table-selftest:
+	@test -n "$(PIN_TABLE_GRADE_DEF)" -a -n "$(PIN_TABLE_BASE_DEF)" || { echo "no layout of the grade's top or the base top"; exit 1; }
+	@mkdir -p $(PIN_TABLE_DIR)
+	@$(call pin_table_refuses,$(PIN_TABLE_GRADE_DEF),grade)
+	perl -pe 's/(\+ PLACED \( -?\d+ -?\d*)(\d)/$$1 . ($$2 + 1) % 10/e if !$$done && /^\s*\+ PLACED/ && ++$$done' \
+	    $(PIN_TABLE_BASE_DEF) > $(PIN_TABLE_DIR)/one_digit.def
+	@test "$$(cmp -l $(PIN_TABLE_BASE_DEF) $(PIN_TABLE_DIR)/one_digit.def | wc -l)" = 1 || { echo "one_digit: not one byte changed"; exit 1; }
+	@$(call pin_table_refuses,$(PIN_TABLE_DIR)/one_digit.def,one_digit)
+
+.PHONY: pin-check pin-check-placed pin-check-selftest pin-table-check pin-table-selftest $(addprefix pin-check-,$(PIN_CHECK_LEVELS))
 
 # speed grade 1200
 # The grade's top is revision 2's function with the grade's partitions, so its own checks are those of
