@@ -18,6 +18,10 @@ help:
 	@echo "make view-check  the timing views of the top and its partitions against flat timing, in both modes at SS and FF"
 	@echo "make release     make signoff with the release bars from an empty build, then the hand-off and view checks"
 	@echo "make model       protocol models"
+	@echo "make pin-check   the pins of esu_top, esu_top_eco and esu_top_1200 against constraints/esu_top.pins.csv"
+	@echo "make pin-check-placed  the same on the placed tops of both grades"
+	@echo "make pin-table-check   the pin table generated again from the released base top, byte for byte"
+	@echo "make pin-check-selftest and pin-table-selftest must see the check fail and the generator refuse"
 	@echo
 	@echo "The speed grade 1200 has targets of its own, named as the base grade's with -1200 added:"
 	@echo "make signoff-1200, handoff-1200, handoff-sdc-1200, handoff-sdc-check-1200, view-check-1200 and"
@@ -55,7 +59,7 @@ weight-table-check:
 
 # every landing: function checks at each level, the memory partition through
 # placement with its equivalence proof, constraints before routing, and the
-# floorplan and scan targets, for both speed grades
+# floorplan and scan targets and the placed tops' pins, for both speed grades
 ci:
 	$(MAKE) -j3 function
 	$(MAKE) weight-table-check
@@ -67,6 +71,7 @@ ci:
 	$(MAKE) esu_top_1200-place
 	$(MAKE) floorplan-check floorplan-selftest-esu_mem
 	$(MAKE) floorplan-check-1200
+	$(MAKE) pin-check-placed pin-table-selftest pin-check-selftest
 	$(MAKE) early
 	@echo "ci: every step passed"
 
@@ -83,7 +88,8 @@ vt-share-selftest:
 # The partitions are signed off while the top is built. The top's whole run takes most of the memory
 # and runs alone. Every step runs, and any failure fails the target at the end.
 # Revision 2 of the top is built on revision 1's routed top and signed off after it.
-OWN_CHECKS := equiv esu_top_eco-equiv flat-timing flat-timing-eco scan-sim scan-sim-eco reset-sim reset-sim-eco eco-gate-sim floorplan-check vt-share
+OWN_CHECKS := equiv esu_top_eco-equiv flat-timing flat-timing-eco scan-sim scan-sim-eco reset-sim reset-sim-eco eco-gate-sim floorplan-check vt-share \
+    pin-check-esu_top pin-check-esu_top_eco pin-table-check
 SIGNOFF_FLAGS :=
 signoff:
 	$(MAKE) -j2 esu_mem-final esu_lane-final
@@ -100,7 +106,8 @@ signoff:
 	exit $$status
 
 # the speed grade 1200 on its own, as the base grade is built and signed off
-OWN_CHECKS_1200 := equiv-1200 flat-timing-1200 scan-sim-1200 reset-sim-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200
+OWN_CHECKS_1200 := equiv-1200 flat-timing-1200 scan-sim-1200 reset-sim-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200 \
+    pin-check-esu_top_1200
 signoff-1200:
 	$(MAKE) -j2 esu_mem_1200-final esu_lane_1200-final
 	$(MAKE) esu_mem_1200-abstract esu_lane_1200-abstract
