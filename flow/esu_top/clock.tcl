@@ -24,6 +24,8 @@ clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clo
 # their stacks and one rail then dropped 1.75%.
 detailed_placement
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
 set spans {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -46,6 +48,26 @@ proc row_segment {inst} {
     }
     return {}
 }
+# a free site for a cell of the given width in a row segment, nearest a point, or none
+proc free_site {y x0 x1 width near} {
+    global occupied site_width
+    set taken [lsort -integer -index 0 [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]]
+    set best ""
+    set edge $x0
+    foreach span [concat $taken [list [list $x1 $x1]]] {
+        lassign $span from to
+        if {$to <= $x0} continue
+        set from [expr {min($from, $x1)}]
+        if {$from - $edge >= $width} {
+            set x [expr {min(max($near - $width / 2, $edge), $from - $width)}]
+            set x [expr {$x0 + (($x - $x0 + $site_width - 1) / $site_width) * $site_width}]
+            if {$x + $width <= $from && ($best eq "" || abs($x - $near) < abs($best - $near))} { set best $x }
+        }
+        set edge [expr {max($edge, $to)}]
+        if {$edge >= $x1} break
+    }
+    return $best
+}
 proc rail_keys {inst} {
     set box [$inst getBBox]
     set segment [lindex [row_segment $inst] 0]
@@ -55,37 +77,70 @@ set clock_cells [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_buffers || ![string match clkbuf* [$inst getName]]} continue
     set inst
 }]
-set load {}
-foreach inst $clock_cells { foreach key [rail_keys $inst] { dict incr load $key } }
+if {![info exists clock_rail_steps]} { set clock_rail_steps {2 -2 4 -4 6 -6 8 -8} }
+# The legalizer can put a moved buffer back beside others. With more than one round, a buffer goes to a
+# free site of the target row, and the buffers on rails with room are held while the others move again.
+if {![info exists clock_rail_rounds]} { set clock_rail_rounds 1 }
 set moved 0
-foreach inst $clock_cells {
-    set keys [rail_keys $inst]
-    if {max([dict get $load [lindex $keys 0]], [dict get $load [lindex $keys 1]]) <= $clock_buffers_per_rail} continue
-    lassign [row_segment $inst] x0 x1
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    set middle [lindex [lsort -integer -command {apply {{a b} {
-        upvar center center
-        expr {abs($a - $center) - abs($b - $center)}
-    }}} $middles] 0]
-    set x [expr {min(max($middle - $width / 2, $x0), $x1 - $width)}]
-    set segment [lindex $keys 0 1]
-    foreach step {2 -2 4 -4 6 -6 8 -8} {
-        set target [expr {[$box yMin] + $step * $row_height}]
-        set room 1
-        foreach rail [list $target [expr {$target + $row_height}]] {
-            if {[dict exists $load [list $rail $segment]] && [dict get $load [list $rail $segment]] >= $clock_buffers_per_rail} { set room 0 }
+for {set round 0} {$round < $clock_rail_rounds} {incr round} {
+    set load {}
+    foreach inst $clock_cells { foreach key [rail_keys $inst] { dict incr load $key } }
+    set crowded 0
+    if {$clock_rail_rounds > 1} {
+        set occupied {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
         }
-        if {!$room} continue
-        foreach key $keys { dict incr load $key -1 }
-        foreach rail [list $target [expr {$target + $row_height}]] { dict incr load [list $rail $segment] }
-        $inst setLocation $x $target
-        incr moved
-        break
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            set first [expr {$row_bottom + (([$box yMin] - $row_bottom) / $row_height) * $row_height}]
+            for {set y $first} {$y < [$box yMax]} {incr y $row_height} { dict lappend occupied $y [list [$box xMin] [$box xMax]] }
+        }
     }
+    foreach inst $clock_cells {
+        if {[$inst getPlacementStatus] eq "FIRM"} continue
+        set keys [rail_keys $inst]
+        if {max([dict get $load [lindex $keys 0]], [dict get $load [lindex $keys 1]]) <= $clock_buffers_per_rail} {
+            if {$clock_rail_rounds > 1} { $inst setPlacementStatus FIRM }
+            continue
+        }
+        incr crowded
+        lassign [row_segment $inst] x0 x1
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        set middle [lindex [lsort -integer -command {apply {{a b} {
+            upvar center center
+            expr {abs($a - $center) - abs($b - $center)}
+        }}} $middles] 0]
+        set x [expr {min(max($middle - $width / 2, $x0), $x1 - $width)}]
+        set segment [lindex $keys 0 1]
+        foreach step $clock_rail_steps {
+            set target [expr {[$box yMin] + $step * $row_height}]
+            set room 1
+            foreach rail [list $target [expr {$target + $row_height}]] {
+                if {[dict exists $load [list $rail $segment]] && [dict get $load [list $rail $segment]] >= $clock_buffers_per_rail} { set room 0 }
+            }
+            if {!$room} continue
+            if {$clock_rail_rounds > 1} {
+                set x [free_site $target $x0 $x1 $width $middle]
+                if {$x eq ""} continue
+                dict lappend occupied $target [list $x [expr {$x + $width}]]
+            }
+            foreach key $keys { dict incr load $key -1 }
+            foreach rail [list $target [expr {$target + $row_height}]] { dict incr load [list $rail $segment] }
+            $inst setLocation $x $target
+            incr moved
+            break
+        }
+    }
+    detailed_placement
+    puts "clock buffers: round $round, $crowded on crowded rails"
+    if {!$crowded} break
 }
-detailed_placement
+foreach inst $clock_cells { if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED } }
 set load {}
 foreach inst $clock_cells { foreach key [rail_keys $inst] { dict incr load $key } }
 puts "clock buffers: $moved moved, at most [tcl::mathfunc::max {*}[dict values $load]] on one rail of a row segment"

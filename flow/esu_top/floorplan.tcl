@@ -293,17 +293,25 @@ pdngen
 # puts those of a partition's chains beside that partition's own scan pins, because in func their paths
 # have only 375 ps. Held to a span there by region, they moved the placement enough to overflow the
 # global route by one track.
-set edge_stream [lmap port [get_ports edge_*] { get_name $port }]
-set load_port [lmap port [get_ports load_*] { get_name $port }]
-set results [lmap port [get_ports result_*] { get_name $port }]
-set register_port [lmap port [get_ports {reg_* rst_n}] { get_name $port }]
-set scan [lmap port [get_ports scan_*] { get_name $port }]
-set third [expr {$die_width / 3}]
-set middle [expr {$lane_x + 2 * $lane_pitch - $channel_width / 2}]
-set_io_pin_constraint -pin_names $edge_stream -region left:$lane_y-$lane_top
-set_io_pin_constraint -pin_names $load_port -region left:$core_margin-$memory_top
-set_io_pin_constraint -pin_names $results -region right:$lane_y-$lane_top
-set_io_pin_constraint -pin_names $register_port -region top:$core_margin-$third
-set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
-set_io_pin_constraint -pin_names $scan -region top:*
-place_pins -hor_layers M4 -ver_layers M5
+# With a pin table, every signal and clock pin stands where the table puts it, and the grid's straps
+# must equal the table's.
+if {[info exists pin_table] && $pin_table ne ""} {
+    source flow/lib/pin_table.tcl
+    check_supply_pins_against_table $pin_table
+    place_pins_from_table $pin_table
+} else {
+    set edge_stream [lmap port [get_ports edge_*] { get_name $port }]
+    set load_port [lmap port [get_ports load_*] { get_name $port }]
+    set results [lmap port [get_ports result_*] { get_name $port }]
+    set register_port [lmap port [get_ports {reg_* rst_n}] { get_name $port }]
+    set scan [lmap port [get_ports scan_*] { get_name $port }]
+    set third [expr {$die_width / 3}]
+    set middle [expr {$lane_x + 2 * $lane_pitch - $channel_width / 2}]
+    set_io_pin_constraint -pin_names $edge_stream -region left:$lane_y-$lane_top
+    set_io_pin_constraint -pin_names $load_port -region left:$core_margin-$memory_top
+    set_io_pin_constraint -pin_names $results -region right:$lane_y-$lane_top
+    set_io_pin_constraint -pin_names $register_port -region top:$core_margin-$third
+    set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
+    set_io_pin_constraint -pin_names $scan -region top:*
+    place_pins -hor_layers M4 -ver_layers M5
+}

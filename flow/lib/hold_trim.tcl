@@ -26,9 +26,13 @@ proc trim_hold_padding {setup_target hold_margin} {
     set db [ord::get_db]
     set removed 0
     set resized 0
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_target]
-    foreach path $paths {
-        set end_pin [get_property $path endpoint]
+    # Each endpoint's path is found again, since a trim deletes pins that other paths pass through.
+    set end_pins [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $setup_target] { get_property $path endpoint }]
+    set paths $end_pins
+    foreach end_pin $end_pins {
+        set path [find_timing_paths -path_delay max -corner slow -to $end_pin]
+        if {$path eq ""} continue
         set slow [path_cell_delays $path HB*xp67_*]
         set hold_path [find_timing_paths -path_delay min -corner fast -to $end_pin]
         if {$hold_path eq ""} continue

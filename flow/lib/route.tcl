@@ -13,7 +13,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup
+# A level may keep setup in hand at the global route for what detailed routing and extraction take.
+if {[info exists route_setup_margin]} {
+    repair_timing -setup -setup_margin $route_setup_margin
+} else {
+    repair_timing -setup
+}
 if {$route_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
