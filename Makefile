@@ -27,7 +27,7 @@ help:
 	@echo "make signoff-1200, handoff-1200, handoff-sdc-1200, handoff-sdc-check-1200, view-check-1200 and"
 	@echo "integration-figures-1200 (the tables of the integration notes' section Speed grade 1200), and"
 	@echo "the own checks flat-timing-1200, scan-sim-1200, reset-sim-1200, equiv-1200, floorplan-check-1200,"
-	@echo "vt-share-1200 and hold-buffers-1200, all of them in make checks-1200. Each check has a selftest"
+	@echo "vt-share-1200, hold-buffers-1200 and scan-ports-1200, all of them in make checks-1200. Each has a selftest"
 	@echo "(flat-timing-1200-selftest and so on, all in make checks-1200-selftest) that must see it fail."
 
 # function checks
@@ -71,7 +71,7 @@ ci:
 	$(MAKE) esu_top_1200-place
 	$(MAKE) floorplan-check floorplan-selftest-esu_mem
 	$(MAKE) floorplan-check-1200
-	$(MAKE) pin-check-placed pin-table-selftest pin-check-selftest
+	$(MAKE) pin-check-placed pin-table-selftest pin-check-selftest scan-ports-1200-selftest
 	$(MAKE) early
 	@echo "ci: every step passed"
 
@@ -107,7 +107,7 @@ signoff:
 
 # the speed grade 1200 on its own, as the base grade is built and signed off
 OWN_CHECKS_1200 := equiv-1200 flat-timing-1200 scan-sim-1200 reset-sim-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200 \
-    pin-check-esu_top_1200
+    scan-ports-1200 pin-check-esu_top_1200
 signoff-1200:
 	$(MAKE) -j2 esu_mem_1200-final esu_lane_1200-final
 	$(MAKE) esu_mem_1200-abstract esu_lane_1200-abstract

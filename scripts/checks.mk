@@ -546,11 +546,25 @@ hold-buffers-1200-selftest:
 	@! grep -q "^HOLD total " $(GRADE_CHECKS_DIR)/hold_buffers_missing.log || { echo "MISSED: a missing database was counted"; exit 1; }
 	@echo "caught: $$(tail -1 $(GRADE_CHECKS_DIR)/hold_buffers_missing.log)"
 
-checks-1200: flat-timing-1200 scan-sim-1200 reset-sim-1200 equiv-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200
-checks-1200-selftest: flat-timing-1200-selftest scan-sim-1200-selftest reset-sim-1200-selftest floorplan-selftest-1200 \
-    vt-share-1200-selftest hold-buffers-1200-selftest
+# func setup at SS and hold at FF through every scan port of the grade's top, whose chains are stitched
+# near their fixed pins; a port under 0 ps fails
+SCAN_PORTS_1200 := $(GRADE_CHECKS_DIR)/scan_ports
+scan-ports-1200: build/esu_top_1200/final.v build/esu_top_1200/final.spef
+	@mkdir -p $(SCAN_PORTS_1200)
+	@$(call port_slacks,level,esu_top_1200,slow,constraints/esu_top_1200.func.sdc,$(SCAN_PORTS_1200)/func_slow.slacks)
+	@$(call port_slacks,level,esu_top_1200,fast,constraints/esu_top_1200.func.sdc,$(SCAN_PORTS_1200)/func_fast.slacks)
+	@python3 scripts/scan_port_slacks.py $(SCAN_PORTS_1200)/func_slow.slacks $(SCAN_PORTS_1200)/func_fast.slacks \
+	    | tee $(SCAN_PORTS_1200)/scan_ports.txt; exit $${PIPESTATUS[0]}
+scan-ports-1200-selftest:
+	@if python3 scripts/scan_port_slacks.py tests/cases/scan_port_slacks_negative.slacks tests/cases/scan_port_slacks_negative.slacks \
+	    > /dev/null; then echo "MISSED scan_port_slacks_negative"; exit 1; fi
+	@echo "caught scan_port_slacks_negative"
 
-.PHONY: flat-timing-1200 flat-timing-1200-selftest scan-sim-1200 scan-sim-1200-selftest reset-sim-1200 reset-sim-1200-selftest \
+checks-1200: flat-timing-1200 scan-sim-1200 reset-sim-1200 equiv-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200 scan-ports-1200
+checks-1200-selftest: flat-timing-1200-selftest scan-sim-1200-selftest reset-sim-1200-selftest floorplan-selftest-1200 \
+    vt-share-1200-selftest hold-buffers-1200-selftest scan-ports-1200-selftest
+
+.PHONY: scan-ports-1200 scan-ports-1200-selftest flat-timing-1200 flat-timing-1200-selftest scan-sim-1200 scan-sim-1200-selftest reset-sim-1200 reset-sim-1200-selftest \
     equiv-1200 floorplan-check-1200 floorplan-selftest-1200 vt-share-1200 vt-share-1200-selftest hold-buffers-1200 \
     hold-buffers-1200-selftest checks-1200 checks-1200-selftest \
     $(addprefix floorplan-check-,$(GRADE_LEVELS)) $(addprefix floorplan-selftest-,$(GRADE_LEVELS))
