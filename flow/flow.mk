@@ -102,6 +102,7 @@ build/esu_top_1200/gds.sum: $(foreach level,$(GRADE_PARTITIONS),build/$(level)/f
 build/esu_top_1200/equiv.sum: $(call grade_partition_views,_slow.lib)
 # The grade's top takes its pins from the top's pin table.
 build/esu_top_1200/floorplan.sum: constraints/esu_top.pins.csv flow/lib/pin_table.tcl
+build/esu_top_1200/cts.sum: flow/esu_top/trunk.tcl
 
 # layout stages, each from the database of the one before
 # A stage depends on a checksum of its inputs, which is written again only when one of them changes
@@ -173,6 +174,15 @@ build/%/eco.odb: build/%/eco.sum
 build/%/final.odb: build/%/final.sum
 	$(call stage,$*,final)
 build/%/final.def build/%/final.v: build/%/final.odb ;
+
+# clock figures of a top after its tree, one session a corner: insertion at the top's registers and the
+# partition pins, the port registers against the mean arrival, the load port's and the worst slack
+build/%/clock_figures.txt: build/%/cts.odb flow/lib/clock_figures.tcl
+	$(call stage,$*,clock_figures,slow,,clock_figures_slow)
+	$(call stage,$*,clock_figures,fast,,clock_figures_fast)
+	grep -h "^FIGURE" build/$*/logs/clock_figures_slow.log build/$*/logs/clock_figures_fast.log > $@
+$(foreach level,esu_top esu_top_1200,$(eval $(level)-clock-figures: build/$(level)/clock_figures.txt))
+.PHONY: esu_top-clock-figures esu_top_1200-clock-figures
 
 # parasitics of a routed stage, in a session of their own
 build/%/route_extract.sum: build/%/route.odb flow/lib/extract.tcl FORCE
