@@ -795,6 +795,73 @@ order, so that the gather routes are straight M5 wires across the gather
 channel. Each group is within 5.3 um of the centre of pair k's pin channel.
 The write port faces the load stage across the west column.
 
+Pin table
+~~~~~~~~~
+
+From release 1.4.1 every layout of the top takes its pins from one
+committed table, constraints/esu_top.pins.csv, so both grades and both
+revisions present the same pins and straps (Cambrai-ESU interface, Pins).
+The table holds every signal and clock pin by name, side, layer and
+rectangle, and every M9 supply strap that the layout shows as a pin by net,
+layer and rectangle. Rectangles are in um from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Rows
+     - Held by
+   * - signal and clock pins
+     - 584
+     - name, side, layer, rectangle
+   * - M9 supply straps, VDD
+     - 17
+     - net, layer, rectangle
+   * - M9 supply straps, VSS
+     - 17
+     - net, layer, rectangle
+
+scripts/pin_table.py generates the table from the base grade's final top
+layout of release 1.3.1, which release 1.4 rebuilt byte for byte. Both
+grades' tops name their design esu_top, so the generator knows the source
+by its SHA-256 alone and refuses every other file:
+
+``3ca6e75a426c0d4cf4208a948df57b1c9f9601a6b8d9c87fc974ae8f77beafcd``
+
+The base top still places its pins by the region constraints of its
+floorplan (Pins) and does not read the pin table, so that its check tests
+the table against a layout that was made without it. The grade's top reads the table
+in its floorplan (Speed grade 1200, Pins and scan chains). Revision 2 is
+made on revision 1's routed layout and does not touch its pins or the
+supply layers.
+
+Each top's final layout is held to the table exactly. A pin or strap that
+is missing, extra, moved or on another layer fails the check, and a line
+of the layout's pin section that the check does not understand fails it
+too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds
+   * - make pin-check-esu_top, pin-check-esu_top_eco, pin-check-esu_top_1200
+       (all three in make pin-check)
+     - each top's final layout against the table, none missing and none
+       extra
+   * - make pin-table-check
+     - the table generated again from the released base layout, byte for
+       byte
+   * - make pin-table-selftest
+     - the generator refuses the grade's layout and a copy of the released
+       base layout with one digit changed
+   * - make pin-check-selftest
+     - the check fails on a moved pin, a pin on another layer, a missing
+       pin, an extra VDD strap and a pin line that it does not understand
+
+A layout of the top that moves, adds or removes a pin or a strap changes
+the block's interface, even where the function and the timing hold.
+
 Memory partition
 ~~~~~~~~~~~~~~~~
 
@@ -1749,6 +1816,112 @@ against +22.3 ps at the final extraction), and the top, placed against the
 partitions' new timing views, overflowed its global route by one track
 below the clk pin.
 
+Pins and scan chains
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's top presents the base grade's pins and straps (Floorplan, Pin
+table). Its floorplan reads the table and places every signal pin on the
+table's layer and rectangle (flow/lib/pin_table.tcl, called from
+flow/esu_top/floorplan.tcl when the setting pin_table in
+flow/esu_top_1200/setup.tcl names the table), and its power grid keeps the
+M9 straps equal to the table's. make pin-check-esu_top_1200 holds its final
+layout to the table.
+
+In release 1.4 the grade's top had placed its pins on its own layout. Every
+pin kept its side and layer, and the supply straps were the base grade's,
+but 385 of the 584 signal pins stood elsewhere on their edge. The
+pin-by-pin comparison of release 1.4's record layouts of esu_top and
+esu_top_1200 (scripts/pin_table.py compare) gives the largest move of a
+pin's centre in each group that moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Moved
+     - Largest move, um
+   * - reg_write
+     - 1
+     - 1
+     - 28.608
+   * - reg_addr
+     - 4
+     - 4
+     - 28.320
+   * - reg_rdata
+     - 32
+     - 30
+     - 28.224
+   * - reg_wdata
+     - 32
+     - 16
+     - 24.384
+   * - reg_ack
+     - 1
+     - 1
+     - 9.312
+   * - reg_rst_n
+     - 1
+     - 1
+     - 9.024
+   * - edge_data
+     - 96
+     - 87
+     - 6.336
+   * - reg_req
+     - 1
+     - 1
+     - 5.952
+   * - reg_clk
+     - 1
+     - 1
+     - 5.856
+   * - scan_en
+     - 1
+     - 1
+     - 3.072
+   * - load_valid, load_ready
+     - 2
+     - 2
+     - 2.496
+   * - scan_out
+     - 35
+     - 6 (bits 29 to 34)
+     - 2.304
+   * - edge_ready
+     - 1
+     - 1
+     - 2.112
+   * - edge_valid
+     - 1
+     - 1
+     - 1.056
+   * - result_data
+     - 144
+     - 138
+     - 1.056
+   * - rst_n
+     - 1
+     - 1
+     - 0.288
+   * - load_data
+     - 192
+     - 93
+     - 0.192
+
+clk, scan_in, result_valid and result_ready did not move, and the 34
+straps were equal. A group's span hides the moves inside it, so the change
+is sized pin by pin (design review P3).
+
+The top's own chains (bits 29 to 34) are the only ones whose pins the top
+chose for itself, beside the ends of chains stitched in placement order
+(Test). With those pins now fixed, each of the six chains is stitched in
+the stripe of its clock domain nearest its scan_in and scan_out pins, and
+it starts at the flop nearest scan_in (flow/lib/stitch.tcl, setting
+scan_stitch_by_pins). The partitions' chains are stitched in their own
+layouts and are not affected.
+
 Result path
 ~~~~~~~~~~~
 
@@ -1793,13 +1966,15 @@ the top's worst setup path is the dispatch bus to lane 3 (+12.4 ps).
 Power grid
 ~~~~~~~~~~
 
-The grid is the base grade's. The top's static drop in the record run of
-release 1.4 is 1.147% of its 1.5% share, 8.03 mV at a clock buffer in
-channel 0 at (94.8, 183.6) um, below the 1.55% that the review expected
-(design review K4), so no M9 strap pair is added. Clock buffers keep to at
-most two on a rail segment and move under the middle of the nearest strap
-pair where a segment holds more. ``make ir-map-1200`` draws the map from
-the sign-off run.
+The grid is the base grade's. Its M9 straps are the block's supply pins
+and stand in the pin table, so a strap pair can no longer be added at this
+grade. The top's static drop is held by the clock buffers instead: at most
+two stand on a rail segment of a row, under the existing M9 pairs, and a
+buffer moves under the middle of the nearest pair where a segment holds
+more. The top's static drop in the record run of release 1.4 is 1.147% of
+its 1.5% share, 8.03 mV at a clock buffer in channel 0 at (94.8, 183.6) um,
+below the 1.55% that the review expected (design review K4 and P1).
+``make ir-map-1200`` draws the map from the sign-off run.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -1899,7 +2074,8 @@ first global placement, in placement order, and each chain stays inside one
 level and one clock domain. The lane orders its chains again by clock-tree
 leaf once its tree is built, so that few chain hops run between leaves and
 need hold buffers. Chains of about 600 flops keep the shift of one
-pattern to 6 us at 10 ns.
+pattern to 6 us at 10 ns. The grade's top stitches its own chains from
+their fixed pins instead (Speed grade 1200, Pins and scan chains).
 
 .. list-table::
    :header-rows: 1
