@@ -157,6 +157,19 @@ All three streams are valid/ready. A transfer happens on a rising clk edge
 at which valid and ready are both high. A source holds valid and its data
 until the transfer.
 
+Pins
+----
+
+Both speed grades and both revisions of the top present the same pins and
+supply straps, given by one pin table, constraints/esu_top.pins.csv. It
+holds the side, layer and rectangle of each of the 584 signal and clock
+pins and the rectangle of each M9 supply strap that the block shows as a
+pin, 17 for VDD and 17 for VSS. Signal pins are on M4 on the west and east
+edges and on M5 on the north edge. A neighbour places its own pins against
+this table once for every grade and revision. Its source and its checks
+are described in the specification (Cambrai-ESU specification, section
+Floorplan, Pin table).
+
 Edge stream
 -----------
 
@@ -416,3 +429,5 @@ effect included. A register transfer's round trip between the clocks is
 set mostly by reg_clk and takes about 21 clk cycles (17.5 ns) at this
 grade. rst_n's minimum of 32 clk cycles, which is 26.7 ns here, still
 covers it.
+
+The pins and supply straps are those of the base grade (Pins).
