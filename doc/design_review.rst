@@ -16,12 +16,16 @@ of the spare cells and of revision 2 of the top, held in the same way before
 the patches of revision 2 were written. Findings K1 to K4 come from a review
 of the plan for the speed grade 1200, by one reviewer who worked mainly
 against the budgets, from the requirements, the plan of the grade, its
-sign-off limits and the figures of the built 1.0667 GHz design.
+sign-off limits and the figures of the built 1.0667 GHz design. Findings
+P1 to P4 come from the review of the plan of release 1.4.1, one pin table
+for the top.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
 by section. The states of K1 to K4 come from the record run of release 1.4
-(runs/release_1_4.rst). The state column gives the result of the named test or run as
-it stands in the repository: the testbench runs are those of the function
+(runs/release_1_4.rst). The states of P1 to P4 give what has been run on
+release 1.4's record layouts and name what the record and release runs of
+release 1.4.1 must still give. The state column gives the result of the
+named test or run as it stands in the repository: the testbench runs are those of the function
 checks of the sign-off command (lock, design, bench) on the top level, and
 the layout runs are recorded in runs/.
 
@@ -491,6 +495,66 @@ the layout runs are recorded in runs/.
        signoff-esu_top_1200) against the top's 1.5%, with the drop map
        committed.
      - passes: 1.147% of 1.5%, map in doc/images/esu_top_1200_ir.png
+   * - P1
+     - The pin table held the signal pins and left out the supply straps.
+       The grade top's IR fix (K4) could still add an M9 strap pair, which
+       changes the block's supply pins for the chip grid, and every pin
+       check would pass.
+     - medium
+     - The table and the pin check hold every M9 strap shown as a pin by
+       net, layer and rectangle, 17 for VDD and 17 for VSS. At the grade's
+       top the drop is held by at most two clock buffers on a rail segment
+       under the existing strap pairs (specification, Floorplan, Pin table,
+       and Speed grade 1200, Power grid).
+     - The pin check of all three tops (make pin-check), seen to fail on
+       an extra VDD strap (make pin-check-selftest, case pin_check_extra).
+       Static IR drop in sign-off of esu_top_1200 against the top's 1.5%.
+     - pin check passes on esu_top and esu_top_eco, and pin_check_extra is
+       caught. esu_top_1200 and its IR drop await the record run of
+       release 1.4.1 (IR drop from that run, 1.147% of 1.5% until then,
+       the figure of release 1.4's record run)
+   * - P2
+     - Once the base top read the table, its layout would follow the table
+       and nothing would compare the table with the released pins. A table
+       generated from another layout would pass every pin check.
+     - medium
+     - The generator refuses every file but release 1.3.1's final layout
+       of the base top, by its SHA-256. The base top keeps its region
+       constraints and does not read the table (specification, Floorplan,
+       Pin table).
+     - make pin-table-selftest (the generator refuses the grade's layout
+       and a copy of the base layout with one digit changed), make
+       pin-check-esu_top on the base top's final layout in the release
+       run, and make pin-table-check.
+     - pin-table-selftest and pin-table-check pass, and pin-check-esu_top
+       passes on release 1.4's record layout. The release run of release
+       1.4.1 remains
+   * - P3
+     - The grade top's pin change was sized from each group's span, which
+       hides the moves within it. In release 1.4 the spans of edge_data,
+       reg_wdata and scan_out were the base grade's, while pins inside them
+       had moved by up to 6.336, 24.384 and 2.304 um.
+     - low
+     - A pin-by-pin comparison of release 1.4's record layouts of esu_top
+       and esu_top_1200 (scripts/pin_table.py compare): largest moves
+       reg_write 28.608 um, reg_addr 28.320 um, reg_rdata 28.224 um,
+       edge_data 6.336 um, scan_out[29] to [34] 1.728 to 2.304 um, the 34
+       straps equal. Each of the top's own chains is stitched in the stripe
+       nearest its fixed pins, from the flop nearest scan_in
+       (specification, Speed grade 1200, Pins and scan chains).
+     - Setup and hold in func of every scan port of esu_top_1200 on the
+       layout made with the pin table, in its sign-off.
+     - comparison run. The scan ports' timing is to be reported from the
+       record run of release 1.4.1
+   * - P4
+     - The README, cut down to what chip integration needs, could lose how
+       the block is built and checked.
+     - low
+     - The short README keeps one paragraph on building and testing that
+       names make ci, make signoff, the machine's signoff command and
+       tools/README.rst.
+     - Reading of the README as released.
+     - open until the release of 1.4.1
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the
