@@ -126,6 +126,8 @@ eco-gate-sim-selftest: eco-sources
 
 # pin, supply, clock and scan figures of both revisions of the top for the integration notes, with each
 # level's static IR drop and power from its sign-off report, read from a finished build
+# Both revisions' layouts must equal the pin table, which the generated text then says. The pin check
+# runs first as well, so that a layout off the table fails before the views are read.
 # The views are only read, so a missing one fails the script instead of starting a layout run. Revision 2
 # is read with revision 1's abstract and timing views, which it ships in place of its own.
 INTEGRATION_BUILD := build
@@ -141,6 +143,7 @@ integration-figures:
 	@test -n "$(BUILD_COMMIT)" || { echo "INTEGRATION_FIGURES FAIL: BUILD_COMMIT must name the commit that the build was made from"; exit 1; }
 	@rm -rf $(INTEGRATION_DIR) $(CHECKS_DIR)/integration_figures.txt
 	@mkdir -p $(INTEGRATION_DIR)
+	@$(foreach top,$(INTEGRATION_TOPS),($(call pin_check,$(top)/final.def,$(INTEGRATION_DIR)/$(notdir $(top)).pins.log)) &&) true
 	@$(call integration_figures,revision_1,$(word 1,$(INTEGRATION_TOPS)))
 	@$(call integration_figures,revision_2,$(word 2,$(INTEGRATION_TOPS)))
 	@python3 scripts/integration_figures.py $(INTEGRATION_DIR)/revision_1.txt $(INTEGRATION_DIR)/revision_2.txt \
@@ -638,6 +641,8 @@ view-check-1200-selftest:
 .PHONY: handoff-sdc-1200 handoff-sdc-check-1200 handoff-sdc-1200-selftest view-check-1200 view-check-1200-selftest
 
 # integration figures of the grade's top, with the port budgets of every level and the reset margins
+# The grade's top is laid out on the pin table, so the figures give no pin table of their own and fail
+# unless its final layout passes the pin check.
 # The top's full sign-off run may hold an older power figure than a later run of power and IR alone, so
 # the top's report is read from GRADE_TOP_SIGNOFF, which can name that run's folder instead.
 GRADE_INTEGRATION_DIR := $(GRADE_CHECKS_DIR)/integration_figures
@@ -650,6 +655,7 @@ integration-figures-1200:
 	@test -n "$(BUILD_COMMIT)" || { echo "INTEGRATION_FIGURES FAIL: BUILD_COMMIT must name the commit that the build was made from"; exit 1; }
 	@rm -rf $(GRADE_INTEGRATION_DIR) $(GRADE_CHECKS_DIR)/integration_figures.txt
 	@mkdir -p $(GRADE_INTEGRATION_DIR)
+	@$(call pin_check,$(INTEGRATION_BUILD)/esu_top_1200/final.def,$(GRADE_INTEGRATION_DIR)/pins.log)
 	@$(call integration_figures,esu_top_1200,,$(grade_integration_env),$(GRADE_INTEGRATION_DIR))
 	@python3 scripts/integration_figures.py $(GRADE_INTEGRATION_DIR)/esu_top_1200.txt --target integration-figures-1200 \
 	    --commit $(BUILD_COMMIT) --build $(INTEGRATION_BUILD) --signoff $(INTEGRATION_BUILD)/signoff \

@@ -79,6 +79,40 @@ def signoff_row(signoff, build, level, name, folder=None, leakage=False):
     return [name, f"{drop:.2f}", f"{share:.2f}", f"{power:.2f}", f"{report['verdict']}, {bars} bars"]
 
 
+# Each top's final layout must equal the pin table before its pins are described as the table's.
+def pin_check(top_build, table):
+    layout = Path(top_build) / "final.def"
+    checker = Path(__file__).with_name("pin_table.py")
+    run = subprocess.run([sys.executable, str(checker), "check", "--def", str(layout), "--table", str(table)],
+                         capture_output=True, text=True)
+    verdict = re.search(r"^PINS \S+ PASS: (\d+) signal pins and (\d+) supply straps equal", run.stdout, re.M)
+    if run.returncode != 0 or not verdict:
+        found = [line for line in run.stdout.splitlines() if line.startswith(("FAIL", "PINS"))] or [run.stderr.strip()]
+        raise Mismatch(f"{layout} does not pass the pin check against {table}: {found[0]}"
+                       + (f" ({found[-1]})" if len(found) > 1 else ""))
+    return int(verdict.group(1)), int(verdict.group(2))
+
+
+def pin_table_block(lines):
+    """Start of the generated table of signal pins and the end of the note on spans that follows it."""
+    title = ".. list-table:: Signal pins of esu_top"
+    if title not in lines:
+        raise Mismatch("the figures hold no table 'Signal pins of esu_top'")
+    start = lines.index(title)
+    at = start + 1
+    while at < len(lines) and (not lines[at].strip() or lines[at].startswith("   ")):
+        at += 1
+    while at < len(lines) and not lines[at].startswith("The die is"):
+        if lines[at].startswith(".. "):
+            break
+        at += 1
+    if at >= len(lines) or not lines[at].startswith("The die is"):
+        raise Mismatch("no note on the spans follows the table 'Signal pins of esu_top'")
+    while at < len(lines) and lines[at].strip():
+        at += 1
+    return start, at
+
+
 def known_commit(commit):
     found = subprocess.run(["git", "rev-parse", "--quiet", "--verify", f"{commit}^{{commit}}"], capture_output=True, text=True)
     return found.returncode == 0
@@ -96,6 +130,7 @@ def main():
                         help="sign-off folder of a level other than SIGNOFF/LEVEL")
     parser.add_argument("--leakage", action="store_true", help="give leakage in a column of its own")
     parser.add_argument("--target", default="integration-figures", help="make target named in the generated note")
+    parser.add_argument("--pin-table", default="constraints/esu_top.pins.csv", help="pin table that every top must equal")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
     if len(args.figures) not in (1, 2) or len(args.top_builds) != len(args.figures):
@@ -119,6 +154,24 @@ def main():
         if args.levels:
             levels = [(level, f"{level}, each instance" if index == 0 else level) for index, level in enumerate(args.levels)]
         rows = [signoff_row(args.signoff, args.build, level, name, folders.get(level), args.leakage) for level, name in levels]
+        pins = [pin_check(top, args.pin_table) for top in args.top_builds]
+        signals, straps = pins[0]
+        checks = " and ".join(f"pin-check-{Path(top).name}" for top in args.top_builds)
+        lines = text.rstrip("\n").split("\n")
+        if len(args.figures) == 2:
+            _, end = pin_table_block(lines)
+            lines[end:end] = ["", f"The table shown equals the pin table, {args.pin_table}. The final layouts of both revisions",
+                              f"hold its {signals} signal pins and {straps} supply straps exactly, as make {checks} check."]
+        else:
+            # The grade's top is laid out on the pin table, so its own table of pins gives way to the check.
+            note = [f"The top's {signals} signal pins and {straps} supply straps equal the pin table, {args.pin_table},",
+                    f"and thus the base grade's (Placement and pins, Power), as make {checks} checks."]
+            if ".. list-table:: Signal pins of esu_top" in lines:
+                start, end = pin_table_block(lines)
+                lines[start:end] = note
+            else:
+                lines[0:0] = note + [""]
+        text = "\n".join(lines) + "\n"
     except Mismatch as error:
         print(f"INTEGRATION_FIGURES FAIL: {error}")
         return 1
