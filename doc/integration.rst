@@ -319,9 +319,9 @@ Signals of the block use M1 to M7, and the abstract blocks M1 to M8 over the
 whole block. The scan pins of each partition's chains stand within 6 um of
 that partition's own scan pins, over lane k for chains 6k to 6k + 5 and over
 the channel between lanes 1 and 2 for the memory partition's chains 24 to
-28 (Cambrai-ESU specification, Pins). scan_en and the pins of the top's
-own chains 29 to 34 stand where the pin placer put them in release 1.3.1,
-and the pin table holds them there.
+28 (Cambrai-ESU specification, Floorplan, Pins). scan_en and the pins of
+the top's own chains 29 to 34 stand where the pin placer put them in
+release 1.3.1, and the pin table holds them there.
 
 Power
 -----
