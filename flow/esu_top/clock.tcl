@@ -12,12 +12,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin 20
 
 # The partitions' clock pins are sinks with the insertion delay of their own trees, from their timing
 # views, so the tree reaches each pin early by that delay.
-# With clock_trunk the top of the tree is the designed trunk, and the tree builder builds below it.
-if {[info exists clock_trunk] && $clock_trunk} {
-    source flow/esu_top/trunk.tcl
-} else {
-    clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
-}
+clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # clock buffers spread over the rails
 # A clock buffer draws its current from the 18 nm rails, which join the grid only under the pairs of M9
@@ -82,8 +77,6 @@ set clock_cells [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_buffers || ![string match clkbuf* [$inst getName]]} continue
     set inst
 }]
-# Trunk buffers stand where the trunk put them, and count on their rails.
-set trunk_cells [lmap inst [$block getInsts] { if {[string match clktrunk* [$inst getName]]} { set inst } else continue }]
 if {![info exists clock_rail_steps]} { set clock_rail_steps {2 -2 4 -4 6 -6 8 -8} }
 # The legalizer can put a moved buffer back beside others. With more than one round, a buffer goes to a
 # free site of the target row, and the buffers on rails with room are held while the others move again.
@@ -91,7 +84,7 @@ if {![info exists clock_rail_rounds]} { set clock_rail_rounds 1 }
 set moved 0
 for {set round 0} {$round < $clock_rail_rounds} {incr round} {
     set load {}
-    foreach inst [concat $clock_cells $trunk_cells] { foreach key [rail_keys $inst] { dict incr load $key } }
+    foreach inst $clock_cells { foreach key [rail_keys $inst] { dict incr load $key } }
     set crowded 0
     if {$clock_rail_rounds > 1} {
         set occupied {}
@@ -149,7 +142,7 @@ for {set round 0} {$round < $clock_rail_rounds} {incr round} {
 }
 foreach inst $clock_cells { if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED } }
 set load {}
-foreach inst [concat $clock_cells $trunk_cells] { foreach key [rail_keys $inst] { dict incr load $key } }
+foreach inst $clock_cells { foreach key [rail_keys $inst] { dict incr load $key } }
 puts "clock buffers: $moved moved, at most [tcl::mathfunc::max {*}[dict values $load]] on one rail of a row segment"
 
 # scan chains by clock leaf

@@ -36,8 +36,3 @@ set clock_rail_rounds 12
 # The wire-bound paths to lane 3 and from lane 0 to the result registers came out of detailed routing
 # and extraction up to 25 ps worse than the global route's estimate, so repair there keeps 20 ps.
 set route_setup_margin 20
-
-# clock trunk
-# The designed trunk of the specification: root below the clk pin, feeds along the lane row, a tap for
-# each bay's gates, each bay's ungated registers and each partition pin, padded to the latest branch.
-set clock_trunk 1
