@@ -26,6 +26,8 @@ detailed_placement
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+set row_starts {}
+foreach row [$block getRows] { dict set row_starts [list [[$row getBBox] yMin] [[$row getBBox] xMin]] 1 }
 set spans {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -125,6 +127,7 @@ for {set round 0} {$round < $clock_rail_rounds} {incr round} {
             }
             if {!$room} continue
             if {$clock_rail_rounds > 1} {
+                if {![dict exists $row_starts [list $target $x0]]} continue
                 set x [free_site $target $x0 $x1 $width $middle]
                 if {$x eq ""} continue
                 dict lappend occupied $target [list $x [expr {$x + $width}]]
