@@ -563,11 +563,24 @@ scan-ports-1200-selftest:
 	    > /dev/null; then echo "MISSED scan_port_slacks_negative"; exit 1; fi
 	@echo "caught scan_port_slacks_negative"
 
+# distance from each edge, load and result port of the grade's top to its register, a report for the run
+# record; a database that cannot be read fails
+port-registers-1200: build/esu_top_1200/final.odb
+	@$(call grade_env,$(call grade_partition_files,.lef)) PORT_DB=build/esu_top_1200/final.odb timeout $(CHECK_TIMEOUT) \
+	    $(PNR_RUN) scripts/port_registers.tcl > build/esu_top_1200/logs/port_registers.log 2>&1; status=$$?; \
+	    grep "^PORT_REGISTERS" build/esu_top_1200/logs/port_registers.log; exit $$status
+port-registers-1200-selftest:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@if $(call grade_env,$(call grade_partition_files,.lef)) PORT_DB=$(GRADE_CHECKS_DIR)/missing.odb timeout $(CHECK_TIMEOUT) \
+	    $(PNR_RUN) scripts/port_registers.tcl > $(GRADE_CHECKS_DIR)/port_registers_missing.log 2>&1; then \
+	    echo "MISSED: a missing database passed"; exit 1; fi
+	@echo "caught: $$(grep PORT_REGISTERS $(GRADE_CHECKS_DIR)/port_registers_missing.log)"
+
 checks-1200: flat-timing-1200 scan-sim-1200 reset-sim-1200 equiv-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200 scan-ports-1200
 checks-1200-selftest: flat-timing-1200-selftest scan-sim-1200-selftest reset-sim-1200-selftest floorplan-selftest-1200 \
     vt-share-1200-selftest hold-buffers-1200-selftest scan-ports-1200-selftest
 
-.PHONY: scan-ports-1200 scan-ports-1200-selftest flat-timing-1200 flat-timing-1200-selftest scan-sim-1200 scan-sim-1200-selftest reset-sim-1200 reset-sim-1200-selftest \
+.PHONY: port-registers-1200 port-registers-1200-selftest scan-ports-1200 scan-ports-1200-selftest flat-timing-1200 flat-timing-1200-selftest scan-sim-1200 scan-sim-1200-selftest reset-sim-1200 reset-sim-1200-selftest \
     equiv-1200 floorplan-check-1200 floorplan-selftest-1200 vt-share-1200 vt-share-1200-selftest hold-buffers-1200 \
     hold-buffers-1200-selftest checks-1200 checks-1200-selftest \
     $(addprefix floorplan-check-,$(GRADE_LEVELS)) $(addprefix floorplan-selftest-,$(GRADE_LEVELS))
