@@ -19,7 +19,7 @@ help:
 	@echo "make release     make signoff with the release bars from an empty build, then the hand-off and view checks"
 	@echo "make model       protocol models"
 	@echo "make pin-check   the pins of esu_top, esu_top_eco and esu_top_1200 against constraints/esu_top.pins.csv"
-	@echo "make pin-check-placed  the same on the placed tops of both grades"
+	@echo "make pin-check-placed  the same on the grade's placed top, for ci"
 	@echo "make pin-table-check   the pin table generated again from the released base top, byte for byte"
 	@echo "make pin-check-selftest and pin-table-selftest must see the check fail and the generator refuse"
 	@echo

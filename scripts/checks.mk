@@ -365,17 +365,19 @@ $(addprefix pin-check-,$(PIN_CHECK_LEVELS)): pin-check-%:
 	@mkdir -p $(PIN_CHECK_DIR)
 	@$(call pin_check,$(or $(PIN_CHECK_DEF),build/$*/final.def),$(PIN_CHECK_DIR)/$*.log)
 
-# placed tops, as far as ci builds
-PIN_CHECK_PLACED := esu_top esu_top_1200
+# the grade's placed top, as far as ci builds
+# The base top places its pins against its partitions' views, which ci takes from their placed layouts,
+# so its placed pins in ci are not the released ones. Its final layout is checked in make signoff.
+PIN_CHECK_PLACED := esu_top_1200
 pin-check-placed:
 	@mkdir -p $(PIN_CHECK_DIR)
 	@status=0; for level in $(PIN_CHECK_PLACED); do \
 	    ($(call pin_check,build/$$level/place.def,$(PIN_CHECK_DIR)/$$level.place.log)) || status=1; \
 	done; exit $$status
 
-# Each case edits the placed base top, which must pass first, and must fail for its own reason.
+# Each case edits the grade's placed top, which must pass first, and must fail for its own reason.
 PIN_CASES := $(wildcard tests/cases/pin_check_*.sed)
-PIN_SELFTEST_DEF := build/esu_top/place.def
+PIN_SELFTEST_DEF := build/esu_top_1200/place.def
 pin-check-selftest:
 	@test -n "$(PIN_CASES)" || { echo "no pin check cases"; exit 1; }
 	@mkdir -p $(PIN_CHECK_DIR)/selftest
