@@ -29,6 +29,8 @@ help:
 	@echo "the own checks flat-timing-1200, scan-sim-1200, reset-sim-1200, equiv-1200, floorplan-check-1200,"
 	@echo "vt-share-1200, hold-buffers-1200 and scan-ports-1200, all of them in make checks-1200. Each has a selftest"
 	@echo "(flat-timing-1200-selftest and so on, all in make checks-1200-selftest) that must see it fail."
+	@echo "make port-registers-1200 and esu_top_1200-clock-figures report the distance from each port to its"
+	@echo "register and the clock's insertion, skew and slacks after the tree."
 
 # function checks
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants

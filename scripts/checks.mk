@@ -580,7 +580,7 @@ port-registers-1200-selftest:
 
 checks-1200: flat-timing-1200 scan-sim-1200 reset-sim-1200 equiv-1200 floorplan-check-1200 vt-share-1200 hold-buffers-1200 scan-ports-1200
 checks-1200-selftest: flat-timing-1200-selftest scan-sim-1200-selftest reset-sim-1200-selftest floorplan-selftest-1200 \
-    vt-share-1200-selftest hold-buffers-1200-selftest scan-ports-1200-selftest
+    vt-share-1200-selftest hold-buffers-1200-selftest scan-ports-1200-selftest port-registers-1200-selftest
 
 .PHONY: port-registers-1200 port-registers-1200-selftest scan-ports-1200 scan-ports-1200-selftest flat-timing-1200 flat-timing-1200-selftest scan-sim-1200 scan-sim-1200-selftest reset-sim-1200 reset-sim-1200-selftest \
     equiv-1200 floorplan-check-1200 floorplan-selftest-1200 vt-share-1200 vt-share-1200-selftest hold-buffers-1200 \
