@@ -1943,25 +1943,77 @@ Clock tree
 
 The top's tree is built as in the base grade, by the tree builder with
 the partitions' clock pins as sinks that carry their own insertion delay
-from the timing views, and with at most two clock buffers on a rail
-segment of a row. A designed trunk (fixed buffers from the north clk pin,
-a branch to each partition's pin and to each group of the top's
-registers) is not built in this release.
+from the timing views. Afterwards each clock buffer on a rail segment that
+carries more than two clock buffers moves to a free site of a row with
+room in the same segment, up to 80 rows away, under the middle of the
+nearest M9 strap pair. This is done in rounds, and the buffers that already
+stand on rails with room are held while the others move again, because the
+legalizer had put moved buffers back beside the others.
 
-Input ports count their budget from the mean arrival, which is late at SS
-(466.6 ps in the first route of the grade's top), while the port register
-is captured by its early arrival (387 ps), so the load port's paths lose
-about 80 ps to the tree and its 5% OCV. Sign-off's port skew check finds
-every port register within 17 ps of the mean, so the loss is the tree's OCV
-and not its balance. At FF the same registers see the clock 32 ps after the
-mean, so their hold needs about 45 ps of delay there, and a delay cell
-takes about 2.5 times as long at SS as at FF. Hold repair pads in coarse
-steps and had left these paths with up to 47 ps of hold to spare and no
-setup. The ECO therefore trims the padding (flow/lib/hold_trim.tcl): on
-every path with less than 40 ps of setup at SS it takes out delay cells, or
-makes them smaller, as long as the path keeps the hold margin plus 4 ps at
-FF. The load port's paths then have +9.5 ps of hold at FF in sign-off, and
-the top's worst setup path is the dispatch bus to lane 3 (+12.4 ps).
+The designed trunk of the plan was built in release 1.4.1
+(flow/esu_top/trunk.tcl, commit 28a46e0) and taken out again (commit
+fa333f3), because it gained nothing. Its root buffer stood below the clk
+pin in the channel between lanes 1 and 2, with feeds to the other two
+channels. Each bay had a tap buffer for its clock gates and one for its
+ungated registers, and each partition pin had a buffer of its own in the
+nearest channel. Every trunk buffer stood under an M9 strap pair. The tree
+builder built below the taps and the gates, and every branch was then
+padded with buffers to the latest branch. The latest branches were the
+egress entry gates' copies in the channels (up to 495 ps at SS before
+padding), whose gated trees took up to 200 ps, so the trunk ended later than
+the tree builder's tree and needed 268 pads. Both trees were built on the
+same placement and measured after the tree with make
+esu_top_1200-clock-figures, and at sign-off (run record of release 1.4.1,
+Clock trunk).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Tree builder
+     - Designed trunk
+   * - mean insertion at the top's registers, SS
+     - 502.1 ps
+     - 512.8 ps
+   * - spread of the top's registers, SS
+     - 486.3 to 515.5 ps
+     - 476.8 to 547.5 ps
+   * - spread of the top's registers, FF
+     - 261.7 to 283.3 ps
+     - 254.4 to 304.3 ps
+   * - partition clock pins, SS
+     - 202.0 to 237.6 ps
+     - 206.7 to 251.6 ps
+   * - port registers, largest distance from the mean, SS and FF
+     - 15.1 and 10.5 ps
+     - 36.0 and 24.6 ps
+   * - worst setup after the tree, SS
+     - +30.2 ps
+     - -0.6 ps
+   * - clock buffers on one rail segment, at most
+     - 2
+     - 24
+   * - setup and hold at sign-off
+     - +38.4 and +9.7 ps
+     - -0.9 and -11.0 ps
+   * - load port at sign-off, setup at SS and hold at FF
+     - +42.5 and +10.3 ps
+     - +27.1 and +13.3 ps
+   * - static drop at the top
+     - 1.03%
+     - 1.32%
+
+Input ports count their budget from the mean arrival, which is late at SS,
+while the port register is captured by its early arrival, so the load
+port's paths lose about 80 ps to the tree and its 5% OCV. At FF the same
+registers see the clock after the mean, so their hold needs delay there,
+and a delay cell takes about 2.5 times as long at SS as at FF. Hold repair
+pads in coarse steps, so the ECO trims the padding (flow/lib/hold_trim.tcl):
+on every path with less than 40 ps of setup at SS it takes out delay cells,
+or makes them smaller, as long as the path keeps the hold margin plus 4 ps
+at FF. The route's repair keeps 20 ps of setup in hand at the global route,
+because the wire-bound paths to lane 3 and from lane 0 to the result
+registers came out of detailed routing up to 25 ps worse than its estimate.
 
 Power grid
 ~~~~~~~~~~
