@@ -1970,7 +1970,7 @@ Clock trunk).
    :header-rows: 1
 
    * - After the tree
-     - Tree builder
+     - Tree builder, record run
      - Designed trunk
    * - mean insertion at the top's registers, SS
      - 502.1 ps
@@ -2021,11 +2021,11 @@ Power grid
 The grid is the base grade's. Its M9 straps are the block's supply pins
 and stand in the pin table, so a strap pair can no longer be added at this
 grade. The top's static drop is held by the clock buffers instead: at most
-two stand on a rail segment of a row, under the existing M9 pairs, and a
-buffer moves under the middle of the nearest pair where a segment holds
-more. The top's static drop in the record run of release 1.4 is 1.147% of
-its 1.5% share, 8.03 mV at a clock buffer in channel 0 at (94.8, 183.6) um,
-below the 1.55% that the review expected (design review K4 and P1).
+two stand on a rail segment of a row, under the existing M9 pairs (Clock
+tree). In the record run of release 1.4.1 the top's static drop is 1.029%
+of its 1.5% share (7.20 mV), against 1.147% in release 1.4, when four clock
+buffers could share a rail, and 1.59% in a build of release 1.4.1 in which
+six did (design review K4 and P1).
 ``make ir-map-1200`` draws the map from the sign-off run.
 
 Resets and crossings

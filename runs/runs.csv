@@ -107,3 +107,13 @@ esu_top_1200_flat_func_release_1_4,esu_top_1200,flat,16.9,0,9.9,,,,6d771e5
 esu_top_1200_flat_shift_release_1_4,esu_top_1200,flat,7270.8,0,9.9,,,,6d771e5
 esu_top_1200_final_trial_hold_trim,esu_top_1200,final,17.5,0,9.5,,,,ed51e00
 esu_top_1200_final_trial_no_trim,esu_top_1200,final,0.0,0,11.6,,,,019302b
+esu_top_1200_place_release_1_4_1,esu_top_1200,place,66.6,0,-10.3,,,76961,cf8339b
+esu_top_1200_groute_release_1_4_1,esu_top_1200,groute,24.5,0,-10.4,0,,,cf8339b
+esu_top_1200_cts_release_1_4_1,esu_top_1200,cts,32.4,0,-53.8,,,77115,cf8339b
+esu_top_1200_route_release_1_4_1,esu_top_1200,route,19.8,0,-64.7,,,,cf8339b
+esu_top_1200_signoff_release_1_4_1,esu_top_1200,signoff,38.4,0,9.7,,0,2835,cf8339b
+esu_top_1200_flat_func_release_1_4_1,esu_top_1200,flat,22.3,0,9.9,,,,cf8339b
+esu_top_1200_flat_shift_release_1_4_1,esu_top_1200,flat,7483.3,0,9.9,,,,cf8339b
+esu_top_1200_cts_trial_clock_trunk,esu_top_1200,cts,-0.6,-0.8,-62.6,,,,28a46e0
+esu_top_1200_final_trial_clock_trunk,esu_top_1200,final,-0.9,,-11.0,,,,28a46e0
+esu_top_1200_final_trial_route_margin,esu_top_1200,final,32.7,0,14.2,,,,8742861
