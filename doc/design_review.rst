@@ -528,9 +528,8 @@ the layout runs are recorded in runs/.
        and a copy of the base layout with one digit changed), make
        pin-check-esu_top on the base top's final layout in the release
        run, and make pin-table-check.
-     - passes in the record run of release 1.4.1 (pin-table-selftest,
-       pin-table-check, pin-check-esu_top). The release run of release
-       1.4.1 remains
+     - passes in the record and release runs of release 1.4.1
+       (pin-table-selftest, pin-table-check, pin-check-esu_top)
    * - P3
      - The grade top's pin change was sized from each group's span, which
        hides the moves within it. In release 1.4 the spans of edge_data,
@@ -557,8 +556,7 @@ the layout runs are recorded in runs/.
        names make ci, make signoff, the machine's signoff command and
        tools/README.rst.
      - Reading of the README as released.
-     - passes on the README of the record run's figures; the README as
-       released remains
+     - passes on the README as released in 1.4.1
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the

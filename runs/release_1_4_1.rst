@@ -414,11 +414,21 @@ Release 1.4's grade top was
 dca99143091cf5c9072cd4c7b9baf98a9e7cb321b827c2cc51c279fcd3261c5b (DEF) and
 e0b31b9236484f208ffbb3c145f01db895136c2def239fcd80f85285a49e8bee (GDS).
 
+Release run
+-----------
+
+``make release`` from a clean checkout of commit 9f90e45, which holds the
+record run's figures, exited 0 in 8145 s. It gave SIGNOFF PASS with the
+release bars at all seven levels, passed every own check of both grades and
+wrote both grades' hand-off with their constraint proofs, and both grades'
+view checks passed. Its layouts equal the record run's byte for byte
+(checksums above).
+
 Not done
 --------
 
-* The release run from a clean checkout of the record's commit has not
-  been made. The integration notes' tables come from the record build.
+* The integration notes' tables come from the record build, whose layouts
+  the release run rebuilt byte for byte, not from the release build.
 * That the ingress and the load stage stand beside their pins is reported
   by make port-registers-1200, which has no bar.
 * The designed clock trunk is not built; its figures are above.
