@@ -418,7 +418,7 @@ Release run
 -----------
 
 ``make release`` from a clean checkout of commit 9f90e45, which holds the
-record run's figures, exited 0 in 8145 s. It gave SIGNOFF PASS with the
+record run's figures, exited 0 in 8,145 s. It gave SIGNOFF PASS with the
 release bars at all seven levels, passed every own check of both grades and
 wrote both grades' hand-off with their constraint proofs, and both grades'
 view checks passed. Its layouts equal the record run's byte for byte
