@@ -62,8 +62,10 @@ weight-table-check:
 # every landing: function checks at each level, the memory partition through
 # placement with its equivalence proof, constraints before routing, and the
 # floorplan and scan targets and the placed tops' pins, for both speed grades
+# The function runs go one level at a time. Each already runs its benches on every core, and under
+# three at once the memory partition's mutant run once failed to start a bench (Text file busy).
 ci:
-	$(MAKE) -j3 function
+	$(MAKE) function
 	$(MAKE) weight-table-check
 	$(MAKE) esu_mem-place esu_mem-equiv
 	$(MAKE) esu_lane-place esu_lane-abstract esu_mem-abstract
