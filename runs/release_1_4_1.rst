@@ -424,11 +424,24 @@ wrote both grades' hand-off with their constraint proofs, and both grades'
 view checks passed. Its layouts equal the record run's byte for byte
 (checksums above).
 
+``make integration-figures`` and ``make integration-figures-1200`` with
+``BUILD_COMMIT=9f90e45`` were then run on the release build. Their tables
+equal the record build's but for the commit and the verdict column, which
+reads release bars in place of working bars, and the integration notes now
+hold them. Between them the two runs first held the final layouts of all
+three tops to the pin table, and each passed.
+
+The first CI run on main after the release (commit 96f362a) failed in the
+memory partition's mutation check, which could not start a bench
+(prlimit: failed to execute .../mutants/bench0/test=fairness.sh: Text file
+busy) while the base grade's three function runs went side by side. That is
+the sign-off command's own start of a bench, not the design. ci now runs the
+function checks one level at a time, since each already runs its benches on
+every core.
+
 Not done
 --------
 
-* The integration notes' tables come from the record build, whose layouts
-  the release run rebuilt byte for byte, not from the release build.
 * That the ingress and the load stage stand beside their pins is reported
   by make port-registers-1200, which has no bar.
 * The designed clock trunk is not built; its figures are above.
