@@ -437,7 +437,8 @@ memory partition's mutation check, which could not start a bench
 busy) while the base grade's three function runs went side by side. That is
 the sign-off command's own start of a bench, not the design. ci now runs the
 function checks one level at a time, since each already runs its benches on
-every core.
+every core. .ci/run then passed on a clean clone of commit 9117b51 in
+1,108 s, against 910 s with the three runs side by side.
 
 Not done
 --------
