@@ -31,7 +31,7 @@
  endmodule
 --- a/rtl/esu_regs.sv
 +++ b/rtl/esu_regs.sv
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@
    input  logic        error_degree,
    input  logic        error_window,
    input  logic        error_frame,
@@ -39,7 +39,7 @@
    input  logic        idle,
  
    output logic [15:0] output_scale,
-@@ -20,7 +21,7 @@
+@@ -21,7 +22,7 @@
    output logic        window_write
  );
  
@@ -48,7 +48,7 @@
  
    localparam logic [3:0] ADDRESS_ID = 4'h0;
    localparam logic [3:0] ADDRESS_SCALE = 4'h1;
-@@ -35,6 +36,7 @@
+@@ -36,6 +37,7 @@
    logic status_degree;
    logic status_window;
    logic status_frame;
@@ -56,13 +56,13 @@
  
    // request crossing
    esu_sync u_request_sync (
-@@ -56,12 +58,14 @@
+@@ -60,12 +62,14 @@
        status_degree <= 1'b0;
        status_window <= 1'b0;
        status_frame <= 1'b0;
 +      status_overfill <= 1'b0;
      end else begin
-       core_ack <= request_seen;
+       core_ack <= perform | (core_ack & request_seen);
        window_write <= write_base;
        status_degree <= error_degree | (status_degree & ~(clear_status & held_write_data[0]));
        status_window <= error_window | (status_window & ~(clear_status & held_write_data[1]));
@@ -71,7 +71,7 @@
      end
    end
  
-@@ -108,7 +112,7 @@
+@@ -112,7 +116,7 @@
        ADDRESS_ID:     read_value = IDENTITY;
        ADDRESS_SCALE:  read_value = {16'd0, output_scale};
        ADDRESS_BASE:   read_value = {16'd0, window_base};
@@ -82,7 +82,7 @@
    end
 --- a/rtl/esu_top.sv
 +++ b/rtl/esu_top.sv
-@@ -66,6 +66,7 @@
+@@ -68,6 +68,7 @@
    logic        error_degree;
    logic        error_window;
    logic        error_frame;
@@ -90,7 +90,7 @@
    logic        idle;
  
    esu_reg_front u_reg_front (
-@@ -100,6 +101,7 @@
+@@ -103,6 +104,7 @@
      .error_degree    (error_degree),
      .error_window    (error_window),
      .error_frame     (error_frame),
@@ -98,7 +98,7 @@
      .idle            (idle),
      .output_scale    (output_scale),
      .window_base     (window_base),
-@@ -152,7 +154,8 @@
+@@ -155,7 +157,8 @@
      .window_write (window_write),
      .wr_valid     (wr_valid),
      .wr_node      (wr_node),

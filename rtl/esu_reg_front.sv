@@ -32,6 +32,7 @@ module esu_reg_front (
   logic ack_seen;
   logic request_delay_first;
   logic request_delay_second;
+  logic request_delay_third;
   logic fresh;
   logic stale;
   logic stale_now;
@@ -46,13 +47,15 @@ module esu_reg_front (
     .data_out (ack_seen)
   );
 
-  // reg_req delayed as far as the reset synchronizer delays reg_rst_n, so the first cycle out of reset sees the level from the last edge before the pin rose
+  // reg_req at the last three edges, which in the first cycle out of reset reach back to the last edge
+  // before the pin rose. Only a request high at all of them is left over from the reset.
   always_ff @(posedge reg_clk) begin
     request_delay_first <= reg_req;
     request_delay_second <= request_delay_first;
+    request_delay_third <= request_delay_second;
   end
 
-  assign stale_now = fresh ? request_delay_second : stale;
+  assign stale_now = fresh ? (request_delay_first & request_delay_second & request_delay_third) : stale;
 
   // handshake
   always_comb begin

@@ -2,6 +2,7 @@ module esu_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        front_run_seen,
 
   input  logic        request_level,
   input  logic        held_write,
@@ -44,7 +45,10 @@ module esu_regs (
   );
 
   // address and data are stable while the request level is high, so they are sampled without their own synchronizers
-  assign perform = request_seen & ~core_ack;
+  // Nothing is performed while either domain is in reset. The core's reset clears the acknowledge under
+  // a request level that the front end may already have answered, and only the front end's reset clears
+  // a level left in it, up to three reg_clk edges after reg_rst_n falls.
+  assign perform = request_seen & ~core_ack & rst_n & front_run_seen;
   assign write_scale = perform & held_write & (held_address == ADDRESS_SCALE);
   assign write_base = perform & held_write & (held_address == ADDRESS_BASE);
   assign clear_status = perform & held_write & (held_address == ADDRESS_STATUS);
@@ -57,7 +61,7 @@ module esu_regs (
       status_window <= 1'b0;
       status_frame <= 1'b0;
     end else begin
-      core_ack <= request_seen;
+      core_ack <= perform | (core_ack & request_seen);
       window_write <= write_base;
       status_degree <= error_degree | (status_degree & ~(clear_status & held_write_data[0]));
       status_window <= error_window | (status_window & ~(clear_status & held_write_data[1]));

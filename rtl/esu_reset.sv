@@ -12,7 +12,8 @@ module esu_reset (
   output logic       regs_rst_n,
 
   output logic       front_rst_n,
-  output logic       core_run_seen
+  output logic       core_run_seen,
+  output logic       front_run_seen
 );
 
   logic core_synced;
@@ -47,6 +48,12 @@ module esu_reset (
     .clk      (reg_clk),
     .data_in  (rst_n),
     .data_out (core_run_seen)
+  );
+
+  esu_sync u_front_seen_sync (
+    .clk      (clk),
+    .data_in  (reg_rst_n),
+    .data_out (front_run_seen)
   );
 
 endmodule

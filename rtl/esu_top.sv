@@ -37,20 +37,22 @@ module esu_top (
   logic       regs_rst_n;
   logic       front_rst_n;
   logic       core_run_seen;
+  logic       front_run_seen;
 
   esu_reset u_reset (
-    .clk           (clk),
-    .reg_clk       (reg_clk),
-    .rst_n         (rst_n),
-    .reg_rst_n     (reg_rst_n),
-    .lane_rst_n    (lane_rst_n),
-    .mem_rst_n     (mem_rst_n),
-    .ingress_rst_n (ingress_rst_n),
-    .load_rst_n    (load_rst_n),
-    .egress_rst_n  (egress_rst_n),
-    .regs_rst_n    (regs_rst_n),
-    .front_rst_n   (front_rst_n),
-    .core_run_seen (core_run_seen)
+    .clk            (clk),
+    .reg_clk        (reg_clk),
+    .rst_n          (rst_n),
+    .reg_rst_n      (reg_rst_n),
+    .lane_rst_n     (lane_rst_n),
+    .mem_rst_n      (mem_rst_n),
+    .ingress_rst_n  (ingress_rst_n),
+    .load_rst_n     (load_rst_n),
+    .egress_rst_n   (egress_rst_n),
+    .regs_rst_n     (regs_rst_n),
+    .front_rst_n    (front_rst_n),
+    .core_run_seen  (core_run_seen),
+    .front_run_seen (front_run_seen)
   );
 
   // register port
@@ -91,6 +93,7 @@ module esu_top (
     .clk             (clk),
     .rst_n           (regs_rst_n),
     .scan_en         (scan_en),
+    .front_run_seen  (front_run_seen),
     .request_level   (request_level),
     .held_write      (held_write),
     .held_address    (held_address),
