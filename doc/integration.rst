@@ -1404,7 +1404,7 @@ Both clocks must run during a reset. rst_n needs at least 32 clk cycles and
 reg_rst_n at least 4 reg_clk cycles. After power-up, and after scan shift,
 both resets must be applied together, overlapping, each for at least its
 minimum length. rst_n alone leaves the register front end as shift left it.
-After rst_n rises, edge_ready and load_ready rise within eight clk cycles.
+After rst_n rises, edge_ready and load_ready are high by the eighth clk edge.
 The Cambrai-ESU interface (Resets) gives what each reset alone does.
 
 The timing view has no arc on either reset pin, and the chip needs no timing

@@ -263,7 +263,9 @@ Registers
 
 Other addresses read 0 and ignore writes. IDLE is 1 when no destination is
 held between header acceptance and result transfer and no beat waits in the
-ingress.
+ingress. A read returns IDLE as it stands in the clk cycle in which the core
+performs it. A destination counts as held from the cycle after its header's
+acceptance to the cycle after its result's transfer.
 
 Revision 2 of the top differs from revision 1 only in the ID value and in
 OVERFILL. OVERFILL is set when a load beat is written to a local node that
@@ -272,10 +274,13 @@ that is by the 2,049th beat and by every later one. A beat accepted from
 the second clk cycle after the core performs a WINDOW_BASE write counts in
 the new window and an earlier one in the old. A STATUS read performed from
 the second clk cycle after the offending beat's acceptance returns the bit.
+A STATUS read performed from the third clk cycle after the offending beat's
+acceptance returns DEGREE, WINDOW or FRAME, later for DEGREE by the cycles in
+which its header waits for a free lane with edge_ready low.
 
 Each destination takes the OUTPUT_SCALE value in force when its header is
 accepted. A write to OUTPUT_SCALE takes effect for headers accepted from the
-second clk cycle after the core performs it.
+first clk cycle after the core performs it.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,7 +304,8 @@ Resets
 
 rst_n and reg_rst_n are asynchronous inputs. Each is taken through a
 two-flop synchronizer on its own clock and then acts as a synchronous reset.
-Both clocks must run during a reset.
+Both clocks must run during a reset. reg_clk may stop while reg_req and
+reg_ack are low and neither reset is applied.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +323,11 @@ Both clocks must run during a reset.
      - the synchronizer and the front end's state
 
 No port accepts a transfer while the logic behind it is in reset. edge_ready,
-load_ready and result_valid are low from the fifth clk edge after rst_n falls
-until the core has left reset, and reg_ack is low from the fourth reg_clk
-edge after either reset falls until that domain has left reset. After rst_n
-rises, edge_ready and load_ready rise within eight clk cycles.
+load_ready and result_valid fall at the fifth clk edge after rst_n falls, so
+a transfer can still happen at that edge. They stay low until the core has
+left reset, and reg_ack is low after the third reg_clk edge after either
+reset falls until that domain has left reset. After rst_n rises, edge_ready
+and load_ready are high by the eighth clk edge.
 
 .. list-table::
    :header-rows: 1
@@ -337,20 +344,24 @@ rises, edge_ready and load_ready rise within eight clk cycles.
        as long after rst_n rises. An access whose acknowledge reached the
        front end before the front end saw the reset was performed before the
        reset. It is wiped by the reset and never repeated, and if reg_req is
-       still high its reg_ack rises once the reset is over. This includes
-       every access whose reg_ack rose before rst_n fell. Every other access
-       is performed once after the reset ends.
+       still high its reg_ack rises with the same reg_rdata once the reset is
+       over. This includes every access whose reg_ack rose before rst_n fell.
+       Every other access is performed once after the reset ends.
        The source window keeps its contents, except that a load accepted in
-       the eight clk cycles before rst_n falls may or may not be written.
+       the eight clk cycles before rst_n falls, or after it, may or may not be
+       written.
    * - reg_rst_n alone
      - reg_ack is low. A pending access takes effect once or not at all. The
        core runs on and keeps its registers. The front end first waits for
        the crossing's acknowledge to fall. A reg_req that was already high
        at the last reg_clk edge before reg_rst_n rose is then acknowledged
        without an access (reg_rdata 0). A request raised later, even in the
-       first cycle after the pin rises, is performed.
+       first cycle after the pin rises, is performed. While reg_rst_n is low
+       the requester may lower reg_req before reg_ack rises. The access then
+       takes effect once or not at all.
    * - both
-     - every register returns to its reset value, and the port is idle.
+     - every register returns to its reset value, and the port is idle. A
+       request held across both resets is answered as under reg_rst_n alone.
    * - scan shift and back
      - nothing is kept. Both rst_n and reg_rst_n must be applied after
        shift, overlapping, each for its minimum length with both clocks
@@ -369,7 +380,8 @@ Errors
      - no source beats, a result of zeros
    * - degree 257 to 511
      - all ceil(d/4) beats are taken and the first 256 sources are used.
-       DEGREE is set
+       DEGREE is set. Sources past the first 256 are not checked against the
+       window
    * - source out of the window
      - that edge takes no part in either pass. WINDOW is set
    * - all sources out of the window
@@ -382,7 +394,8 @@ Errors
      - the header is accepted. The open destination ends with the sources
        it has, FRAME is set, and edge_ready is low in the next cycle while
        the open destination is closed. The new destination's latency counts
-       one cycle more
+       one cycle more. A header among the ignored beats after the first 256
+       sources needs no such cycle
 
 Ordering where requests meet
 ----------------------------

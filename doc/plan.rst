@@ -442,6 +442,8 @@ Destination latency
 -------------------
 
 Cycles count from the header's acceptance at the west port, uncontended.
+Uncontended means that the destination is alone in the unit, its beats arrive
+back to back, result_ready is high and no load beat arrives.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +483,10 @@ Each in-window edge takes two gathers, one in each pass. With at most one
 gather a cycle from each lane, the four lanes reach at most 2 edges per
 cycle, which is the peak rate of the requirements. The sustained target is
 1.5 edges per cycle on the rate workload (uniformly random sources over the
-2,048-node window, degrees uniform from 1 to 256).
+2,048-node window, degrees uniform from 1 to 256). The rate is the sum of the
+degrees of the headers from the 33rd to the last but one of 520 rate-workload
+destinations, over the clk cycles from the acceptance of the 33rd header to
+that of the last, with result_ready high and no loads.
 
 The rate falls below the peak for four reasons.
 
