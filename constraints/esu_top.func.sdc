@@ -92,6 +92,14 @@ set front_reset_sync [get_pins u_reset.u_front_sync.stage1*/D]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n] -to $front_reset_sync
 set_false_path -hold -from [get_ports reg_rst_n] -to $front_reset_sync
 
+# reg_rst_n also enters a synchronizer on clk, which holds the core's accesses off while the front end
+# is in reset. Its bound is the pin's input delay and one clk period for the wire. Even with both of the
+# pin's wires at their bounds, the front end's request level has left the core's synchronizer at least
+# 2 ns before the hold is released (specification, Clock-domain crossings).
+set front_seen_sync [get_pins u_reset.u_front_seen_sync.stage1*/D]
+set_max_delay [expr {2000 + $period}] -ignore_clock_latency -from [get_ports reg_rst_n] -to $front_seen_sync
+set_false_path -hold -from [get_ports reg_rst_n] -to $front_seen_sync
+
 # register port crossing, reg_clk to clk
 # The request level enters a two-flop synchronizer on clk. One clk period keeps it close to the held
 # address and data that leave at the same reg_clk edge.
@@ -112,9 +120,10 @@ set ack_sync [get_pins u_reg_front.u_ack_sync.stage1*/D]
 set_max_delay $period -ignore_clock_latency -from [get_cells u_regs.core_ack*] -to $ack_sync
 set_false_path -hold -from [get_cells u_regs.core_ack*] -to $ack_sync
 
-# Read data is loaded at the edge that raises the acknowledge and holds while it stands. The front end
-# takes it one reg_clk edge after the acknowledge leaves its synchronizer, so one clk period is a safe
-# bound and there is no hold check.
+# Read data is loaded only at the edge that raises the acknowledge, outside both resets, and holds until
+# the next access, which the front end starts only after it has taken the data. It takes the data one
+# reg_clk edge after the acknowledge leaves its synchronizer, so one clk period is a safe bound and there
+# is no hold check.
 set read_data [get_cells u_regs.core_read_data*]
 set_max_delay $period -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]

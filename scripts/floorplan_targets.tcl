@@ -37,5 +37,5 @@ dict set targets esu_top chains reg_clk {34}
 dict set targets esu_top chain_length clk {300 900}
 dict set targets esu_top chain_length reg_clk {1 900}
 dict set targets esu_top partition_chains {u_lane0 0 6 u_lane1 6 6 u_lane2 12 6 u_lane3 18 6 u_mem 24 5}
-dict set targets esu_top synchronizers 5
+dict set targets esu_top synchronizers 6
 dict set targets esu_top top_layer M7

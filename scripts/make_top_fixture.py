@@ -12,7 +12,7 @@ PLACES = {"u_lane0": (12.0, 138.24), "u_lane1": (99.0, 138.24), "u_lane2": (186.
           "u_lane3": (273.0, 138.24), "u_mem": (12.0, 0.0)}
 CHAIN_FLOPS = 400
 FRONT_FLOPS = 60
-SYNCHRONIZERS = {"clk": ["u_reset.u_core_sync", "u_regs.u_request_sync"],
+SYNCHRONIZERS = {"clk": ["u_reset.u_core_sync", "u_reset.u_front_seen_sync", "u_regs.u_request_sync"],
                  "reg_clk": ["u_reset.u_front_sync", "u_reset.u_core_seen_sync", "u_reg_front.u_ack_sync"]}
 
 

@@ -79,7 +79,7 @@ reason = "acknowledge level from clk into a two-flop synchronizer on reg_clk, bo
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_read_data"]
-reason = "read data is loaded at the edge that raises the acknowledge and held while it stands; the front end takes it only after the acknowledge leaves its synchronizer"
+reason = "read data is loaded only at the edge that raises the acknowledge, outside both resets, and held until the next access; the front end takes it only after the acknowledge leaves its synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -89,7 +89,14 @@ reason = "asynchronous pin, synchronized on clk for the core and on reg_clk for 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
+to = ["u_reset.u_front_sync.stage1"]
 reason = "asynchronous pin, synchronized on reg_clk for the register front end"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset.u_front_seen_sync.stage1"]
+reason = "asynchronous pin, synchronized on clk so that the core performs no access while the front end is in reset; bounded to its input delay and one clk period"
 
 # inputs that the design never reads, as the interface specification has it (Edge stream, Registers)
 [[allow]]
