@@ -58,6 +58,12 @@ top = "esu_window_reset_tb"
 files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "model/esu_ref_pkg.sv", "tb/esu_window_reset_tb.sv"]
 plusargs = ["+test=retain +seed=1", "+test=retain_busy +seed=2", "+test=stream +seed=1", "+test=stream +seed=2", "+test=stream_drop +seed=3"]
 
+# the register port across each reset and both together
+[[extra_bench]]
+top = "esu_reg_reset_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v", "tb/esu_reg_reset_tb.sv"]
+plusargs = ["+test=read_sweep +seed=1", "+test=port_release +seed=1", "+test=both_resets +seed=1", "+test=both_resets +seed=2", "+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3", "+test=random_start +seed=4 +verilator+rand+reset+2 +verilator+seed+4"]
+
 # clock-domain crossings, as the specification's table lists them
 [[crossing]]
 scheme = "synchroniser"

@@ -50,6 +50,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
+# the register port across each reset and both together
+[[extra_bench]]
+top = "esu_reg_reset_tb"
+files = ["build/esu_top_eco/src/tb/models/fakeram_256x128.v", "build/esu_top_eco/src/tb/models/fakeram_256x64.v", "build/esu_top_eco/src/tb/models/fakeregfile_128x64.v", "build/esu_top_eco/src/tb/esu_reg_reset_tb.sv"]
+plusargs = ["+test=read_sweep +seed=1", "+test=port_release +seed=1", "+test=both_resets +seed=1", "+test=both_resets +seed=2", "+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3", "+test=random_start +seed=4 +verilator+rand+reset+2 +verilator+seed+4"]
+
 # clock-domain crossings, as the specification's table lists them
 [[crossing]]
 scheme = "synchroniser"
