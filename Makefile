@@ -19,8 +19,9 @@ help:
 	@echo "make release     make signoff with the release bars from an empty build, then the hand-off and view checks"
 	@echo "make model       protocol models"
 	@echo "make pin-check   the pins of esu_top, esu_top_eco and esu_top_1200 against constraints/esu_top.pins.csv"
-	@echo "make pin-check-placed  the same on the grade's placed top, for ci"
-	@echo "make pin-table-check   the pin table generated again from the released base top, byte for byte"
+	@echo "make pin-check-placed  the same on both grades' placed tops, for ci"
+	@echo "make pin-table-check   the pin table generated again from the released base top, byte for byte,"
+	@echo "                       on a build of commit 2c1e5fd only"
 	@echo "make pin-check-selftest and pin-table-selftest must see the check fail and the generator refuse"
 	@echo
 	@echo "The speed grade 1200 has targets of its own, named as the base grade's with -1200 added:"
@@ -75,7 +76,7 @@ ci:
 	$(MAKE) esu_top_1200-place
 	$(MAKE) floorplan-check floorplan-selftest-esu_mem
 	$(MAKE) floorplan-check-1200
-	$(MAKE) pin-check-placed pin-table-selftest pin-check-selftest scan-ports-1200-selftest
+	$(MAKE) pin-check-placed pin-check-selftest scan-ports-1200-selftest
 	$(MAKE) early
 	@echo "ci: every step passed"
 
@@ -93,7 +94,7 @@ vt-share-selftest:
 # and runs alone. Every step runs, and any failure fails the target at the end.
 # Revision 2 of the top is built on revision 1's routed top and signed off after it.
 OWN_CHECKS := equiv esu_top_eco-equiv flat-timing flat-timing-eco scan-sim scan-sim-eco reset-sim reset-sim-eco eco-gate-sim floorplan-check vt-share \
-    pin-check-esu_top pin-check-esu_top_eco pin-table-check
+    pin-check-esu_top pin-check-esu_top_eco
 SIGNOFF_FLAGS :=
 signoff:
 	$(MAKE) -j2 esu_mem-final esu_lane-final

@@ -78,3 +78,16 @@ set_false_path -hold -from [get_cells u_regs.core_ack*] -to $ack_sync
 set read_data [get_cells u_regs.core_read_data*]
 set_max_delay $period -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
 set_false_path -hold -from $read_data -to [get_clocks reg_clk]
+
+# reset crossings
+# Each reset pin also enters a synchronizer on the other clock. The pins are asynchronous, so those paths
+# keep their functional form, one shift period as the bound and no hold check.
+# rst_n into its synchronizer on reg_clk
+set core_seen_sync [get_pins u_reset.u_core_seen_sync.stage1*/D]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to $core_seen_sync
+set_false_path -hold -from [get_ports rst_n] -to $core_seen_sync
+
+# reg_rst_n into its synchronizer on clk
+set front_seen_sync [get_pins u_reset.u_front_seen_sync.stage1*/D]
+set_max_delay $period -ignore_clock_latency -from [get_ports reg_rst_n] -to $front_seen_sync
+set_false_path -hold -from [get_ports reg_rst_n] -to $front_seen_sync

@@ -100,8 +100,8 @@ build/esu_top_1200/synth.sum: $(esu_top_1200_RTL) constraints/esu_top.func.sdc f
     $(call grade_partition_views,_slow.lib)
 build/esu_top_1200/gds.sum: $(foreach level,$(GRADE_PARTITIONS),build/$(level)/final.gds)
 build/esu_top_1200/equiv.sum: $(call grade_partition_views,_slow.lib)
-# The grade's top takes its pins from the top's pin table.
-build/esu_top_1200/floorplan.sum: constraints/esu_top.pins.csv flow/lib/pin_table.tcl
+# Both grades' tops take their pins from the top's pin table.
+build/esu_top/floorplan.sum build/esu_top_1200/floorplan.sum: constraints/esu_top.pins.csv flow/lib/pin_table.tcl
 
 # layout stages, each from the database of the one before
 # A stage depends on a checksum of its inputs, which is written again only when one of them changes

@@ -48,7 +48,7 @@ reset-sim-selftest:
 	done
 
 checks: floorplan-check reset-sim
-checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest pin-check-selftest pin-table-selftest
+checks-selftest: floorplan-selftest floorplan-selftest-fixture reset-sim-selftest pin-check-selftest
 
 .PHONY: reset-sim-eco floorplan-check floorplan-selftest floorplan-selftest-fixture reset-sim reset-sim-selftest checks checks-selftest \
     $(addprefix floorplan-check-,$(CHECK_LEVELS)) $(addprefix floorplan-selftest-,$(CHECK_LEVELS))
@@ -365,10 +365,8 @@ $(addprefix pin-check-,$(PIN_CHECK_LEVELS)): pin-check-%:
 	@mkdir -p $(PIN_CHECK_DIR)
 	@$(call pin_check,$(or $(PIN_CHECK_DEF),build/$*/final.def),$(PIN_CHECK_DIR)/$*.log)
 
-# the grade's placed top, as far as ci builds
-# The base top places its pins against its partitions' views, which ci takes from their placed layouts,
-# so its placed pins in ci are not the released ones. Its final layout is checked in make signoff.
-PIN_CHECK_PLACED := esu_top_1200
+# both grades' placed tops, as far as ci builds
+PIN_CHECK_PLACED := esu_top esu_top_1200
 pin-check-placed:
 	@mkdir -p $(PIN_CHECK_DIR)
 	@status=0; for level in $(PIN_CHECK_PLACED); do \
@@ -392,6 +390,8 @@ pin-check-selftest:
 	done
 
 # the table generated again from the released base top
+# Since the register port's reset mend the base top no longer rebuilds to release 1.3.1's layout, so this
+# check and its selftest run only on a build of commit 2c1e5fd, and neither make signoff nor ci runs them.
 PIN_TABLE_DIR := $(CHECKS_DIR)/pin_table
 pin-table-check:
 	@mkdir -p $(PIN_TABLE_DIR)

@@ -287,31 +287,11 @@ add_pdn_connect -grid memory -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
 # pins
-# Edge stream and results level with the lane row, the load port level with the memory partition. On the
-# north edge the register port and the resets take the west third, beside the register front end, and
-# clk stands over the channel between lanes 1 and 2. The scan ports are left to the pin placer, which
-# puts those of a partition's chains beside that partition's own scan pins, because in func their paths
-# have only 375 ps. Held to a span there by region, they moved the placement enough to overflow the
-# global route by one track.
-# With a pin table, every signal and clock pin stands where the table puts it, and the grid's straps
-# must equal the table's.
-if {[info exists pin_table] && $pin_table ne ""} {
-    source flow/lib/pin_table.tcl
-    check_supply_pins_against_table $pin_table
-    place_pins_from_table $pin_table
-} else {
-    set edge_stream [lmap port [get_ports edge_*] { get_name $port }]
-    set load_port [lmap port [get_ports load_*] { get_name $port }]
-    set results [lmap port [get_ports result_*] { get_name $port }]
-    set register_port [lmap port [get_ports {reg_* rst_n}] { get_name $port }]
-    set scan [lmap port [get_ports scan_*] { get_name $port }]
-    set third [expr {$die_width / 3}]
-    set middle [expr {$lane_x + 2 * $lane_pitch - $channel_width / 2}]
-    set_io_pin_constraint -pin_names $edge_stream -region left:$lane_y-$lane_top
-    set_io_pin_constraint -pin_names $load_port -region left:$core_margin-$memory_top
-    set_io_pin_constraint -pin_names $results -region right:$lane_y-$lane_top
-    set_io_pin_constraint -pin_names $register_port -region top:$core_margin-$third
-    set_io_pin_constraint -pin_names clk -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
-    set_io_pin_constraint -pin_names $scan -region top:*
-    place_pins -hor_layers M4 -ver_layers M5
-}
+# Every signal and clock pin stands where the pin table puts it, and the grid's straps must equal the
+# table's. The table keeps the released arrangement: the edge stream and results level with the lane
+# row, the load port level with the memory partition, the register port and the resets in the west
+# third of the north edge, clk over the channel between lanes 1 and 2, and each scan port beside the
+# scan pins of the partition whose chain it carries.
+source flow/lib/pin_table.tcl
+check_supply_pins_against_table $pin_table
+place_pins_from_table $pin_table

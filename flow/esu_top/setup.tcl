@@ -10,8 +10,15 @@ set channel_head 6.0
 set core_margin 1.08
 set macro_halo 1.08
 
+# pins
+# Every signal and clock pin stands where the released top has it, from the pin table, and the grid's
+# straps must equal the table's.
+set pin_table constraints/esu_top.pins.csv
+
 # scan, chains by clock, bits of scan_in and scan_out
 set scan_chains {clk {29 30 31 32 33} reg_clk {34}}
+# Each of the top's own chains is stitched in the stripe nearest its fixed scan pins.
+set scan_stitch_by_pins 1
 
 # placement
 # The long wires cross the lanes on M6 and M7, at about a third of the resistance of the platform's
@@ -29,6 +36,11 @@ set max_skew 25
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers_per_rail 2
+# A clock buffer on a crowded rail looks this many rows up and down for one with room, in rounds. Within
+# eight rows and one round, six BUFx12f stayed on one rail in the channel between lanes 0 and 1, where VSS
+# dropped 1.59% at the speed grade's top and 1.67% at the base grade's.
+set clock_rail_steps [concat {*}[lmap step {2 4 6 8 10 12 14 16 18 20 24 28 32 36 40 48 56 64 72 80} { list $step -$step }]]
+set clock_rail_rounds 12
 set hold_margin 10
 
 # Hold repair on the routed top keeps this much setup. Without it, delay cells at the egress result
@@ -43,6 +55,9 @@ set cts_hold_repair 0
 set route_hold_repair 0
 
 # global route
+# The wire-bound paths to lane 3 and from lane 0 to the result registers came out of detailed routing
+# and extraction up to 25 ps worse than the global route's estimate, so repair there keeps 20 ps.
+set route_setup_margin 20
 # The usual 25% reduction stands for tracks lost to pin access and to vias from below. Over the lanes,
 # which obstruct M1 to M5, the top's M6 and M7 wires only cross and lose neither, so both keep 10%.
 set layer_adjustments {M6 0.10 M7 0.10}

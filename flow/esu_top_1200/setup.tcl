@@ -18,21 +18,3 @@ set result_registers_east 1
 # 47 ps past the hold margin at FF, which left no setup at SS, so padding is trimmed on paths under
 # this much setup.
 set hold_trim_setup 40
-
-# pins
-# Every signal and clock pin stands where the base grade's released top has it, from the pin table, and
-# the grid's straps must equal the table's, so that both grades present one interface.
-set pin_table constraints/esu_top.pins.csv
-# Each of the top's own chains is stitched in the stripe nearest its fixed scan pins.
-set scan_stitch_by_pins 1
-
-# clock tree
-# A clock buffer on a crowded rail looks this many rows up and down for one with room. Within eight
-# rows, six BUFx12f stayed on one rail in the channel between lanes 0 and 1, where VSS dropped 1.59%.
-set clock_rail_steps [concat {*}[lmap step {2 4 6 8 10 12 14 16 18 20 24 28 32 36 40 48 56 64 72 80} { list $step -$step }]]
-set clock_rail_rounds 12
-
-# global route
-# The wire-bound paths to lane 3 and from lane 0 to the result registers came out of detailed routing
-# and extraction up to 25 ps worse than the global route's estimate, so repair there keeps 20 ps.
-set route_setup_margin 20
