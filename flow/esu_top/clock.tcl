@@ -8,6 +8,10 @@ set block [ord::get_db_block]
 # after the hook.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+
+# The reset pins' paths have only a maximum delay, and the repair at the route once rebuffered rst_n's net
+# so that the pin drove a synchronizer with no buffer between, so their nets from the pins stay as built.
+set_dont_touch [get_nets -of_objects [get_ports {rst_n reg_rst_n}]]
 repair_design -max_wire_length $max_wire_length -slew_margin 20
 
 # The partitions' clock pins are sinks with the insertion delay of their own trees, from their timing

@@ -49,6 +49,19 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]
     if {$net ne ""} { lappend slew_nets [$block findNet [get_full_name $net]] }
 }
 set slew_nets [lsort -unique $slew_nets]
+# A level may take only the nets that reach a scan input, the case that this step is for. At the base
+# grade's top the channels between the lanes are full, and the step's buffers on other nets stood up to
+# 65 um from them, which took 180 ps from a path into the reorder buffer.
+if {[info exists eco_slew_scan_inputs_only] && $eco_slew_scan_inputs_only} {
+    set slew_nets [lmap net $slew_nets {
+        set scan 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { set scan 1 }
+        }
+        if {!$scan} continue
+        set net
+    }]
+}
 set held_nets [lmap net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || $net in $slew_nets} continue
     $net setDoNotTouch 1

@@ -28,6 +28,9 @@ set place_density 0.5
 set repeater_cell BUFx6f_ASAP7_75t_L
 set bus_repeater_cell BUFx12f_ASAP7_75t_L
 set bus_repeater_reach 2
+# The legalizer moves the first repair's cells far in the full channels, so the placement is repaired
+# again after legalization.
+set place_repair_again 1
 
 # clock tree
 # The partitions' trees are built from the same buffer cells, so that the insertion delays scale alike
@@ -47,6 +50,9 @@ set hold_margin 10
 # registers' inputs, which serve the short paths from the nearer lanes, took 63 ps from the long ones
 # from lane 0.
 set eco_setup_margin 20
+# The ECO's last slew repair takes only nets that reach a scan input, since its buffers for other nets
+# stood up to 65 um away in the full channels.
+set eco_slew_scan_inputs_only 1
 
 # Hold is repaired only on the extracted route. The estimates after the tree and at the global route
 # put 2,084 hold buffers on the port paths, eight on some load bits, where extraction then found up
@@ -55,9 +61,11 @@ set cts_hold_repair 0
 set route_hold_repair 0
 
 # global route
-# The wire-bound paths to lane 3 and from lane 0 to the result registers came out of detailed routing
-# and extraction up to 25 ps worse than the global route's estimate, so repair there keeps 20 ps.
-set route_setup_margin 20
+# Repair at the route keeps 15% of each slew limit in hand. Extraction found nets of the reorder
+# buffer over the limit that the route's parasitics held within it, and the ECO's buffers for them
+# stood up to 75 um away, because the channel between lanes 1 and 2 is full from its south end to the
+# north channel.
+set route_slew_margin 15
 # The usual 25% reduction stands for tracks lost to pin access and to vias from below. Over the lanes,
 # which obstruct M1 to M5, the top's M6 and M7 wires only cross and lose neither, so both keep 10%.
 set layer_adjustments {M6 0.10 M7 0.10}

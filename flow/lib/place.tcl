@@ -14,6 +14,16 @@ if {[info exists low_vt_slack]} { report_vt_mix }
 detailed_placement
 improve_placement
 source flow/lib/spares.tcl
+
+# A second repair on the legalized placement, where the legalizer moved the first repair's cells far.
+# At the top, where the spare clusters also make room in full channels, a mux chain of the egress came
+# out zig-zagging 80 um between two channels and 174 ps short.
+if {[info exists place_repair_again] && $place_repair_again} {
+    estimate_parasitics -placement
+    repair_design -max_wire_length $max_wire_length
+    repair_timing -setup
+    detailed_placement
+}
 check_placement -verbose
 
 # placed timing, setup at the slow corner and hold at the fast one

@@ -12,7 +12,13 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
+# A level may keep part of each slew limit in hand here, for nets that its extraction finds slower than
+# the global route does, since after the route its ECO can only buffer where the rows have room.
+if {[info exists route_slew_margin] && $route_slew_margin > 0} {
+    repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin
+} else {
+    repair_design -max_wire_length $max_wire_length
+}
 # A level may keep setup in hand at the global route for what detailed routing and extraction take.
 if {[info exists route_setup_margin]} {
     repair_timing -setup -setup_margin $route_setup_margin
