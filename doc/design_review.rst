@@ -181,12 +181,15 @@ the layout runs are recorded in runs/.
        after the pin rose, so it took the new write for a stale request and
        acknowledged it without performing it.
      - high
-     - The stale test uses reg_req delayed through as many flops as the
-       reset synchronizer has. Only a request already high at the last
-       reg_clk edge before the pin rose is skipped (interface, Resets, and
-       specification, Clocks and modes).
+     - The stale test reads reg_req at the last three reg_clk edges, which
+       in the front end's first cycle out of reset reach back to the last
+       edge before the pin rose. Only a request high since that edge is
+       skipped (interface, Resets, and specification, Clock-domain
+       crossings).
      - Top bench, resets run: a write in the first reg_clk cycle after
-       reg_rst_n ends.
+       reg_rst_n ends. Register reset bench (esu_reg_reset_tb), port_release
+       run: a write or a read raised in each reg_clk cycle around the pin's
+       rise, after the rise too.
      - passes
    * - S3
      - rst_n falls while the acknowledge of a write crosses back to the
@@ -197,8 +200,13 @@ the layout runs are recorded in runs/.
        end saw the core reset counts as performed before the reset. It is
        wiped and not repeated. A request not yet acknowledged stays high
        through the reset and is performed once after it (interface, Resets).
+       The core performs nothing in its own reset, so read data that the
+       front end takes after the reset has cleared the core's acknowledge is
+       still the read's (specification, Clock-domain crossings).
      - Top bench, reset_transfer run: rst_n asserted in each reg_clk cycle
-       of a register transfer.
+       of a register transfer. Register reset bench, read_sweep run: a read
+       of a written register with rst_n falling in 100 ps steps across the
+       acknowledge's crossing.
      - passes
    * - S4
      - After scan shift only rst_n is applied. The register front end keeps
@@ -208,9 +216,16 @@ the layout runs are recorded in runs/.
      - medium
      - Both resets are required after scan, overlapping, each for at least
        its minimum length with both clocks running (interface, Resets, and
-       specification, Test).
+       specification, Test). The core performs nothing while reg_rst_n is
+       low as a synchronizer on clk sees it, so a request level left in the
+       front end is cleared before the core can act on it (specification,
+       Clock-domain crossings).
      - Top bench, resets run from a random start state followed by both
-       resets, and the four-state reset simulation.
+       resets, and the four-state reset simulation. Register reset bench,
+       both_resets and random_start runs: both resets at their minimum
+       lengths, with reg_rst_n falling at several points late in rst_n,
+       after random register traffic or from random flop values, and a
+       write held across the resets, with every register checked.
      - passes
    * - C1
      - With the SRAM supply pads drawn at the floorplan, the memory
@@ -521,15 +536,19 @@ the layout runs are recorded in runs/.
        generated from another layout would pass every pin check.
      - medium
      - The generator refuses every file but release 1.3.1's final layout
-       of the base top, by its SHA-256. The base top keeps its region
-       constraints and does not read the table (specification, Floorplan,
-       Pin table).
+       of the base top, by its SHA-256. Up to release 1.4.1 the base top
+       kept its region constraints and did not read the table. Since the
+       register port's reset mend of release 1.5 it is laid out again from
+       the table, and the comparison with the released pins stands at
+       commit 2c1e5fd (specification, Floorplan, Pin table).
      - make pin-table-selftest (the generator refuses the grade's layout
        and a copy of the base layout with one digit changed), make
        pin-check-esu_top on the base top's final layout in the release
-       run, and make pin-table-check.
+       run, and make pin-table-check, the first and last on a build of
+       2c1e5fd.
      - passes in the record and release runs of release 1.4.1
-       (pin-table-selftest, pin-table-check, pin-check-esu_top)
+       (pin-table-selftest, pin-table-check, pin-check-esu_top). Not run
+       since, because no later base top rebuilds to the released layout
    * - P3
      - The grade top's pin change was sized from each group's span, which
        hides the moves within it. In release 1.4 the spans of edge_data,

@@ -295,7 +295,8 @@ seen reg_ack low.
 The front end on reg_clk passes a level request to the core through a
 two-flop synchronizer and receives a level acknowledge the same way. The core
 performs an access when it sees the request high and its own acknowledge
-low, then raises its acknowledge and holds the read data. The front end drops
+low, outside both resets, then raises its acknowledge and holds the read
+data. The front end drops
 its request level as soon as it sees the acknowledge, without waiting for
 reg_req to fall, and raises reg_ack.
 

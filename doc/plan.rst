@@ -748,7 +748,7 @@ Pins
    * - north
      - scan_en, scan_in, scan_out of the top's own chains (bits 29 to 34)
      - 13
-     - anywhere, beside the ends of their chains
+     - where the pin table has them, each chain stitched beside its pins
 
 In func a scan port has the 375 ps of the clock and reset ports, so the scan
 pins of a partition's chains stand over that partition's own scan pins. Over
@@ -833,12 +833,15 @@ by its SHA-256 alone and refuses every other file:
 
 ``3ca6e75a426c0d4cf4208a948df57b1c9f9601a6b8d9c87fc974ae8f77beafcd``
 
-The base top still places its pins by the region constraints of its
-floorplan (Pins) and does not read the pin table, so that its check tests
-the table against a layout that was made without it. The grade's top reads the table
-in its floorplan (Speed grade 1200, Pins and scan chains). Revision 2 is
-made on revision 1's routed layout and does not touch its pins or the
-supply layers.
+Both grades' tops read the table in their floorplans (Speed grade 1200,
+Pins and scan chains). Revision 2 is made on revision 1's routed layout and
+does not touch its pins or the supply layers. Up to release 1.4.1 the base
+top placed its pins by region constraints and did not read the table, and
+the table was generated again from its rebuilt layout byte for byte. With
+the register port's reset mend of release 1.5 the base top is laid out
+again and no longer rebuilds to release 1.3.1's layout, so make
+pin-table-check and make pin-table-selftest run only on a build of commit
+2c1e5fd.
 
 Each top's final layout is held to the table exactly. A pin or strap that
 is missing, extra, moved or on another layer fails the check, and a line
@@ -854,10 +857,10 @@ too.
        (all three in make pin-check)
      - each top's final layout against the table, none missing and none
        extra
-   * - make pin-table-check
+   * - make pin-table-check, on a build of 2c1e5fd
      - the table generated again from the released base layout, byte for
        byte
-   * - make pin-table-selftest
+   * - make pin-table-selftest, on a build of 2c1e5fd
      - the generator refuses the grade's layout and a copy of the released
        base layout with one digit changed
    * - make pin-check-selftest
@@ -1090,6 +1093,19 @@ pointer, entry valid bits, result handshake) are held in the east column
 below the lane row through global placement, beside the result pins, as the
 slices are held in theirs.
 
+The top's placement is repaired a second time on the legalized placement.
+The first repair rebuilds cones of logic, and in the full channels the
+legalizer moved its new cells up to 91 um. In the mended base top of
+release 1.5 a select of the reorder buffer then ran back and forth 80 um
+between two channels and was 174 ps short at placement. The channel
+between lanes 1 and 2 is full from its south end to the north channel, so
+a buffer that the routed top's ECO adds there stands where the legalizer
+finds a free site, up to 75 um from its net. Repair at the global route,
+where every cell can still move, therefore keeps 15% of each slew limit in
+hand, and the ECO repairs the slew only of nets that reach a scan input,
+the case for which it was written. The speed grade's top keeps release
+1.4.1's settings for these steps (Speed grade 1200, Clock tree).
+
 The placement estimates the top's wires at M6. Its long wires cross the
 lanes on M6 and M7, at about a third of the resistance of the platform's
 average wire, and its short wires in the channels are dominated by their
@@ -1145,9 +1161,13 @@ A clock buffer of the top draws its current from the 18 nm rails, which
 join the grid only under the pairs of M9 straps. Six BUFx12f side by side on
 one rail in the channel between lanes 1 and 2 had given that rail 1.54% of
 static drop against the top's 1.5%. After the tree is built, each clock
-buffer on a rail that carries more than two of them in its row segment is
-moved to the nearest rows with room, under the middle of the nearest strap
-pair, and legalized there.
+buffer on a rail segment that carries more than two clock buffers moves to
+a free site of a row with room in the same segment, up to 80 rows away,
+under the middle of the nearest M9 strap pair. This is done in rounds, and
+the buffers that already stand on rails with room are held while the others
+move again, because the legalizer had put moved buffers back beside the
+others. With a single round and eight rows, three stayed on one rail in the
+mended base top of release 1.5 and gave 1.67% of static drop.
 
 The SRAM clock pins, behind their gates, hang on the memory partition's
 register tree about 40 ps ahead of the bank request registers. Every SRAM input needs 50 ps of hold
@@ -1257,7 +1277,7 @@ Clock-domain crossings
    * - read data
      - core, clk
      - front end, reg_clk
-     - held while the acknowledge level is high
+     - loaded with the acknowledge and held until the next access
      - 0.9375 ns
    * - rst_n
      - pin
@@ -1274,6 +1294,11 @@ Clock-domain crossings
      - front end, reg_clk
      - esu_sync
      - 5.0 ns
+   * - reg_rst_n
+     - pin
+     - core, clk
+     - esu_sync
+     - 2.9375 ns
 
 Every crossing keeps a maximum delay, with clock latency ignored and no hold
 check. Held data is sampled only after its level has passed both
@@ -1281,13 +1306,31 @@ synchronizer flops, which is at least two periods of the capturing clock
 after the data was launched. A bound of one clk period, the shorter of the
 two, therefore leaves at least a full period of margin in both directions,
 and the same bound on the level keeps the level and its data together.
-reg_rst_n enters only its synchronizer on reg_clk and is bounded to one
-reg_clk period. This reason goes with each of these constraints.
+reg_rst_n enters its synchronizer on reg_clk, bounded to one reg_clk period,
+and one on clk, bounded to its 2.0 ns input delay and one clk period. This
+reason goes with each of these constraints.
+
+The core performs an access only outside both resets: out of its own reset,
+and with reg_rst_n high as its synchronizer on clk sees it. It raises its
+acknowledge only with an access. The core's reset clears the acknowledge
+while the front end can still take it, so the read data must not be loaded
+again under the front end during rst_n. A request level left in the front end
+is cleared only by the front end's own reset, at the third reg_clk edge after
+reg_rst_n falls, up to 15 ns later, and the core must not perform it in the
+meantime. The hold on the core takes effect two clk edges after reg_rst_n
+falls and ends two clk edges after it rises, at least 20 ns after the fall.
+By then the request level has left the core's synchronizer, at most 16.9 ns
+after the fall, which leaves about 5 ns, and at least 2 ns with both of the
+pin's wires at their bounds. The core leaves its own reset four clk edges
+after rst_n rises, so with overlapping resets the hold is in place before the
+core can act.
 
 After reg_rst_n the front end skips only a request that was already high at
-the last reg_clk edge before the pin rose. It tests reg_req delayed through
-two flops, as many as the reset synchronizer has, so that a request raised
-in the first cycle after the pin rises is performed.
+the last reg_clk edge before the pin rose and has stayed high. It tests
+reg_req at the last three reg_clk edges. In its first cycle out of reset the
+oldest of these is the last edge before the pin rose, since the synchronizer
+takes two edges and the front end acts at the third. A request raised in the
+first cycle after the pin rises is therefore performed.
 
 Partition port budgets
 ----------------------
@@ -1827,9 +1870,9 @@ Pins and scan chains
 The grade's top presents the base grade's pins and straps (Floorplan, Pin
 table). Its floorplan reads the table and places every signal pin on the
 table's layer and rectangle (flow/lib/pin_table.tcl, called from
-flow/esu_top/floorplan.tcl when the setting pin_table in
-flow/esu_top_1200/setup.tcl names the table), and its power grid keeps the
-M9 straps equal to the table's. make pin-check-esu_top_1200 holds its final
+flow/esu_top/floorplan.tcl with the table that the setting pin_table in
+flow/esu_top/setup.tcl names, as for the base grade), and its power grid
+keeps the M9 straps equal to the table's. make pin-check-esu_top_1200 holds its final
 layout to the table.
 
 In release 1.4 the grade's top had placed its pins on its own layout. Every
@@ -1948,12 +1991,8 @@ Clock tree
 
 The top's tree is built as in the base grade, by the tree builder with
 the partitions' clock pins as sinks that carry their own insertion delay
-from the timing views. Afterwards each clock buffer on a rail segment that
-carries more than two clock buffers moves to a free site of a row with
-room in the same segment, up to 80 rows away, under the middle of the
-nearest M9 strap pair. This is done in rounds, and the buffers that already
-stand on rails with room are held while the others move again, because the
-legalizer had put moved buffers back beside the others.
+from the timing views, and its buffers are spread over the rails in rounds
+in the same way (Clock distribution).
 
 The designed trunk of the plan was built in release 1.4.1
 (flow/esu_top/trunk.tcl, commit 28a46e0) and taken out again (commit
@@ -2019,6 +2058,10 @@ or makes them smaller, as long as the path keeps the hold margin plus 4 ps
 at FF. The route's repair keeps 20 ps of setup in hand at the global route,
 because the wire-bound paths to lane 3 and from lane 0 to the result
 registers came out of detailed routing up to 25 ps worse than its estimate.
+The grade's top takes none of the base top's three repair settings (Repeaters
+at the top): its placement is repaired once, its route keeps no slew margin,
+and its ECO repairs the slew of every net over the limit. Its layout met
+every limit that way.
 
 Power grid
 ~~~~~~~~~~
@@ -2051,6 +2094,8 @@ one clk period of the grade.
      - 0.8333 ns
    * - reg_rst_n to its synchronizer on reg_clk
      - 5.0 ns
+   * - reg_rst_n to its synchronizer on clk
+     - 2.8333 ns
 
 Held data is sampled at least two periods of the capturing clock after it
 was launched, 1,666.6 ps on clk and 10 ns on reg_clk. The bound of 833.3 ps
@@ -2058,7 +2103,8 @@ leaves at least 833.3 ps of margin into clk, against 937.5 ps in the base
 grade, and 10,000 - 833.3 = 9,166.7 ps into reg_clk, against 9,062.5 ps.
 rst_n keeps its 375 ps of input delay from the clk edge at the pin, so its
 paths to the synchronizers have 833.3 - 375 - 30 = 428.3 ps, against 532.5
-ps. reg_rst_n keeps 5,000 - 2,000 - 30 = 2,970 ps.
+ps. reg_rst_n keeps 5,000 - 2,000 - 30 = 2,970 ps to reg_clk and 833.3 - 30 =
+803.3 ps to clk, against 907.5 ps.
 
 A register transfer's round trip between the clocks runs from the rise of
 the core's acknowledge to its fall. The acknowledge takes up to three reg_clk edges to
