@@ -303,12 +303,17 @@ foreach entry [concat [lsort -integer -decreasing -index 1 [lsearch -all -inline
         if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
         set iterm
     }]
+    # A tap must stand nearer its loads than the driver does. On the mended base top the nearest free
+    # spare to read_id_n's driver stood 20 um on the far side of it, and its loads saw 171 ps of slew.
+    set lx [expr {[tcl::mathop::+ 0 {*}[lmap load $loads { lindex [center [$load getInst]] 0 }]] / max(1, [llength $loads])}]
+    set ly [expr {[tcl::mathop::+ 0 {*}[lmap load $loads { lindex [center [$load getInst]] 1 }]] / max(1, [llength $loads])}]
     set buffer ""
     foreach kind {BUFx2_ASAP7_75t_R XOR2x1_ASAP7_75t_R} {
         set candidate [nearest_free_spare $kind $dx $dy]
         if {$candidate eq ""} continue
         lassign [center $candidate] bx by
         if {abs($bx - $dx) + abs($by - $dy) > $tap_reach} continue
+        if {abs($bx - $lx) + abs($by - $ly) >= abs($dx - $lx) + abs($dy - $ly)} continue
         set buffer [take_spare $kind $bx $by]
         break
     }
