@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Cambrai-ESU was released as 1.0, 1.1, 1.2, 1.3, 1.3.1 and 1.4 before release
-1.4.1. The sections below give each release's figures as the README gave
-them up to release 1.4, newest first. Each names the release's commit, the
+Cambrai-ESU was released as 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4 and 1.4.1 before
+release 1.5. The sections below give each release's figures as the README
+gave them up to release 1.4.1, newest first. Each names the release's commit, the
 runs whose figures it gives and the run record that holds their reports.
 
 The SRAMs have only typical timing views, so every path through them is an
@@ -41,6 +41,100 @@ the report or target that measures each figure.
    "timing views against flat timing", "within 18.75 ps (2% of the period), not optimistic", "make view-check"
    "spare cells, every row site within 30 um of a complete cluster", "none before release 1.3", "make vt-share, floorplan check"
    "revision 2 of the top (OVERFILL), metal only", "no cell added, removed, moved or resized, sign-off passes", "revision 2 sign-off, make esu_top_eco-equiv"
+
+Release 1.4.1: one pin table for the top
+----------------------------------------
+
+Release 1.4.1 (runs/release_1_4_1.rst) froze the top's pins and M9 straps in
+one table and laid the speed grade 1200's top out again on it. Its record run
+is commit cf8339b and its release run 9f90e45. The base grade's layouts were
+release 1.3.1's byte for byte.
+
+.. csv-table:: Targets and the figures of release 1.4.1
+   :header-rows: 1
+
+   "Target", "Specification", "Base grade, esu_lane, esu_mem, esu_top [#base141]_", "Revision 2, esu_top_eco [#base141]_", "Speed grade 1200 [#grade141]_"
+   "sustained rate, top testbench", "at least 1.5 edges a cycle", "1.629", "1.629", "1.629"
+   "destination latency, uncontended", "2d + 44 cycles", "5 cycles to spare", "5 cycles to spare", "5 cycles to spare"
+   "gather latency, every lane and bank", "at most 9 cycles, equal for all banks", "6 cycles for all 32 pairs", "the base grade's memory partition", "6 cycles for all 32 pairs"
+   "partitions, setup at SS and hold at FF", "the clk period, 30 ps and 8 ps of uncertainty, at least +10 ps and +5 ps", "lane +24.9 and +9.8 ps, memory partition +35.6 and +14.2 ps", "the base grade's partitions", "lane +26.6 and +8.6 ps, memory partition +40.9 and +14.6 ps"
+   "top, setup at SS and hold at FF", "the same", "+14.0 and +11.0 ps", "+13.95 and +10.98 ps", "+38.4 and +9.7 ps"
+   "flat timing across all levels", "at least 0 ps, in the grade +10 ps and +5 ps", "+17.3 and +10.2 ps in func, +7,189.3 and +10.2 ps in shift", "the same, +7,189.2 ps of setup in shift", "+22.3 and +9.9 ps in func, +7,483.3 and +9.9 ps in shift"
+   "data transition", "at most 150 ps", "met in both modes, the top's worst 133.2 ps at SS", "met in both modes, worst 133.2 ps at SS", "met in both modes, worst 125.7 ps in the lane"
+   "static IR drop", "3% of 0.7 V, 1.5% at the top and 1.5% in each partition", "lane 0.59%, memory partition 0.98%, top 1.38%", "top 1.38%", "lane 0.74%, memory partition 1.05%, top 1.03%"
+   "power at the top on the sustained workload at TT", "at most 130 mW, 146 mW in the grade", "98.85 mW", "98.86 mW", "112.1 mW, leakage 2.93 mW in all"
+   "SLVT share of the cells", "at most 25%", "0%", "0%", "15.6% (lane 14.4%, memory partition 15.0%, top 23.8%)"
+   "final cells, taps, fill, spares and SRAMs left out", "at most 155,000", "151,154 (4 x 28,315, 19,871, 18,023)", "revision 1's, none added", "151,251 (4 x 28,200, 20,937, 17,514)"
+   "hold buffers, the lane counted four times", "at most 3,700", "2,902 (4 x 347, 755, 759)", "revision 1's, none added", "6,079 (4 x 969, 1,083, 1,120)"
+   "spare cells", "every row site within 30 um of a whole cluster", "1,608 (4 x 132, 672, 408)", "55 of them used", "1,572 (4 x 120, 660, 432)"
+   "revision 2 (OVERFILL, ID 0x45535502)", "metal only, no cell added, removed, moved or resized", "none", "55 spares, 91 nets routed again, equivalence passes", "built from revision 2's patched sources"
+   "outline", "360 by 240 um, 1.5:1 wide east-west", "360 by 240 um", "the same", "360 by 240 um"
+   "timing views against flat timing", "within 18.75 ps, not optimistic", "at most 2.3 ps optimistic at the top's ports, 3.5 ps at the partitions' pins", "revision 1's top view, at most 10.9 ps optimistic", "passed with the base grade's bar in release 1.4.1's release run at 9f90e45"
+   "code coverage, lines and branches", "90%", "100% at every level", "100%", "100% at every level"
+
+.. [#base141] Release 1.3.1's record run (runs/release_1_3_1.rst, commit 175423f)
+   and, for the timing views, its release run at a4be5ce. Release 1.4 rebuilt
+   these layouts byte for byte.
+.. [#grade141] Release 1.4.1's record run (runs/release_1_4_1.rst, commit
+   cf8339b), with the grade's top on the pin table. The partitions are
+   release 1.4's (runs/release_1_4.rst, 6d771e5), byte for byte.
+
+Closed items
+~~~~~~~~~~~~
+
+* The base grade is signed off with the release bars at the lane, the memory
+  partition and the top (175423f, release run a4be5ce, rebuilt at 6d771e5).
+* Revision 2 is signed off in metal only on the routed top, its final netlist
+  proved equal to its patched RTL and its bench passing (175423f, a4be5ce).
+* The speed grade 1200 is signed off at its three levels in the record run
+  of release 1.4.1 (cf8339b), with every own check passing, and design
+  review K1 to K4 and P1 to P4 are met [#grade141]_. Release 1.4.1's release
+  run at 9f90e45 passed the release bars at all seven levels, the hand-off
+  and the view checks of both grades.
+* The top's pins and M9 straps are frozen in constraints/esu_top.pins.csv (584
+  pins and 34 straps) from release 1.3.1's base top (dd1716d). ``make pin-check``
+  holds every layout of the top to it, and release 1.4.1 lays out the grade's
+  top on it (cf8339b).
+* The RTL is locked at 91268cd. Later changes are made as revision 2 was, as
+  patches in eco/ and in metal on the routed top.
+
+Open items
+~~~~~~~~~~
+
+The base grade's figures are from 175423f. runs/release_history.rst (Release
+1.4, Open items) gives each item in full.
+
+* Eight surviving mutants that no port shows (top 16, 29, 94, 99 and 109, lane
+  31, memory 12 and 20), each with the reason found.
+* The flow's equivalence proofs cover the placed netlists, sign-off's check
+  the final ones. The top's proof leaves glitches and crossings unchecked.
+* The DRC deck runs on a sample of windows at each level.
+* The kit's SRAM stand-ins have no layout, and no metal covers their supply
+  pins' ends, which lie 24 nm from signal pins.
+* The views' clock-to-output arcs leave out the sign-off derates, which the
+  integrator applies (integration notes, Timing view against flat timing).
+* Revision 2 ships no views of its own, and the partitions' views are checked
+  in revision 1's top only.
+* Revision 2 took 7 of the west column's 11 spare buffers and 7 XOR2, so few
+  are left there for a later change.
+* The top's layout is sensitive to small upstream changes, and its drop is
+  1.38% of its 1.5% share.
+* The spare flops are in no scan chain and unclocked until a change uses them.
+* The top's input ports keep a 0 ps hold budget and most of its hold buffers.
+* The window reset bench of design review G6 counts for coverage and mutants
+  but not at a release.
+* The hand-off constraints belong to their layout and are generated again
+  with every build (integration notes, Constraints).
+* The SRAMs have typical views only, so their paths are estimates with a 10%
+  derate and their power is an estimate, 58 mW of it added at full activity.
+  The memory partition's power comes from a mostly idle run.
+* Speed grade 1200 [#grade141]_: the designed clock trunk was built, gained
+  nothing and was taken out (runs/release_1_4_1.rst, Clock trunk).
+* Speed grade 1200: the top testbench's runs errors, regs and overfill are at
+  0.9375 ns, since no period near 0.8333 ns gives their sweep a fixed crossing.
+* Speed grade 1200: 6,079 hold buffers against 3,700 (5,723 in release 1.4),
+  spare clusters 10, 55 and 36 against 11, 56 and 34, and SLVT clock trees
+  tried and taken out.
 
 Release 1.4: speed grade 1200
 -----------------------------

@@ -117,3 +117,12 @@ esu_top_1200_flat_shift_release_1_4_1,esu_top_1200,flat,7483.3,0,9.9,,,,cf8339b
 esu_top_1200_cts_trial_clock_trunk,esu_top_1200,cts,-0.6,-0.8,-62.6,,,,28a46e0
 esu_top_1200_final_trial_clock_trunk,esu_top_1200,final,-0.9,,-11.0,,,,28a46e0
 esu_top_1200_final_trial_route_margin,esu_top_1200,final,32.7,0,14.2,,,,8742861
+esu_top_final_mended_region_pins,esu_top,final,4.2,,15.7,,,,ef5ee97
+esu_top_final_mended_table_rails_margin,esu_top,final,-79.8,-3411,14.5,,,,9c00d8f
+esu_top_final_trial_place_repair_again,esu_top,final,-181.7,-5361,7.5,,,,9c00d8f
+esu_top_final_trial_eco_scan_inputs,esu_top,final,-1.4,-1.7,7.3,,,,9c00d8f
+esu_top_final_route_slew_margin,esu_top,final,12.4,0,16.7,,,,ca470ef
+esu_top_1200_final_mended,esu_top_1200,final,7.6,0,10.7,,,,9c00d8f
+esu_top_1200_final_trial_place_repair_again,esu_top_1200,final,-24.4,-29.4,6.9,,,,9c00d8f
+esu_top_1200_final_own_settings,esu_top_1200,final,13.5,0,9.9,,,,ca470ef
+esu_top_eco_final_tap_nearer_loads,esu_top_eco,final,11.4,0,16.7,,,,cfae0fb

@@ -65,19 +65,19 @@ esu_top,bench_cycles,40696
 esu_top,bench_dest_latency_slack,5
 esu_top,bench_edges_per_cycle,1.629
 esu_top,bench_edges_per_cycle_low_degree,1.507
-esu_top,cell_area_um2,2934.68
+esu_top,cell_area_um2,2849.12
 esu_top,core_area_um2,85014.2
 esu_top,die_area_um2,86400
-esu_top,excepted_endpoints,386
-esu_top,exceptions,22
-esu_top,hold_slack_ns,0.01098
-esu_top,max_delays_ns,15.9375
+esu_top,excepted_endpoints,392
+esu_top,exceptions,28
+esu_top,hold_slack_ns,0.016663
+esu_top,max_delays_ns,18.875
 esu_top,period_ns,0.9375
-esu_top,power_mw,98.8498
-esu_top,setup_slack_ns,0.013955
-esu_top,synth_cells,10976
-esu_top,timed_endpoints,15538
-esu_top,wire_length_um,361471
+esu_top,power_mw,98.6636
+esu_top,setup_slack_ns,0.012354
+esu_top,synth_cells,11044
+esu_top,timed_endpoints,15550
+esu_top,wire_length_um,347298
 esu_top_1200,bench_cycles,40696
 esu_top_1200,bench_dest_latency_slack,5
 esu_top_1200,bench_edges_per_cycle,1.629
@@ -99,16 +99,16 @@ esu_top_eco,bench_cycles,40696
 esu_top_eco,bench_dest_latency_slack,5
 esu_top_eco,bench_edges_per_cycle,1.629
 esu_top_eco,bench_edges_per_cycle_low_degree,1.507
-esu_top_eco,cell_area_um2,2934.68
+esu_top_eco,cell_area_um2,2849.12
 esu_top_eco,core_area_um2,85014.2
 esu_top_eco,die_area_um2,86400
-esu_top_eco,excepted_endpoints,390
-esu_top_eco,exceptions,22
-esu_top_eco,hold_slack_ns,0.010979
-esu_top_eco,max_delays_ns,15.9375
+esu_top_eco,excepted_endpoints,396
+esu_top_eco,exceptions,28
+esu_top_eco,hold_slack_ns,0.016663
+esu_top_eco,max_delays_ns,18.875
 esu_top_eco,period_ns,0.9375
-esu_top_eco,power_mw,98.8547
-esu_top_eco,setup_slack_ns,0.013955
-esu_top_eco,synth_cells,11030
-esu_top_eco,timed_endpoints,15546
-esu_top_eco,wire_length_um,362950
+esu_top_eco,power_mw,98.6681
+esu_top_eco,setup_slack_ns,0.011354
+esu_top_eco,synth_cells,11002
+esu_top_eco,timed_endpoints,15558
+esu_top_eco,wire_length_um,348684
