@@ -22,9 +22,9 @@ for the top.
 
 The fixes cite the Cambrai-ESU specification and the Cambrai-ESU interface
 by section. The states of K2 and K3 come from the record run of release 1.4
-(runs/release_1_4.rst), and those of K1, K4 and P1 to P4 from the record
-run of release 1.4.1 at commit cf8339b (runs/release_1_4_1.rst), which name
-what its release run must still give. The state column gives the result of the
+(runs/release_1_4.rst), those of K1, K4, P1, P3, P4 and S2 to S4 from the record
+run of release 1.5 at commit cfae0fb (runs/release_1_5.rst), and that of P2
+from release 1.4.1 (runs/release_1_4_1.rst). The state column gives the result of the
 named test or run as it stands in the repository: the testbench runs are those of the function
 checks of the sign-off command (lock, design, bench) on the top level, and
 the layout runs are recorded in runs/.
@@ -457,10 +457,10 @@ the layout runs are recorded in runs/.
      - Sign-off of esu_top_1200 (make signoff-esu_top_1200), with the port
        slack of every result_* pin at SS, and flat timing of the grade's
        three levels at 0.8333 ns.
-     - passes: the result pins have +164.3 to +228.0 ps of setup at SS
-       (record run of release 1.4.1, make scan-ports-1200's port slacks;
-       +226.8 to +247.3 ps in release 1.4), sign-off +38.4 ps at the top,
-       flat +22.3 ps
+     - passes: the result pins have +92.9 to +288.7 ps of setup at SS
+       (record run of release 1.5, make scan-ports-1200's port slacks;
+       +164.3 to +228.0 ps in release 1.4.1), sign-off +13.5 ps at the top,
+       flat timing in runs/release_1_5.rst
    * - K2
      - The lane's core is 72.84 by 92.88 um, so 55% of it holds 3,721.0
        um² of cells. The lane's area build is 3,703.8 um². The balanced
@@ -510,8 +510,8 @@ the layout runs are recorded in runs/.
      - Static IR drop in sign-off of esu_top_1200 (make
        signoff-esu_top_1200) against the top's 1.5%, with the drop map
        committed.
-     - passes: 1.029% of 1.5% in the record run of release 1.4.1 (1.147%
-       in release 1.4), map in doc/images/esu_top_1200_ir.png
+     - passes: 1.086% of 1.5% in the record run of release 1.5 (1.029% in
+       release 1.4.1), map in doc/images/esu_top_1200_ir.png
    * - P1
      - The pin table held the signal pins and left out the supply straps.
        The grade top's IR fix (K4) could still add an M9 strap pair, which
@@ -527,8 +527,8 @@ the layout runs are recorded in runs/.
        an extra VDD strap (make pin-check-selftest, case pin_check_extra).
        Static IR drop in sign-off of esu_top_1200 against the top's 1.5%.
      - passes: the pin check holds all three tops' final layouts in the
-       record run of release 1.4.1, pin_check_extra is caught, and the
-       grade top's drop is 1.029% of 1.5% with at most two clock buffers
+       record run of release 1.5, pin_check_extra is caught, and the
+       grade top's drop is 1.086% of 1.5% with at most two clock buffers
        on a rail segment
    * - P2
      - Once the base top read the table, its layout would follow the table
@@ -564,9 +564,9 @@ the layout runs are recorded in runs/.
        (specification, Speed grade 1200, Pins and scan chains).
      - Setup and hold in func of every scan port of esu_top_1200 on the
        layout made with the pin table, in its sign-off.
-     - passes: comparison run, and in the record run of release 1.4.1
-       every scan port of esu_top_1200 has at least +59.6 ps of setup at SS
-       and +23.9 ps of hold at FF in func (make scan-ports-1200)
+     - passes: comparison run, and in the record run of release 1.5
+       every scan port of esu_top_1200 has at least +60.0 ps of setup at SS
+       and +14.5 ps of hold at FF in func (make scan-ports-1200)
    * - P4
      - The README, cut down to what chip integration needs, could lose how
        the block is built and checked.
@@ -575,7 +575,7 @@ the layout runs are recorded in runs/.
        names make ci, make signoff, the machine's signoff command and
        tools/README.rst.
      - Reading of the README as released.
-     - passes on the README as released in 1.4.1
+     - passes on the README of release 1.5
 
 The review also recomputed the following and found them sound: the 96, 192
 and 144-bit formats end to end, the mapping of nodes to banks, the

@@ -1048,7 +1048,7 @@ its route, so that it is the top's longest path, to lane 3. With a BUFx6f in
 every channel it reached lane 3 through five stages and missed by up to 48
 ps. A bus whose loads are all partition pins gets a BUFx12f (LVT) instead, up
 to two pitches apart, which is one repeater in the channel between lanes 1
-and 2 for each wire. In the signed-off layout the loads of all repeaters read
+and 2 for each wire. In release 1.3.1's layout the loads of all repeaters read
 at most 107.4 ps at SS in the flow's extraction, 120 ps with the 12%, on
 stages of up to 179 um and 52.4 fF.
 
@@ -2070,10 +2070,10 @@ The grid is the base grade's. Its M9 straps are the block's supply pins
 and stand in the pin table, so a strap pair can no longer be added at this
 grade. The top's static drop is held by the clock buffers instead: at most
 two stand on a rail segment of a row, under the existing M9 pairs (Clock
-tree). In the record run of release 1.4.1 the top's static drop is 1.029%
-of its 1.5% share (7.20 mV), against 1.147% in release 1.4, when four clock
-buffers could share a rail, and 1.59% in a build of release 1.4.1 in which
-six did (design review K4 and P1).
+tree). In the record run of release 1.5 the top's static drop is 1.086%
+of its 1.5% share, against 1.029% in release 1.4.1, 1.147% in release 1.4,
+when four clock buffers could share a rail, and 1.59% in a build of release
+1.4.1 in which six did (design review K4 and P1).
 ``make ir-map-1200`` draws the map from the sign-off run.
 
 Resets and crossings
