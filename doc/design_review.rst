@@ -460,7 +460,7 @@ the layout runs are recorded in runs/.
      - passes: the result pins have +92.9 to +288.7 ps of setup at SS
        (record run of release 1.5, make scan-ports-1200's port slacks;
        +164.3 to +228.0 ps in release 1.4.1), sign-off +13.5 ps at the top,
-       flat timing in runs/release_1_5.rst
+       flat +22.3 ps
    * - K2
      - The lane's core is 72.84 by 92.88 um, so 55% of it holds 3,721.0
        um² of cells. The lane's area build is 3,703.8 um². The balanced

@@ -178,7 +178,20 @@ reports::
     ECO_GATE_SIM PASS: overfill, regs on build/esu_top_eco/final.v
     PINS build/esu_top/final.def PASS: 584 signal pins and 34 supply straps equal constraints/esu_top.pins.csv
 
-The speed grade's record run had not finished when this record was written.
+``make signoff-1200 SIGNOFF_FLAGS=--record`` exited 0 in 3,796 s::
+
+    SIGNOFF PASS esu_mem_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS esu_lane_1200: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS esu_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT_TIMING func: setup at SS 22.3 ps, TNS 0.0 ps, hold at FF 9.2 ps
+    FLAT_TIMING shift: setup at SS 7411.6 ps, TNS 0.0 ps, hold at FF 9.2 ps
+    SCAN_PORTS PASS: 71 scan ports, worst func setup 60.0 ps at SS, worst func hold 14.5 ps at FF
+    PASS overall    SLVT 22307 of 151383 cells, 14.7%, limit 25%
+    HOLD overall, the lane counted four times: 6133
+
+The grade's top has +13.5 ps of setup, +9.9 ps of hold, 1.086% of static
+drop and 112.2 mW at TT, against +38.4 ps, +9.7 ps, 1.029% and 112.1 mW in
+release 1.4.1, and its result pins have +92.9 to +288.7 ps of setup at SS.
 
 .. list-table:: The base grade's top, release 1.4.1 against release 1.5
    :header-rows: 1

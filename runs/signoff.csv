@@ -82,19 +82,19 @@ esu_top_1200,bench_cycles,40696
 esu_top_1200,bench_dest_latency_slack,5
 esu_top_1200,bench_edges_per_cycle,1.629
 esu_top_1200,bench_edges_per_cycle_low_degree,1.507
-esu_top_1200,cell_area_um2,2835.34
+esu_top_1200,cell_area_um2,2889.65
 esu_top_1200,core_area_um2,85014.2
 esu_top_1200,die_area_um2,86400
-esu_top_1200,excepted_endpoints,390
-esu_top_1200,exceptions,22
-esu_top_1200,hold_slack_ns,0.009721
-esu_top_1200,max_delays_ns,15.8333
+esu_top_1200,excepted_endpoints,396
+esu_top_1200,exceptions,28
+esu_top_1200,hold_slack_ns,0.009909
+esu_top_1200,max_delays_ns,18.6666
 esu_top_1200,period_ns,0.8333
-esu_top_1200,power_mw,112.124
-esu_top_1200,setup_slack_ns,0.038372
-esu_top_1200,synth_cells,10897
-esu_top_1200,timed_endpoints,15540
-esu_top_1200,wire_length_um,329415
+esu_top_1200,power_mw,112.225
+esu_top_1200,setup_slack_ns,0.013516
+esu_top_1200,synth_cells,10870
+esu_top_1200,timed_endpoints,15552
+esu_top_1200,wire_length_um,336079
 esu_top_eco,bench_cycles,40696
 esu_top_eco,bench_dest_latency_slack,5
 esu_top_eco,bench_edges_per_cycle,1.629
