@@ -152,9 +152,10 @@ passing. Its spare taps were first taken from the nearest free spare to each
 driver, and read_id_n's tap stood 20 um on the far side of its driver from
 its loads, which saw 171.6 ps. A tap must now stand nearer its loads than the
 driver does, which leaves 152.6 ps on read_id_n's two loads, 25 and 47 um
-from it, with no free spare buffer within 25 um on the way. Three other tap
-rules moved the miss to other nets (156.4, 157.5 and 166.2 ps), so revision
-2's electrical check stays in signoff/pending.
+from it, with no free spare buffer within 25 um on the way. Of three other
+tap rules, one left 156.4 ps on the same net and two moved the miss to other
+nets (157.5 and 166.2 ps), so revision 2's electrical check stays in
+signoff/pending.
 
 Record run
 ----------
