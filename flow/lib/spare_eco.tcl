@@ -275,8 +275,6 @@ foreach {register pin name} $eco_rewires { connect [instance $register] $pin $na
 # is one, so that the driver sees one short branch. Nets of revision 1 go first, then the change's own.
 # A scan chain stays on its own net, since the scan shift check traces chains through buffers and
 # inverters only.
-# Without it the register front end's held_write drove the change's gates 67 um away with 218 ps of
-# slew.
 set reaches {}
 foreach name [dict keys $nets] {
     if {[regexp {^@(clock|enable|chain)_} $name]} continue
@@ -303,8 +301,7 @@ foreach entry [concat [lsort -integer -decreasing -index 1 [lsearch -all -inline
         if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
         set iterm
     }]
-    # A tap must stand nearer its loads than the driver does. On the mended base top the nearest free
-    # spare to read_id_n's driver stood 20 um on the far side of it, and its loads saw 171 ps of slew.
+    # A tap must stand nearer its loads than the driver does, or it only lengthens the net.
     set lx [expr {[tcl::mathop::+ 0 {*}[lmap load $loads { lindex [center [$load getInst]] 0 }]] / max(1, [llength $loads])}]
     set ly [expr {[tcl::mathop::+ 0 {*}[lmap load $loads { lindex [center [$load getInst]] 1 }]] / max(1, [llength $loads])}]
     set buffer ""
@@ -316,6 +313,29 @@ foreach entry [concat [lsort -integer -decreasing -index 1 [lsearch -all -inline
         if {abs($bx - $lx) + abs($by - $ly) >= abs($dx - $lx) + abs($dy - $ly)} continue
         set buffer [take_spare $kind $bx $by]
         break
+    }
+    # Where no spare stands beside the driver of one of the change's own nets, the tap goes to the free
+    # spare that splits the net into the two shortest branches, if both are shorter than the net. The
+    # change's gates are x1 cells, which reach the slew limit at SS on about 45 um of wire.
+    if {$buffer eq "" && [string index $name 0] ne "@"} {
+        set reach [lindex $entry 1]
+        set best_branch $reach
+        foreach kind {BUFx2_ASAP7_75t_R XOR2x1_ASAP7_75t_R} {
+            foreach candidate [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+                lassign [center $candidate] cx cy
+                set branch [expr {abs($cx - $dx) + abs($cy - $dy)}]
+                foreach load $loads {
+                    lassign [center [$load getInst]] ux uy
+                    set branch [expr {max($branch, abs($cx - $ux) + abs($cy - $uy))}]
+                }
+                if {$branch < $best_branch} {
+                    set best_branch $branch
+                    set buffer $candidate
+                    lassign [list $cx $cy $kind] bx by buffer_kind
+                }
+            }
+        }
+        if {$buffer ne ""} { set buffer [take_spare $buffer_kind $bx $by] }
     }
     if {$buffer eq ""} continue
     set tap tap_$taps
