@@ -126,3 +126,6 @@ esu_top_1200_final_mended,esu_top_1200,final,7.6,0,10.7,,,,9c00d8f
 esu_top_1200_final_trial_place_repair_again,esu_top_1200,final,-24.4,-29.4,6.9,,,,9c00d8f
 esu_top_1200_final_own_settings,esu_top_1200,final,13.5,0,9.9,,,,ca470ef
 esu_top_eco_final_tap_nearer_loads,esu_top_eco,final,11.4,0,16.7,,,,cfae0fb
+esu_top_eco_final_trial_exchange_mapping,esu_top_eco,final,,,,,,,97e5ba2
+esu_top_eco_final_split_taps,esu_top_eco,final,10.5,0,16.7,,0,,8fa7aa6
+esu_top_eco_final_trial_eco_spacing,esu_top_eco,final,11.2,0,16.7,,,,8fa7aa6

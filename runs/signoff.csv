@@ -107,8 +107,8 @@ esu_top_eco,exceptions,28
 esu_top_eco,hold_slack_ns,0.016663
 esu_top_eco,max_delays_ns,18.875
 esu_top_eco,period_ns,0.9375
-esu_top_eco,power_mw,98.6681
-esu_top_eco,setup_slack_ns,0.011354
+esu_top_eco,power_mw,98.6684
+esu_top_eco,setup_slack_ns,0.010452
 esu_top_eco,synth_cells,11002
 esu_top_eco,timed_endpoints,15558
-esu_top_eco,wire_length_um,348684
+esu_top_eco,wire_length_um,348742
