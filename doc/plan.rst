@@ -1679,11 +1679,11 @@ the load stage a register WINDOW_FULL is set by a written beat whose node is
 2,047 and cleared by the pointer's clear and by reset. A written beat while
 WINDOW_FULL is set raises the OVERFILL error into the register block, where
 STATUS bit 3 holds it like the other errors. The ID register's revision byte
-becomes 0x02. The change is mapped by hand onto 39 gates of the cluster's kinds
-(13 NOR2, 15 NAND2, 9 inverters and 2 AOI22) and written as a list of cells
-and nets in eco/. The ECO step (flow/lib/spare_eco.tcl) reads the routed
-top of revision 1. For each register it takes the spare flop nearest a
-register of the same always block. Each gate takes a free spare of its own
+becomes 0x02. The change is mapped by hand onto 39 gates of the cluster's
+kinds (13 NOR2, 15 NAND2, 9 inverters and 2 AOI22) and written as a list of
+cells and nets in eco/. The ECO step (flow/lib/spare_eco.tcl) reads the
+routed top of revision 1. For each register it takes the spare flop nearest
+a register of the same always block. Each gate takes a free spare of its own
 kind or of one that computes its function with pins joined (a NAND2 on an
 AOI22, an inverter on a NAND2). The gates that read a net of revision 1 are
 placed first, on the spares nearest the drivers of those nets, in order of
@@ -1692,17 +1692,20 @@ output that already drives three loads, such as wr_valid's, then gets its
 new loads within one cluster of its register, and only the gates' own
 outputs, each with one load, run far. The other gates follow, each on the
 spares nearest the cells that drive its inputs and the register that it
-feeds. A net
-whose loads in the change lie over 25 um from its driver reaches them
-through a spare buffer, or an XOR2 with its other input tied low, beside
-the driver. The register takes that register's clock leaf and
-scan enable: WINDOW_FULL the leaf of wr_valid, which no clock gate stops, and
-OVERFILL the leaf of the other STATUS errors. It then joins the scan chain
-behind the nearest register of that leaf whose output goes straight to the
-chain, a synchronizer's first stage excepted, so that revision 2 stays full
-scan. Only the nets whose pins change are routed again. No cell is added,
-removed, moved or resized, and the supply layers M8 and M9 are not
-touched.
+feeds. A net whose loads in the change lie over 25 um from its driver
+reaches them through a spare buffer, or an XOR2 with its other input tied
+low, beside the driver and nearer the loads than the driver. Where none
+stands beside the driver of one of the change's own nets, the loads go
+through the free buffer or XOR2 that splits the net into its two shortest
+branches, if both are shorter than the net, since the change's x1 gates
+reach the slew limit at SS on about 45 um of wire. The register takes that
+register's clock leaf and scan enable: WINDOW_FULL the leaf of wr_valid,
+which no clock gate stops, and OVERFILL the leaf of the other STATUS errors.
+It then joins the scan chain behind the nearest register of that leaf whose
+output goes straight to the chain, a synchronizer's first stage excepted, so
+that revision 2 stays full scan. Only the nets whose pins change are routed
+again. No cell is added, removed, moved or resized, and the supply layers M8
+and M9 are not touched.
 
 Speed grade 1200
 ----------------

@@ -1,10 +1,11 @@
 Release history
 ===============
 
-Cambrai-ESU was released as 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4 and 1.4.1 before
-release 1.5. The sections below give each release's figures as the README
-gave them up to release 1.4.1, newest first. Each names the release's commit, the
-runs whose figures it gives and the run record that holds their reports.
+Cambrai-ESU was released as 1.0, 1.1, 1.2, 1.3, 1.3.1, 1.4, 1.4.1 and 1.5
+before release 1.5.1. The sections below give each release's figures as the
+README gave them up to release 1.5, newest first. Each names the release's
+commit, the runs whose figures it gives and the run record that holds their
+reports.
 
 The SRAMs have only typical timing views, so every path through them is an
 estimate with a 10% derate, and every SRAM power figure is an estimate. The
@@ -41,6 +42,92 @@ the report or target that measures each figure.
    "timing views against flat timing", "within 18.75 ps (2% of the period), not optimistic", "make view-check"
    "spare cells, every row site within 30 um of a complete cluster", "none before release 1.3", "make vt-share, floorplan check"
    "revision 2 of the top (OVERFILL), metal only", "no cell added, removed, moved or resized, sign-off passes", "revision 2 sign-off, make esu_top_eco-equiv"
+
+Release 1.5: the register port's reset cases
+--------------------------------------------
+
+Release 1.5 (runs/release_1_5.rst) mended three reset cases of the register
+port in the RTL of every top and laid out both revisions of the base top and
+the speed grade 1200's top again on the pin table. Its record run is commit
+cfae0fb. Revision 2 was not signed off, and its timing view check failed.
+Release 1.5.1 mended both on the same base layout.
+
+.. csv-table:: Targets and the figures of release 1.5
+   :header-rows: 1
+
+   "Target", "Specification", "Base grade, esu_lane, esu_mem, esu_top [#record15]_", "Revision 2, esu_top_eco [#record15]_", "Speed grade 1200 [#record15]_"
+   "sustained rate, top testbench", "at least 1.5 edges a cycle", "1.629", "1.629", "1.629"
+   "destination latency, uncontended", "2d + 44 cycles", "5 cycles to spare", "5 cycles to spare", "5 cycles to spare"
+   "gather latency, every lane and bank", "at most 9 cycles, equal for all banks", "6 cycles for all 32 pairs", "the base grade's memory partition", "6 cycles for all 32 pairs"
+   "partitions, setup at SS and hold at FF", "the clk period, 30 ps and 8 ps of uncertainty, at least +10 ps and +5 ps", "lane +24.9 and +9.8 ps, memory partition +35.6 and +14.2 ps", "the base grade's partitions", "lane +26.6 and +8.6 ps, memory partition +40.9 and +14.6 ps"
+   "top, setup at SS and hold at FF", "the same", "+12.4 and +16.7 ps", "+11.4 and +16.7 ps", "+13.5 and +9.9 ps"
+   "flat timing across all levels", "at least 0 ps, in the grade +10 ps and +5 ps", "+17.3 and +10.2 ps in func, +7,318.5 and +10.2 ps in shift", "the same, +7,318.3 ps of setup in shift", "+22.3 and +9.2 ps in func, +7,411.6 and +9.2 ps in shift"
+   "data transition", "at most 150 ps", "met in both modes, the top's worst 132.3 ps at SS", "3 pins at 152.6 ps at SS, over the limit (open)", "met in both modes, worst 125.7 ps in the lane"
+   "static IR drop", "3% of 0.7 V, 1.5% at the top and 1.5% in each partition", "lane 0.59%, memory partition 0.98%, top 0.94%", "top 0.94%", "lane 0.74%, memory partition 1.05%, top 1.09%"
+   "power at the top on the sustained workload at TT", "at most 130 mW, 146 mW in the grade", "98.66 mW", "98.67 mW", "112.2 mW, leakage 2.92 mW in all"
+   "SLVT share of the cells", "at most 25%", "0%", "0%", "14.7% (lane 14.4%, memory partition 15.0%, top 16.5%)"
+   "final cells, taps, fill, spares and SRAMs left out", "at most 155,000", "150,761 (4 x 28,315, 19,871, 17,630)", "revision 1's, none added", "151,383 (4 x 28,200, 20,937, 17,646)"
+   "hold buffers, the lane counted four times", "at most 3,700", "2,991 (4 x 347, 755, 848)", "revision 1's, none added", "6,133 (4 x 969, 1,083, 1,174)"
+   "spare cells", "every row site within 30 um of a whole cluster", "1,620 (4 x 132, 672, 420)", "52 of them used", "1,560 (4 x 120, 660, 420)"
+   "revision 2 (OVERFILL, ID 0x45535502)", "metal only, no cell added, removed, moved or resized", "none", "52 spares, 89 nets routed again, equivalence passes", "built from revision 2's patched sources"
+   "register port across resets (register reset bench)", "the interface's Resets", "6 runs pass", "6 runs pass", "6 runs pass"
+   "outline", "360 by 240 um, 1.5:1 wide east-west", "360 by 240 um", "the same", "360 by 240 um"
+   "timing views against flat timing", "within 18.75 ps, not optimistic", "at most 2.0 ps optimistic at the top's ports, 2.7 ps at the partitions' pins [#views15]_", "revision 1's top view, 26.0 ps optimistic on reg_wdata[1] setup, over the bar [#views15]_", "at most 2.2 ps optimistic at the top's ports, 2.4 ps at the partitions' pins [#views15]_"
+   "code coverage, lines and branches", "90%", "100% at every level", "100%", "100% at every level"
+
+.. [#record15] Release 1.5's record run (runs/release_1_5.rst, commit cfae0fb).
+   The partitions of both grades are release 1.4's layouts byte for byte.
+.. [#views15] make handoff, view-check and view-check-1200 on a working build
+   whose final layouts equal the record run's byte for byte.
+
+Closed items
+~~~~~~~~~~~~
+
+* The register port's three reset cases are mended in the RTL of every top
+  (31074f8), with the register reset bench beside the locked benches, and
+  both revisions and the speed grade 1200's top are laid out again on the
+  pin table (runs/release_1_5.rst).
+* The base grade's lane, memory partition and top give SIGNOFF PASS in
+  release 1.5's record run (cfae0fb), with every own check passing, and
+  revision 2 is proved equal to its patched RTL and passes every check but
+  one (Open items). The speed grade 1200 gives SIGNOFF PASS at its three
+  levels in the record run's second checkout of the same commit, with every
+  own check passing.
+* The top's pins and M9 straps are frozen in constraints/esu_top.pins.csv (584
+  pins and 34 straps) from release 1.3.1's base top (dd1716d). ``make
+  pin-check`` holds every layout of the top to it. Since the mended base top
+  no longer rebuilds to release 1.3.1's layout, ``make pin-table-check`` and
+  its selftest run only on a build of commit 2c1e5fd.
+
+Open items
+~~~~~~~~~~
+
+Release 1.4.1's open items below give each earlier item in full.
+
+* Revision 2's electrical check is open: three pins at 152.6 ps against the
+  150 ps data slew at SS, on read_id_n's net (signoff/pending).
+* Revision 1's timing view reads revision 2's setup at reg_wdata[1] 26.0 ps
+  optimistic against the 18.75 ps bar, so make view-check fails on revision
+  2 (signoff/pending).
+* make release has not been run on release 1.5. The hand-off and the view
+  checks ran on a working build with the record run's layouts.
+* Surviving mutants that no port shows (top 16, 29, 94, 96 and 99, lane 31,
+  memory 12 and 20), each with the reason found.
+* The flow's equivalence proofs cover the placed netlists, sign-off's check
+  the final ones. The top's proof leaves glitches and crossings unchecked.
+* The DRC deck runs on a sample of windows at each level.
+* The kit's SRAM stand-ins have no layout, and their paths and power are
+  estimates from typical views with a 10% derate.
+* The views' clock-to-output arcs leave out the sign-off derates, which the
+  integrator applies (integration notes, Timing view against flat timing).
+* The channel between lanes 1 and 2 of the base top is full from its south
+  end to the north channel, so a later change there finds little room.
+* The register reset bench and the window reset bench count for coverage
+  and mutants but not at a release.
+* Speed grade 1200: the top testbench's runs errors, regs and overfill are at
+  0.9375 ns, since no period near 0.8333 ns gives their sweep a fixed crossing.
+* Speed grade 1200: 6,133 hold buffers against 3,700, and SLVT clock trees
+  tried and taken out.
 
 Release 1.4.1: one pin table for the top
 ----------------------------------------
